@@ -1,0 +1,660 @@
+.. ===========================================================================
+.. spec.rst -- Monoceros-GC block specification
+.. ===========================================================================
+
+==============================
+Monoceros-GC block specification
+==============================
+
+1. Design
+=========
+
+Monoceros-GC corrects the geometry of one 2,048-pixel swath segment of a
+pushbroom imager. It keeps an attitude estimate from gyro samples and
+star-tracker quaternions, computes for every output line where each output
+pixel lies in the input image, and resamples the input with a 4x4 cubic
+kernel at one output pixel per clock. The block is flat, built in IHP SG13G2
+and closed at 100 MHz at the slow corner (1.08 V, 125 C). It holds six
+RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs: four line banks and two DEM banks.
+The level, the top module and the sign-off configuration are named
+``monoceros_gc``.
+
+The block runs on two clocks. ``clk`` (100 MHz) clocks everything except the
+register-port front end, which runs on ``reg_clk`` (50 MHz). The two clocks
+are asynchronous.
+
+1.1 Units
+---------
+
+The units below are each one module in its own file.
+
+============== ================================================================ ==========
+Unit           Function                                                         Clock
+============== ================================================================ ==========
+line_store     input framing, write FIFO, four line banks, line bookkeeping     clk
+coord_interp   ray table, per-pixel source coordinates, line window, issue      clk
+tap_fetch      bank requests, word tags, two-word window per bank               clk
+tap_network    read-data capture at each bank, row rotation, column select      clk
+resampler      32-phase coefficients, vertical and horizontal pass, clamp       clk
+pix_out        output buffer, word packing, line start, block mark              clk
+geometry       sequenced program on one shared multiplier, ray table writes     clk
+dem_store      tile loader, two DEM banks, bilinear post fetch                  clk
+att_filter     record parser, propagation, correction, renormalization          clk
+reg_port       handshake front end, crossing, configuration and status         reg_clk, clk
+============== ================================================================ ==========
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
+wrappers ``sram_1024x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+The sizing parameter ``KERNEL_COLUMNS`` is the number of kernel columns that
+the resampler evaluates per clock. It is 4 (16 vertical multipliers, one pixel
+per clock).
+
+2. Numeric conventions
+======================
+
+2.1 Formats
+-----------
+
+All arithmetic values are two's complement. A format Qm.n has m integer bits
+including the sign and n fraction bits. The table lists the formats used.
+
+================= =========== ============== ==========================================
+Quantity          Format      Width (bits)   Unit
+================= =========== ============== ==========================================
+quaternion        Q2.30       32             1.0 = 2^30
+rotation entry    Q2.30       32             1.0 = 2^30
+look vector       Q2.30       32             body frame, z towards nadir
+gyro increment    Q2.30       32             rad per sample
+gyro bias         Q2.30       32             rad per sample
+filter gain       Q2.30       32             legal range 0 to 1.0
+reciprocal        Q3.29       32             1.0 = 2^29
+ray ratio         Q2.30       32             tangent of the ray in x or y
+ground position   Q24.8       32             metres, local tangent plane
+altitude          Q24.8       32             metres above the DEM datum
+height            Q24.8       32             metres (posts are whole metres)
+post coordinate   Q8.8        16             DEM post spacings
+scale factor      Q8.24       32             posts or pixels per metre
+ray offset        Q11.5       16             pixels, 1/32 resolution
+source line       Q16.5       21             lines, 1/32 resolution, modulo 2^16
+source column     Q13.5       18             pixels, 1/32 resolution
+================= =========== ============== ==========================================
+
+2.2 Operations
+--------------
+
+The geometry and the attitude filter use three operations. ``sat32(x)``
+clamps an integer to -2^31 to 2^31 - 1. ``mulsh(a, b, s)`` is
+``sat32(floor(a * b / 2^s))``, where the product is exact and the floor is
+towards minus infinity (an arithmetic right shift). ``add(a, b)`` is
+``sat32(a + b)``, and ``sub(a, b)`` is ``sat32(a - b)``. Every sum and
+product of these two units uses them unless a rule below says otherwise, so
+the model and the RTL agree bit for bit. A sum of three terms is formed
+exactly and saturated once.
+
+Comparisons of line numbers and tags are modulo 2^16: ``a`` precedes or equals
+``b`` when ``(b - a) mod 2^16 < 2^15``.
+
+3. Interfaces
+=============
+
+3.1 Ports
+---------
+
+The table lists every port of ``monoceros_gc``. Directions are seen from the
+block. All interface signals are synchronous to the clock named.
+
+================ ===== ====== ======== ========================================
+Port             Dir   Width  Clock    Function
+================ ===== ====== ======== ========================================
+clk              in    1               core clock, 100 MHz
+rst_n            in    1               core reset, active low, asynchronous
+reg_clk          in    1               register-port clock, 50 MHz
+reg_rst_n        in    1               register-port reset, active low
+pix_in_valid     in    1      clk      input word valid
+pix_in_ready     out   1      clk      input word accepted when both high
+pix_in_data      in    64     clk      four input pixels
+pix_in_sol       in    1      clk      first word of an input line
+pix_out_valid    out   1      clk      output word valid
+pix_out_ready    in    1      clk      output word taken when both high
+pix_out_data     out   64     clk      four output pixels
+pix_out_sol      out   1      clk      first word of an output line
+pix_out_block    out   1      clk      first word of a code-block line
+att_valid        in    1      clk      attitude word valid
+att_ready        out   1      clk      attitude word accepted
+att_data         in    32     clk      attitude record word
+att_start        in    1      clk      first word of an attitude record
+dem_valid        in    1      clk      DEM word valid
+dem_ready        out   1      clk      DEM word accepted
+dem_data         in    64     clk      DEM tile word
+dem_start        in    1      clk      first word of a DEM tile
+reg_req          in    1      reg_clk  request level
+reg_ack          out   1      reg_clk  acknowledge level
+reg_write        in    1      reg_clk  1 for a write, 0 for a read
+reg_addr         in    8      reg_clk  register address
+reg_wdata        in    32     reg_clk  write data
+reg_rdata        out   32     reg_clk  read data, valid while reg_ack is high
+test_mode        in    1               scan test mode, 0 in function
+scan_en          in    1               scan shift enable, 0 in function
+scan_in          in    8               scan chain inputs
+scan_out         out   8               scan chain outputs
+================ ===== ====== ======== ========================================
+
+A word moves on a valid/ready port in every cycle in which valid and ready are
+both high at the rising edge of ``clk``. A source holds a word and its valid
+until it moves. Every ready and acknowledge output comes from a flip-flop.
+
+3.2 Pixel words
+---------------
+
+A pixel is 16 bits: a 12-bit value in bits 11:0 and four flag bits in bits
+15:12. A word carries four adjacent pixels, pixel ``4w + i`` of the line in bits
+``16i + 15`` to ``16i``. A line is 512 words (2,048 pixels), and
+``pix_in_sol`` is asserted with word 0 of every line.
+
+After ``rst_n`` the line store discards words until the first word with
+``pix_in_sol``, which starts input line 0. From then on words are counted 0 to
+511 and the line number advances after word 511. A word with ``pix_in_sol`` at
+a count other than 0, or a word 0 without it, is stored as counted and adds one
+to the framing error count (register FRAMING).
+
+Output words use the same layout. ``pix_out_sol`` is asserted with word 0 of
+every output line, and ``pix_out_block`` with word 0 of every output line
+``j`` for which ``j mod 16 = 0``. Output lines are numbered from 0 after
+``rst_n``.
+
+3.3 Attitude records
+--------------------
+
+An attitude record is a header word followed by its payload. ``att_start`` is
+asserted with the header and with no other word. The header holds the record
+type in bits 31:28 and the line tag in bits 15:0. Bits 27:16 are ignored.
+
+====== ========== ============== ================================================
+Type   Name       Payload words  Payload
+====== ========== ============== ================================================
+1      rate       3              gyro increments x, y, z (Q2.30 rad per sample)
+2      star       4              measured quaternion w, x, y, z (Q2.30)
+3      set        4              quaternion w, x, y, z that replaces the estimate
+====== ========== ============== ================================================
+
+A header of any other type starts a record of unknown length: its words are
+discarded up to the next ``att_start`` and counted in FRAMING. A word with
+``att_start`` inside a record ends that record, which is discarded and
+counted, and starts a new one. A word without ``att_start`` where a header is
+expected is discarded and counted. After ``rst_n`` words are discarded until
+the first ``att_start``, without being counted.
+
+3.4 DEM tiles
+-------------
+
+A DEM tile is a header word followed by 1,024 post words. ``dem_start`` is
+asserted with the header only. The header holds:
+
+========= ====================================================
+Bits      Field
+========= ====================================================
+63:40     origin x, signed whole metres (post column 0)
+39:16     origin y, signed whole metres (post row 0)
+15:0      first line, the output line from which the tile applies
+========= ====================================================
+
+Post word ``16r + c/4`` (integer division) holds the four posts of row ``r``
+starting at column ``4 * (c/4)``, post ``c mod 4`` in bits ``16 (c mod 4) + 15``
+to ``16 (c mod 4)``. A post is a signed 16-bit height in whole metres. Post
+``(r, c)`` lies at ground position x = origin x + c * spacing, y = origin y +
+r * spacing, where the spacing is set by POST_SCALE.
+
+Framing follows the attitude port. A word with ``dem_start`` inside a tile
+discards the partial tile (counted in FRAMING) and starts a new one, words
+without ``dem_start`` where a header is expected are discarded and counted,
+and after ``rst_n`` words are discarded uncounted until the first
+``dem_start``.
+
+3.5 Register port
+-----------------
+
+The register port is a four-phase handshake on ``reg_clk``. The master drives
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``,
+holding all of them until it sees ``reg_ack`` high. The block raises
+``reg_ack`` when the access is done, with ``reg_rdata`` valid for a read, and
+lowers it after the master lowers ``reg_req``. The master may raise
+``reg_req`` again only after it has seen ``reg_ack`` low. An access takes 8 to
+14 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, depending on the
+phase of the clocks.
+
+4. Registers
+============
+
+Registers are 32 bits wide and addressed by the 8-bit register number. A
+write to a read-only or unmapped address changes nothing and is
+acknowledged. A read of an unmapped or write-only address returns 0. All
+registers are in the ``clk`` domain and are cleared by ``rst_n`` alone.
+
+4.1 Register map
+----------------
+
+The configuration registers 0x10 to 0x21 are shadow registers. A write to
+COMMIT schedules the copy of the whole shadow set into the active set, which
+is what the geometry and the attitude filter use.
+
+======= ============== ===== ========== ===============================================
+Address Name           Type  Format     Function
+======= ============== ===== ========== ===============================================
+0x00    ID             RO               0x4D47_4301
+0x10    LOOK_X0        RW    Q2.30      look vector of ray 0, x
+0x11    LOOK_Y0        RW    Q2.30      look vector of ray 0, y
+0x12    LOOK_Z0        RW    Q2.30      look vector of ray 0, z
+0x13    LOOK_DX        RW    Q2.30      look vector step per ray, x
+0x14    LOOK_DY        RW    Q2.30      look vector step per ray, y
+0x15    LOOK_DZ        RW    Q2.30      look vector step per ray, z
+0x16    POS_X          RW    Q24.8      position x at the commit line
+0x17    POS_Y          RW    Q24.8      position y at the commit line
+0x18    VEL_X          RW    Q24.8      position step per line, x
+0x19    VEL_Y          RW    Q24.8      position step per line, y
+0x1A    ALTITUDE       RW    Q24.8      altitude above the datum
+0x1B    NOM_X0         RW    Q24.8      nominal cross-track offset of ray 0
+0x1C    NOM_DX         RW    Q24.8      nominal cross-track step per ray
+0x1D    INV_GSD_X      RW    Q8.24      pixels per metre across track
+0x1E    INV_GSD_Y      RW    Q8.24      lines per metre along track
+0x1F    POST_SCALE     RW    Q8.24      posts per metre
+0x20    GAIN_ATT       RW    Q2.30      attitude correction gain
+0x21    GAIN_BIAS      RW    Q2.30      gyro bias correction gain
+0x22    COMMIT         WO    15:0       output line from which the shadow set applies
+0x30    STATUS         RO               see 4.2
+0x31    APPLIED_LINE   RO    15:0       line at which the last set was applied
+0x32    LINE_COUNT     RO               15:0 output lines started, 31:16 input lines complete
+0x33    GEOM_CYCLES    RO               15:0 last program, 31:16 largest since reset
+0x34    CLAMP_COUNT    RO               15:0 pixels clamped, 31:16 rays with a post clamp
+0x35    ATT_COUNT      RO               15:0 records applied, 31:16 late records
+0x36    WAIT_COUNT     RO               15:0 lines that waited for a tile, 31:16 look clamps
+0x37    SNAPSHOT_LINE  RO    15:0       line of the last snapshot (0xFFFF before the first)
+0x38    FRAMING        RO               7:0 pixel, 15:8 attitude, 23:16 DEM framing errors
+0x39    ATT_W          RO    Q2.30      estimate at the last snapshot, w
+0x3A    ATT_X          RO    Q2.30      estimate at the last snapshot, x
+0x3B    ATT_Y          RO    Q2.30      estimate at the last snapshot, y
+0x3C    ATT_Z          RO    Q2.30      estimate at the last snapshot, z
+0x3D    BIAS_X         RO    Q2.30      gyro bias after the last applied record, x
+0x3E    BIAS_Y         RO    Q2.30      gyro bias after the last applied record, y
+0x3F    BIAS_Z         RO    Q2.30      gyro bias after the last applied record, z
+======= ============== ===== ========== ===============================================
+
+Every count saturates at its largest value. RW registers read back the shadow
+value.
+
+4.2 STATUS
+----------
+
+The STATUS bits are listed below.
+
+===== ================ ==========================================================
+Bit   Name             Meaning
+===== ================ ==========================================================
+0     commit_pending   a COMMIT was written and its line has not been reached
+1     write_dropped    sticky: a configuration or COMMIT write was ignored
+2     tile_active      a DEM tile is active
+3     tile_pending     a second tile is loaded or loading
+4     geometry_busy    the geometry program is running
+5     line_active      an output line is being resampled
+===== ================ ==========================================================
+
+4.3 Commit rules
+----------------
+
+A COMMIT write with line ``c`` marks the shadow set pending. At the snapshot of
+the first line ``j`` for which ``c`` precedes or equals ``j``, the shadow set is
+copied into the active set, APPLIED_LINE is set to ``j`` and the pending bit
+clears. A commit for a line that has already passed is therefore applied at the
+next snapshot. While a commit is pending, writes to 0x10 to 0x22 are
+acknowledged but ignored, and they set ``write_dropped``. This keeps a
+committed set from tearing.
+
+The active set is used by the geometry of line ``j`` and every later line, and
+by every attitude record applied after the snapshot of line ``j`` (effective
+line ``j + 1`` and later).
+
+5. Attitude filter
+==================
+
+5.1 State
+---------
+
+The state is the quaternion estimate ``q = (w, x, y, z)`` and the gyro bias
+``b = (bx, by, bz)``. After ``rst_n``, ``q = (2^30, 0, 0, 0)`` and ``b = 0``.
+The quaternion product ``a (x) c`` of ``a = (aw, ax, ay, az)`` and ``c = (cw, cx,
+cy, cz)`` is::
+
+    w = aw cw - ax cx - ay cy - az cz
+    x = aw cx + ax cw + ay cz - az cy
+    y = aw cy - ax cz + ay cw + az cx
+    z = aw cz + ax cy - ay cx + az cw
+
+In the filter every product is ``mulsh(., ., 30)`` and each component is one
+sum of its (up to four) products, formed exactly and saturated once.
+
+5.2 Rate record
+---------------
+
+For gyro increments ``g = (gx, gy, gz)``:
+
+1. ``h_i = floor(sub(g_i, b_i) / 2)`` for each axis.
+2. ``d = q (x) (0, hx, hy, hz)``, with the products above (terms in ``cw``
+   vanish).
+3. ``q_i = add(q_i, d_i)``.
+4. Renormalize ``q`` (5.4).
+
+5.3 Star and set records
+------------------------
+
+For a measured quaternion ``m``:
+
+1. ``e = conj(q) (x) m``, where ``conj(q) = (w, -x, -y, -z)``.
+2. If ``e_w < 0``, every component of ``e`` is negated (``sat32(-e_i)``). A
+   star tracker may send either sign of the same attitude, and without this
+   rule the gains would drive the estimate away from the measurement.
+3. ``c_i = mulsh(GAIN_ATT, e_i, 30)`` for the vector part.
+4. ``d = q (x) (0, cx, cy, cz)`` and ``q_i = add(q_i, d_i)``.
+5. ``b_i = sub(b_i, mulsh(GAIN_BIAS, e_i, 30))`` for the vector part.
+6. Renormalize ``q`` (5.4).
+
+A set record replaces ``q`` with ``m`` and leaves ``b`` unchanged, without
+renormalization.
+
+5.4 Renormalization
+-------------------
+
+``n = sat32(w*w + x*x + y*y + z*z)`` with each square ``mulsh(., ., 30)``,
+``s = sat32(floor((3 * 2^30 - n) / 2))`` formed at full width, and then
+``q_i = mulsh(q_i, s, 30)``. This is the first-order form of ``q / |q|``.
+Legal gains (0 to 1.0) keep ``n`` below 2^31.
+
+5.5 Record timing
+-----------------
+
+Each record has an effective line: the snapshot of line ``j`` uses the state
+after every record of effective line ``j`` or earlier, applied in arrival
+order.
+
+A header tagged ``t`` is accepted into the filter and then held, with
+``att_ready`` low, until the snapshot of line ``t - 1`` has been taken. The
+snapshot of line ``j`` waits until the filter has finished every record that it
+holds whose tag precedes or equals ``j``, including payload words still to
+come. A record offered before the snapshot of line ``t`` has been taken therefore
+gets effective line ``t``, provided the records ahead of it allow. A record whose tag
+precedes or equals the last snapshot line ``S`` when its header is accepted is
+late: it gets effective line ``S + 1`` and adds one to the late count.
+
+In arrival order, a record's effective line is never earlier than that of the
+record before it. A record tagged far ahead holds every record behind it at the
+port.
+
+The filter multiplies 32 x 8 bits a cycle (about four cycles a product). A
+star record takes about 180 cycles and a rate record about 100, so both can
+share one tag within a line.
+
+6. Geometry
+===========
+
+6.1 Line program
+----------------
+
+For each output line ``j`` the geometry runs one program during line ``j - 1``
+and writes the half ``j mod 2`` of the ray table, which ``coord_interp`` reads
+for line ``j``. The program starts when three conditions hold: the table half
+is free (line ``j - 2`` has issued all its coordinates), the attitude filter
+allows the snapshot of line ``j`` (5.5), and a DEM tile is usable for line ``j``
+(7.2). It then takes the snapshot:
+
+1. The attitude ``q`` is copied, and SNAPSHOT_LINE becomes ``j``.
+2. A pending commit whose line precedes or equals ``j`` is applied (4.3).
+3. The position ``P`` advances: ``P = (POS_X, POS_Y)`` of the active set if a
+   commit was applied at this snapshot, else ``P_i = add(P_i, VEL_i)``. After
+   ``rst_n``, ``P = 0``.
+4. The DEM tile switch, if due, is made (7.2).
+
+The rotation matrix ``R`` is formed from the snapshot ``q`` with nine products
+``mulsh(., ., 30)``, written xx, yy, zz, xy, xz, yz, wx, wy and wz below::
+
+    R00 = 2^30 - 2 (yy + zz)     R01 = 2 (xy - wz)           R02 = 2 (xz + wy)
+    R10 = 2 (xy + wz)            R11 = 2^30 - 2 (xx + zz)    R12 = 2 (yz - wx)
+    R20 = 2 (xz - wy)            R21 = 2 (yz + wx)           R22 = 2^30 - 2 (xx + yy)
+
+Each entry is formed exactly from the products and saturated once.
+
+6.2 Ray program
+---------------
+
+For each ray ``k`` from 0 to 32, with ``A`` = ALTITUDE:
+
+1. Look vector: ``v_0 = (LOOK_X0, LOOK_Y0, LOOK_Z0)`` and ``v_(k+1) = add(v_k,
+   (LOOK_DX, LOOK_DY, LOOK_DZ))``, per component.
+2. Rotation: ``u_i = sat32(sum over n of mulsh(R_in, v_n, 30))``.
+3. Vertical clamp: ``z = max(u_2, 2^29)``. A ray with ``u_2 < 2^29`` adds one
+   to the look clamp count (WAIT_COUNT bits 31:16).
+4. Reciprocal by four Newton steps in Q3.29: ``r = 3 * 2^29 - z``, then four
+   times ``e = sub(2^30, mulsh(z, r, 30))`` and ``r = mulsh(r, e, 29)``.
+5. Ray ratios: ``tx = mulsh(u_0, r, 29)``, ``ty = mulsh(u_1, r, 29)``.
+6. Height iterations: ``h = 0``, then three times: ground position (step 7),
+   post lookup (6.3) giving the new ``h``.
+7. Ground position: ``gx = add(P_x, mulsh(sub(A, h), tx, 30))`` and ``gy =
+   add(P_y, mulsh(sub(A, h), ty, 30))``.
+8. After the third lookup the ground position is formed once more with the
+   final ``h``.
+9. Nominal point: ``n_0 = add(P_x, NOM_X0)`` and ``n_(k+1) = add(n_k,
+   NOM_DX)``.
+10. Offsets: ``col_off = sat16(mulsh(sub(n_k, gx), INV_GSD_X, 27))`` and
+    ``line_off = sat16(mulsh(sub(P_y, gy), INV_GSD_Y, 27))``, where ``sat16``
+    clamps to -32768 to 32767. They are written as entry ``k`` of the table
+    half, in units of 1/32 pixel.
+
+A ray takes 44 products, so a line takes 1,461. The program interleaves rays to
+keep the three-stage multiplier busy and must finish within 2,000 cycles,
+which GEOM_CYCLES reports (cycles from the snapshot to the last table write).
+
+6.3 Post lookup
+---------------
+
+With the active tile's origin ``(ox, oy)`` (whole metres) and ``S`` =
+POST_SCALE:
+
+1. ``pu = mulsh(sub(gx, ox * 256), S, 24)`` and ``pv = mulsh(sub(gy, oy *
+   256), S, 24)``, in Q8.8 post spacings.
+2. Each is clamped to 0 to 62 * 256 + 255 (16,127), so that no lookup reaches
+   row or column 64. A ray with any clamp in its three lookups adds one to the
+   post clamp count.
+3. ``iu = pu >> 8``, ``fu = pu mod 256``, ``iv = pv >> 8``, ``fv = pv mod 256``.
+4. With posts ``p(r, c)``: ``top = 256 p(iv, iu) + fu (p(iv, iu+1) - p(iv,
+   iu))``, ``bot = 256 p(iv+1, iu) + fu (p(iv+1, iu+1) - p(iv+1, iu))`` and ``h =
+   floor((256 top + fv (bot - top)) / 256)``, all exact. ``h`` is the height in
+   Q24.8.
+
+Rows ``iv`` and ``iv + 1`` lie in different DEM banks, so a lookup reads both in
+one cycle, and a second time when ``iu`` and ``iu + 1`` lie in different words.
+
+7. DEM store
+============
+
+7.1 Banks
+---------
+
+Post row ``r`` of a tile goes to DEM bank ``r mod 2``, at word address ``512 *
+slot + 16 * (r / 2) + c / 4``, where ``slot`` (0 or 1) is the tile slot. The
+loader writes a tile into the free slot while the geometry reads the active
+one. Both share the single-port banks, so geometry reads have priority and
+the loader holds at least four words in a FIFO. ``dem_ready`` is registered
+from the FIFO fill level and from the slot state.
+
+7.2 Tile rules
+--------------
+
+A slot is free, loading, loaded or active. After ``rst_n`` both slots are free
+and no tile is active.
+
+- The first tile after ``rst_n`` becomes active as soon as it is loaded,
+  whatever its first line.
+- A later tile waits in its slot. At the snapshot of line ``j`` it becomes
+  active if its first line precedes or equals ``j``, and the old active slot is
+  freed. If it is not fully loaded by then, the program of line ``j`` waits
+  for it, and WAIT_COUNT bits 15:0 add one.
+- The program of a line also waits while no tile is active.
+- ``dem_ready`` is low while both slots are in use, during ``rst_n``, and
+  while the FIFO is nearly full. A tile must be complete before the program of
+  its first line starts, which is one line before that line is output, or the
+  line waits.
+
+8. Source coordinates and line window
+=====================================
+
+8.1 Per-pixel coordinates
+-------------------------
+
+For pixel ``p`` (0 to 2,047) of output line ``j``, with ``k = p / 64`` and ``f =
+p mod 64``, and ``L_k``, ``C_k`` the line and column offsets of entry ``k``::
+
+    line_off(p) = L_k + floor((L_(k+1) - L_k) f / 64)
+    col_off(p)  = C_k + floor((C_(k+1) - C_k) f / 64)
+    sl = (32 j + line_off(p)) mod 2^21            source line, Q16.5
+    sc = 32 p + col_off(p)                        source column, Q13.5
+
+The source row is ``R = sl >> 5`` (modulo 2^16) and the row phase ``sl mod
+32``. The source column is ``C = floor(sc / 32)`` and the column phase ``sc mod
+32``. Kernel row ``i`` (0 to 3) is row ``R - 1 + i``, and kernel column ``i`` is
+column ``C - 1 + i``.
+
+8.2 Line window
+---------------
+
+Each output line reads a window of six consecutive stored rows, from ``bottom
+= top - 5`` to ``top``. With ``lo`` the least and ``hi`` the greatest of the 33
+values ``(32 j + L_k) >> 5`` (modulo 2^16)::
+
+    top(j) = max(top(j - 1), min(hi + 2, lo - 1 + 5))
+
+with ``top(-1) = 5`` after ``rst_n`` and ``max`` and ``min`` taken modulo 2^16
+(2.2). The top never decreases, so a window never moves back onto rows that
+the input has since overwritten. Kernel rows below ``bottom`` or above ``top``
+are clamped to the nearest window row, and kernel columns outside 0 to 2,047
+to the nearest column. A pixel with any clamped row or column adds one to
+CLAMP_COUNT bits 15:0. Output flags are only the OR of the taps' flags, so the
+count is the record of a clamp.
+
+The line starts when input line ``top`` is complete. Input line ``n`` goes to
+bank ``n mod 4`` at word address ``512 * ((n / 4) mod 2) + w`` and overwrites
+line ``n - 8``. A word of input line ``n`` is written only while ``n - 8``
+precedes ``B``, where ``B`` is the bottom of the oldest output line whose reads
+are not all issued, or the bottom of the last started line when none is in
+progress (0 after ``rst_n``). Otherwise ``pix_in_ready`` is held low. Six rows in
+a window of eight slots leave two lines for writing ahead, so a window that
+advances by two rows between lines does not stall the input.
+
+8.3 Tap fetch
+-------------
+
+Kernel row ``i`` of a pixel at row ``R`` comes from bank ``(R - 1 + i) mod 4``,
+so each bank supplies exactly one kernel row. Four consecutive columns span at
+most two words, so each bank keeps a tagged window of two words at the tap
+network and reads only the words that the window lacks. When a bank needs two
+reads for one pixel (the first pixel of a line, a new row in that bank, or a
+jump of more than one word), ``coord_interp`` inserts one empty slot ahead of
+the pixel, which carries the first read. Every coordinate takes exactly five
+cycles from entering F1 to its taps being registered at the multipliers:
+
+===== ================================================================= ==================
+Stage Work                                                              Registers at
+===== ================================================================= ==================
+F1    row, word index, word offset, phases, clamps                      tap core
+F2    tag compare, per-bank read request, slot and word address         tap core
+F3    address and enables cross to the banks                            SRAM inputs
+F4    SRAM access, read data captured beside the pins                   bank pin edge
+F5    row rotation and column select into the 16 tap registers          tap core
+===== ================================================================= ==================
+
+The output buffer holds every pixel in flight, and ``coord_interp`` issues a
+coordinate only against a free slot, with at least 24 credits.
+
+9. Resampler
+============
+
+9.1 Coefficients
+----------------
+
+For phase ``m`` (0 to 31) let ``x = m / 32`` and ``a = -0.5``. The cubic
+convolution kernel is ``W(t) = (a + 2)|t|^3 - (a + 3)|t|^2 + 1`` for ``|t| <= 1``
+and ``a|t|^3 - 5a|t|^2 + 8a|t| - 4a`` for ``1 < |t| < 2``. The four weights of
+phase ``m`` are ``W(1 + x)``, ``W(x)``, ``W(1 - x)`` and ``W(2 - x)`` for kernel
+taps 0 to 3. Each is scaled by 256 and rounded to the nearest integer, ties away
+from zero. The residual ``256 - sum`` is then added to the largest weight
+(tap 1 when taps 1 and 2 are equal), so every phase sums to exactly 256. With
+independent rounding ten phases would sum to 255 or 257, and a flat field would
+come out in bands. Weights are signed 10-bit with 8 fraction bits.
+
+9.2 Passes
+----------
+
+With ``v`` the row phase weights, ``u`` the column phase weights and
+``d(i, n)`` the value of tap row ``i``, column ``n``::
+
+    col(n) = sum over i of v(i) d(i, n)               24 bits, exact
+    acc    = sum over n of u(n) col(n)                exact
+    value  = clamp(floor((acc + 2^15) / 2^16), 0, 4095)
+
+The vertical pass comes first, at full precision, and the result is rounded once
+to nearest with ties up. The output flags are the OR of the 16 taps' flags. The
+pass is pipelined in five stages.
+
+10. Clocks, resets and modes
+============================
+
+10.1 Clocks
+-----------
+
+The table lists the clocks by mode.
+
+=========== ======= ======= ======= ==========================
+Clock       Port    func    shift   Uncertainty setup / hold
+=========== ======= ======= ======= ==========================
+clk         clk     10 ns   40 ns   0.30 / 0.05 ns
+reg_clk     reg_clk 20 ns   40 ns   0.60 / 0.05 ns
+=========== ======= ======= ======= ==========================
+
+10.2 Crossing
+-------------
+
+Every crossing between the clocks is in ``reg_port``. A request level and an
+acknowledge level cross through two-flop synchronizers, with the address, the
+write data and the read data held in registers that are stable while the level
+that qualifies them is high. The reg_clk side captures an access into its
+holding registers, raises the request level, and waits for the acknowledge
+level. The core side performs the access once it sees the request, raises the
+acknowledge level, and lowers it once the request falls. A new request is raised
+only after the acknowledge level is seen low. Levels are used rather than toggles
+so that a reset of one side cannot leave a phantom request or acknowledge.
+
+10.3 Resets
+-----------
+
+``rst_n`` and ``reg_rst_n`` assert asynchronously and are released through a
+two-flop reset synchronizer in their own domain. Minimum lengths are 4 cycles
+of ``clk`` for ``rst_n`` and 4 cycles of ``reg_clk`` for ``reg_rst_n``.
+
+``rst_n`` alone clears the whole core: line store, windows and line numbers,
+the attitude state, the tiles, all registers (shadow and active) and every
+count. ``pix_in_ready``, ``att_ready`` and ``dem_ready`` are low and
+``pix_out_valid`` is low during the reset and until the logic behind them is
+ready. The core side acknowledges nothing while in reset. A register access cut by
+``rst_n`` is executed once after the release, on the reset state.
+
+``reg_rst_n`` alone clears the reg_clk side: ``reg_ack`` falls and the request
+level falls. A write cut by ``reg_rst_n`` may or may not have been executed, and
+the master repeats it after the release. The core is not affected.
+
+10.4 Modes
+----------
+
+The block has two modes: ``func`` (``scan_en = 0``, ``test_mode = 0``) and
+``shift`` (``scan_en = 1``, ``test_mode = 1``, both clocks at 25 MHz). It is full
+scan. Every flip-flop is a scan flip-flop, in eight chains stitched by location,
+seven on ``clk`` and one on ``reg_clk``, so that no chain crosses a clock.
+``test_mode`` routes the reset pins around the synchronizers and holds the SRAMs
+disabled. Clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
+``scan_en`` on the gate's test input.
