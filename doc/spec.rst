@@ -178,8 +178,9 @@ Type   Name       Payload words  Payload
 3      set        4              quaternion w, x, y, z that replaces the estimate
 ====== ========== ============== ================================================
 
-A header of any other type starts a record of unknown length: its words are
-discarded up to the next ``att_start`` and counted in FRAMING. A word with
+A header of any other type starts a record of unknown length: it is
+discarded at once, with its words up to the next ``att_start``, and counts
+once in FRAMING. A word with
 ``att_start`` inside a record ends that record, which is discarded and
 counted, and starts a new one. A word without ``att_start`` where a header is
 expected is discarded and counted. After ``rst_n`` words are discarded until
@@ -280,7 +281,9 @@ Address Name           Type  Format     Function
 ======= ============== ===== ========== ===============================================
 
 Every count saturates at its largest value. RW registers read back the shadow
-value.
+value. Every register is 0 after ``rst_n`` (ATT_W to ATT_Z included, until the
+first snapshot) except ID and SNAPSHOT_LINE. The wait of the first program
+after ``rst_n`` for its first tile counts in WAIT_COUNT bits 15:0.
 
 4.2 STATUS
 ----------
@@ -431,7 +434,8 @@ For each ray ``k`` from 0 to 32, with ``A`` = ALTITUDE:
 2. Rotation: ``u_i = sat32(sum over n of mulsh(R_in, v_n, 30))``.
 3. Vertical clamp: ``z = max(u_2, 2^29)``. A ray with ``u_2 < 2^29`` adds one
    to the look clamp count (WAIT_COUNT bits 31:16).
-4. Reciprocal by four Newton steps in Q3.29: ``r = 3 * 2^29 - z``, then four
+4. Reciprocal by four Newton steps in Q3.29 (the seed is good for ``z`` up to
+   1.2, which every look vector of norm 1.0 or less meets): ``r = 3 * 2^29 - z``, then four
    times ``e = sub(2^30, mulsh(z, r, 30))`` and ``r = mulsh(r, e, 29)``.
 5. Ray ratios: ``tx = mulsh(u_0, r, 29)``, ``ty = mulsh(u_1, r, 29)``.
 6. Height iterations: ``h = 0``, then three times: ground position (step 7),
@@ -541,11 +545,14 @@ count is the record of a clamp.
 The line starts when input line ``top`` is complete. Input line ``n`` goes to
 bank ``n mod 4`` at word address ``512 * ((n / 4) mod 2) + w`` and overwrites
 line ``n - 8``. A word of input line ``n`` is written only while ``n - 8``
-precedes ``B``, where ``B`` is the bottom of the oldest output line whose reads
-are not all issued, or the bottom of the last started line when none is in
-progress (0 after ``rst_n``). Otherwise ``pix_in_ready`` is held low. Six rows in
-a window of eight slots leave two lines for writing ahead, so a window that
-advances by two rows between lines does not stall the input.
+precedes ``B``. ``B`` is the bottom of the oldest output line whose window is
+known (its ray table is complete) and whose reads are not all issued, or the
+bottom of the last such line when none is outstanding (0 after ``rst_n``).
+Otherwise ``pix_in_ready`` is held low. A line's window releases the input as
+soon as its ray table is complete, so the input can always reach ``top + 2``
+of the next line and no advance of the window, however large, stops the block.
+Six rows in a window of eight slots leave two lines for writing ahead, so a
+window that advances by two rows between lines does not stall the input.
 
 8.3 Tap fetch
 -------------
