@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# model_check.py -- hand-computed checks of the reference model
+# ===========================================================================
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model.attitude import ONE, RATE, STAR, AttitudeRecord, rate_update, renormalize, star_update
+from model.coordinates import pixel_coordinate, window_top
+from model.geometry import Tile, post_lookup, reciprocal, rotation_matrix
+from model.numeric import mulsh, precedes_or_equals, sat32
+from model.ports import attitude_words, parse_attitude
+from model.resampler import coefficient_table, resample
+
+failures = []
+
+
+def check(name, got, expected):
+    if got != expected:
+        failures.append(f"{name}: got {got}, expected {expected}")
+
+
+# ---------------------------------------------------------------------------
+# Numeric helpers
+# ---------------------------------------------------------------------------
+
+check("mulsh floors", mulsh(-3, 1, 1), -2)
+check("mulsh saturates", mulsh(-(1 << 31), -(1 << 31), 30), (1 << 31) - 1)
+check("sat32 low", sat32(-(1 << 40)), -(1 << 31))
+check("line order wraps", precedes_or_equals(0xFFFF, 0x0000), True)
+check("line order half", precedes_or_equals(0x0000, 0x8000), False)
+try:
+    mulsh(1 << 31, 1, 0)
+    failures.append("mulsh accepted a 33-bit operand")
+except ValueError:
+    pass
+
+# ---------------------------------------------------------------------------
+# Coefficients
+# ---------------------------------------------------------------------------
+
+table = coefficient_table()
+for m, weights in enumerate(table):
+    check(f"phase {m} sum", sum(weights), 256)
+check("phase 0", table[0], (0, 256, 0, 0))
+check("phase 1, residual on tap 1", table[1], (-4, 256, 4, 0))
+check("phase 8", table[8], (-18, 222, 58, -6))
+check("phase 16, tie on tap 1", table[16], (-16, 144, 144, -16))
+check("phase 30, residual on tap 2", table[30], (0, 10, 253, -7))
+
+# Flat fields at every phase pair
+for value in (0, 2048, 4095):
+    for row_phase in range(32):
+        for column_phase in range(32):
+            taps = [[value] * 4 for _ in range(4)]
+            out = resample(taps, row_phase, column_phase)
+            if out != value:
+                check(f"flat {value} at phases {row_phase}, {column_phase}", out, value)
+                break
+
+# Flags are the OR of the taps, and the clamp keeps 12 bits
+taps = [[0x1000 | 4095, 4095, 4095, 4095], [4095] * 4, [4095] * 4, [4095, 4095, 4095, 0x8000 | 4095]]
+check("flags OR", resample(taps, 5, 7), 0x9000 | 4095)
+taps = [[0, 0, 0, 0], [0, 4095, 4095, 0], [0, 4095, 4095, 0], [0, 0, 0, 0]]
+check("overshoot clamp at phase 16", resample(taps, 16, 16), min(4095, (2 * 144 * 288 * 4095 + (1 << 15)) >> 16))
+
+# ---------------------------------------------------------------------------
+# Geometry
+# ---------------------------------------------------------------------------
+
+c45 = 759250125
+check("rotation 90 degrees about z", rotation_matrix((c45, 0, 0, c45)),
+      ((0, -ONE, 0), (ONE, 0, 0), (0, 0, ONE)))
+check("rotation identity", rotation_matrix((ONE, 0, 0, 0)), ((ONE, 0, 0), (0, ONE, 0), (0, 0, ONE)))
+check("reciprocal of 1.0", reciprocal(ONE), 1 << 29)
+check("reciprocal of 0.5", reciprocal(1 << 29), 1 << 30)
+check("reciprocal of 0.8 within 2 LSB", abs(reciprocal(858993459) - 671088640) <= 2, True)
+
+ramp = tuple(tuple(10 * r + c for c in range(64)) for r in range(64))
+tile = Tile(-100, 50, 0, ramp)
+# pu = 5.5 posts, pv = 2.25 posts at 10 m a post
+gx = (-100 * 256) + 55 * 256
+gy = (50 * 256) + 22 * 256 + 128
+check("bilinear lookup", post_lookup(gx, gy, tile, (1 << 24) // 10 + 1), (28 * 256, False))
+check("post clamp", post_lookup(-(1 << 30), gy, tile, 1 << 24)[1], True)
+
+# ---------------------------------------------------------------------------
+# Attitude filter
+# ---------------------------------------------------------------------------
+
+check("renormalize unit", renormalize((ONE, 0, 0, 0)), (ONE, 0, 0, 0))
+q, bias = rate_update((ONE, 0, 0, 0), (0, 0, 0), (1 << 21, 0, 0))
+check("rate record by hand", q, (ONE - 512, (1 << 20) - 1, 0, 0))
+measured = (ONE - 512, 1 << 20, 0, 0)
+plus = star_update((ONE, 0, 0, 0), (0, 0, 0), measured, 1 << 29, 1 << 28)
+minus = star_update((ONE, 0, 0, 0), (0, 0, 0), tuple(-v for v in measured), 1 << 29, 1 << 28)
+check("star sign", plus, minus)
+check("star bias step", plus[1], (-(1 << 18), 0, 0))
+
+words = [(0, 0x1234)] + attitude_words(AttitudeRecord(RATE, 7, (1, 2, 3)))
+words += [(1, 0x50000007), (0, 9), (1, (STAR << 28) | 7), (0, 1), (0, 5)]
+words += attitude_words(AttitudeRecord(RATE, 8, (4, 5, 6)))
+parsed = parse_attitude(words)
+check("attitude records", [r.tag for r in parsed.records], [7, 8])
+check("attitude framing", parsed.framing_errors, 2)
+
+# ---------------------------------------------------------------------------
+# Coordinates and window
+# ---------------------------------------------------------------------------
+
+coordinate = pixel_coordinate(3, (16,) * 33, (-40,) * 33, 0)
+check("row and phase", (coordinate.row, coordinate.row_phase), (3, 16))
+check("column and phase", (coordinate.column, coordinate.column_phase), (-2, 24))
+coordinate = pixel_coordinate(0, (0,) * 32 + (64,), (0,) * 33, 2047)
+check("interpolated offset", coordinate.source_line, 63)
+check("window at reset", window_top(5, 0, (0,) * 33), 5)
+check("window from the lowest row", window_top(5, 10, (-96,) + (0,) * 31 + (96,)), 11)
+
+if failures:
+    for failure in failures:
+        print("FAIL", failure)
+    sys.exit(1)
+print("model checks passed")
