@@ -2,9 +2,9 @@
 .. spec.rst -- Monoceros-GC block specification
 .. ===========================================================================
 
-==============================
+================================
 Monoceros-GC block specification
-==============================
+================================
 
 1. Design
 =========
@@ -28,9 +28,9 @@ are asynchronous.
 
 The units below are each one module in its own file.
 
-============== ================================================================ ==========
+============== ================================================================ ============
 Unit           Function                                                         Clock
-============== ================================================================ ==========
+============== ================================================================ ============
 line_store     input framing, write FIFO, four line banks, line bookkeeping     clk
 coord_interp   ray table, per-pixel source coordinates, line window, issue      clk
 tap_fetch      bank requests, word tags, two-word window per bank               clk
@@ -40,8 +40,8 @@ pix_out        output buffer, word packing, line start, block mark              
 geometry       sequenced program on one shared multiplier, ray table writes     clk
 dem_store      tile loader, two DEM banks, bilinear post fetch                  clk
 att_filter     record parser, propagation, correction, renormalization          clk
-reg_port       handshake front end, crossing, configuration and status         reg_clk, clk
-============== ================================================================ ==========
+reg_port       handshake front end, crossing, configuration and status          reg_clk, clk
+============== ================================================================ ============
 
 SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
 wrappers ``sram_1024x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
@@ -93,7 +93,13 @@ the model and the RTL agree bit for bit. A sum of three terms is formed
 exactly and saturated once.
 
 Comparisons of line numbers and tags are modulo 2^16: ``a`` precedes or equals
-``b`` when ``(b - a) mod 2^16 < 2^15``.
+``b`` when ``(b - a) mod 2^16 < 2^15``, and ``a`` precedes ``b`` when it precedes
+or equals ``b`` and is not equal to it. ``max`` and ``min`` of line numbers
+follow the same order.
+
+Within one cycle a snapshot acts first: a register write, a COMMIT or an
+attitude header that is accepted in the cycle of the snapshot of line ``S``
+is treated as arriving after that snapshot.
 
 3. Interfaces
 =============
@@ -280,7 +286,10 @@ Address Name           Type  Format     Function
 0x3F    BIAS_Z         RO    Q2.30      gyro bias after the last applied record, z
 ======= ============== ===== ========== ===============================================
 
-Every count saturates at its largest value. RW registers read back the shadow
+Every count saturates at its largest value, and the two fields of
+LINE_COUNT wrap modulo 2^16 as line numbers do. The counts are cleared by
+``rst_n`` only. Note that with zero column offsets pixels 0, 2,046 and 2,047
+clamp a column in every line. RW registers read back the shadow
 value. Every register is 0 after ``rst_n`` (ATT_W to ATT_Z included, until the
 first snapshot) except ID and SNAPSHOT_LINE. The wait of the first program
 after ``rst_n`` for its first tile counts in WAIT_COUNT bits 15:0.
@@ -369,7 +378,8 @@ renormalization.
 ``n = sat32(w*w + x*x + y*y + z*z)`` with each square ``mulsh(., ., 30)``,
 ``s = sat32(floor((3 * 2^30 - n) / 2))`` formed at full width, and then
 ``q_i = mulsh(q_i, s, 30)``. This is the first-order form of ``q / |q|``.
-Legal gains (0 to 1.0) keep ``n`` below 2^31.
+Gains from 0 to 1.0 keep ``n`` within range, with ``n`` saturating only at a
+gain of exactly 1.0 on an error of 90 degrees.
 
 5.5 Record timing
 -----------------
@@ -501,6 +511,8 @@ and no tile is active.
   freed. If it is not fully loaded by then, the program of line ``j`` waits
   for it, and WAIT_COUNT bits 15:0 add one.
 - The program of a line also waits while no tile is active.
+- A tile whose header is accepted after the snapshot of its first line
+  becomes active at the next snapshot.
 - ``dem_ready`` is low while both slots are in use, during ``rst_n``, and
   while the FIFO is nearly full. A tile must be complete before the program of
   its first line starts, which is one line before that line is output, or the
@@ -529,8 +541,8 @@ column ``C - 1 + i``.
 ---------------
 
 Each output line reads a window of six consecutive stored rows, from ``bottom
-= top - 5`` to ``top``. With ``lo`` the least and ``hi`` the greatest of the 33
-values ``(32 j + L_k) >> 5`` (modulo 2^16)::
+= top - 5`` to ``top``. With ``lo = j + floor(min_k L_k / 32)`` and ``hi = j + floor(max_k L_k / 32)``
+(modulo 2^16), the least and greatest source rows of the 33 rays::
 
     top(j) = max(top(j - 1), min(hi + 2, lo - 1 + 5))
 
@@ -542,7 +554,11 @@ to the nearest column. A pixel with any clamped row or column adds one to
 CLAMP_COUNT bits 15:0. Output flags are only the OR of the taps' flags, so the
 count is the record of a clamp.
 
-The line starts when input line ``top`` is complete. Input line ``n`` goes to
+The line starts when input line ``top`` is complete. A kernel row that is
+clamped reads the bank of the row it is clamped to, never the bank of the
+row it names, because that bank may hold a newer line in mid-write. Reads
+of a line bank have priority over writes, which wait in the input FIFO of at
+least four words. Input line ``n`` goes to
 bank ``n mod 4`` at word address ``512 * ((n / 4) mod 2) + w`` and overwrites
 line ``n - 8``. A word of input line ``n`` is written only while ``n - 8``
 precedes ``B``. ``B`` is the bottom of the oldest output line whose window is
@@ -557,8 +573,9 @@ window that advances by two rows between lines does not stall the input.
 8.3 Tap fetch
 -------------
 
-Kernel row ``i`` of a pixel at row ``R`` comes from bank ``(R - 1 + i) mod 4``,
-so each bank supplies exactly one kernel row. Four consecutive columns span at
+Kernel row ``i`` of a pixel at row ``R`` comes from bank ``(R' - 1 + i) mod
+4``, where ``R' - 1 + i`` is the row after the window clamp, so each bank
+supplies at most one distinct row. Four consecutive columns span at
 most two words, so each bank keeps a tagged window of two words at the tap
 network and reads only the words that the window lacks. When a bank needs two
 reads for one pixel (the first pixel of a line, a new row in that bank, or a
@@ -577,7 +594,12 @@ F5    row rotation and column select into the 16 tap registers          tap core
 ===== ================================================================= ==================
 
 The output buffer holds every pixel in flight, and ``coord_interp`` issues a
-coordinate only against a free slot, with at least 24 credits.
+coordinate only against a free slot, with at least 24 credits. A line takes
+2,048 issue cycles, one empty slot at its start and one for each change of
+row in a bank or jump of more than one word. It therefore completes within
+2,500 cycles when adjacent rays' column offsets differ by less than 64 pixels
+and a line crosses fewer than 100 source rows, which covers every geometry the
+instrument produces.
 
 9. Resampler
 ============
@@ -641,19 +663,27 @@ so that a reset of one side cannot leave a phantom request or acknowledge.
 -----------
 
 ``rst_n`` and ``reg_rst_n`` assert asynchronously and are released through a
-two-flop reset synchronizer in their own domain. Minimum lengths are 4 cycles
-of ``clk`` for ``rst_n`` and 4 cycles of ``reg_clk`` for ``reg_rst_n``.
+two-flop reset synchronizer in their own domain. Minimum lengths are 8 cycles
+of ``clk`` for ``rst_n`` and 4 cycles of ``reg_clk`` for ``reg_rst_n``. The core
+reset must last long enough for the reg_clk side to see it through its
+synchronizer (two ``reg_clk`` cycles and one of margin), so that a register
+transfer in flight is requested again after the release.
 
 ``rst_n`` alone clears the whole core: line store, windows and line numbers,
 the attitude state, the tiles, all registers (shadow and active) and every
 count. ``pix_in_ready``, ``att_ready`` and ``dem_ready`` are low and
 ``pix_out_valid`` is low during the reset and until the logic behind them is
-ready. The core side acknowledges nothing while in reset. A register access cut by
-``rst_n`` is executed once after the release, on the reset state.
+ready. The core side acknowledges nothing while in reset. A register access in flight
+when ``rst_n`` asserts completes exactly once. If the core had executed it
+before the reset, the reset clears its effect and the acknowledge follows.
+Otherwise it is executed after the release, on the reset state. Software
+therefore writes its configuration again after a core reset, and checks
+``commit_pending`` before it repeats a COMMIT.
 
 ``reg_rst_n`` alone clears the reg_clk side: ``reg_ack`` falls and the request
 level falls. A write cut by ``reg_rst_n`` may or may not have been executed, and
-the master repeats it after the release. The core is not affected.
+the master repeats it after the release, reading ``commit_pending`` and
+APPLIED_LINE first when the write was a COMMIT. The core is not affected.
 
 10.4 Modes
 ----------

@@ -1,0 +1,359 @@
+.. ===========================================================================
+.. design_review.rst -- review findings, fixes and covering tests
+.. ===========================================================================
+
+==========================
+Monoceros-GC design review
+==========================
+
+1. Scope
+========
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. The specification was then reviewed twice
+in the same way. Each finding below gives the failing case, its severity, the
+fix or the reason for none, and the run that covers it. Severity is serious
+where the block hangs, misses a requirement or gives output that differs from
+the model, moderate where a legal sequence gives an outcome that a master or
+testbench cannot predict, and minor otherwise. No testbench or layout run has
+been recorded yet, so every covering run is marked planned.
+
+2. Review of the plan
+=====================
+
+The findings of the plan review are listed below. Their fixes are part of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Toggle handshake with one side reset. After one write both toggles are
+       1, and ``rst_n`` alone clears the core toggle, so after the release the
+       core repeats the write and the next access is acknowledged early or
+       held.
+     - serious
+     - Request and acknowledge levels, a new request only after the
+       acknowledge is seen low, holding registers without reset, an access
+       cut by ``rst_n`` executed once after the release, no acknowledge while
+       the core is in reset.
+     - reset_core, reset_reg and reset_both (each reset in every cycle of a
+       transfer, and an access in the first cycle after it), planned
+   * - R2
+     - Span of eight source rows. Rays 0 and 32 at source lines 1000.3 and
+       1005.2 need rows 999 to 1007, and line 1007 overwrites the slot of
+       999. Protecting the waiting line deadlocks, and protecting only the
+       running line makes the output depend on input timing.
+     - serious
+     - One window per output line from its ray table, the line starts when
+       the window top is complete, input held only before it overwrites the
+       window bottom, rows clamped into the window in RTL and model and
+       counted.
+     - edges (spans of eight and more rows), planned
+   * - R3
+     - Tile switch. A tile for line 1000 sent during line 999 needs 1,025
+       cycles against a 500-cycle allowance. Keeping the old tile makes the
+       switch line depend on port timing. After ``rst_n`` no tile is active,
+       so a wait for a future first line never ends. A lookup at post row 63
+       reads row 64, which is row 0 of the other tile.
+     - serious
+     - The first line is binding and the geometry waits, counted. The first
+       tile after ``rst_n`` is active once loaded. Post coordinates are
+       clamped to 0 to 62 + 255/256 and counted.
+     - tiles (a late tile, a first tile after reset, rays at tile edges) and
+       workload (a tile switch), planned
+   * - R4
+     - Record timing. A rate record tagged n applied on arrival before the
+       snapshot of line n - 1 changes line n - 1. A star record tagged j just
+       before its snapshot delays the geometry by about 1,340 cycles with a
+       bit-serial multiplier, so the line exceeds 2,500 cycles.
+     - serious
+     - A record tagged t waits at the port until the snapshot of line t - 1,
+       and the snapshot of line t waits for the filter. A 32 x 8 multiplier
+       finishes a star and a rate record of one tag in about 280 cycles. Tags
+       are 16 bits, compared modulo 2^16. A late record goes to the next line
+       and is counted.
+     - workload (star and rate records of one tag) and attitude (records far
+       ahead, late records), planned
+   * - R5
+     - Coefficient sums. Rounding each weight alone leaves phases 1, 2, 6, 7,
+       10, 22, 25, 26, 30 and 31 at 255 or 257, so a flat 4095 field comes
+       out as 4063 in bands.
+     - serious
+     - The rounding residual is added to the largest weight, so every phase
+       sums to 256, asserted in the model.
+     - flat (fields of 0, 2048 and 4095 at all 32 phases in both passes),
+       planned
+   * - R6
+     - Register landing line. Two gain writes land 12 to 16 core cycles
+       apart, so a star record can use the new attitude gain with the old
+       bias gain, and multi-word settings tear across a geometry start.
+     - serious
+     - Shadow registers and a COMMIT that names the output line, copied at
+       that line's snapshot, with APPLIED_LINE in status.
+     - registers (a commit in mid-traffic, the lines around it checked
+       against the model), planned
+   * - R7
+     - DEM bank sharing. A tile loaded at one word per clock during a
+       2,000-cycle program meets about 64 of its 124 lookup cycles in the
+       same bank, and a registered ``dem_ready`` cannot fall in the colliding
+       cycle.
+     - serious
+     - Geometry reads first, a loader FIFO of at least four words,
+       ``dem_ready`` registered from its fill level.
+     - workload (a full-rate tile load during the geometry), planned
+   * - R8
+     - Two reads in one bank. The first pixel of a line at column 100.3
+       needs words 24 and 25 of every bank, so the taps register after six
+       cycles with F1 stalled, and again at every change of source row.
+     - serious
+     - The interpolator compares a copy of the window tags one pixel ahead
+       and inserts an empty slot that carries the first read, so every
+       coordinate takes exactly five cycles from F1.
+     - tap-fetch latency assertion in the RTL, in every run (planned)
+   * - R9
+     - Cell area. About 8,000 scan flops of 63.5 um2 take 0.51 mm2, and with
+       24,000 other cells of about 10.5 um2 the cells take about 0.76 mm2,
+       which gives about 47% over the L-shaped core at a 2,620 um first cut
+       against the 46% target.
+     - serious
+     - A 2,680 um first cut, with the macros moving with the outline while
+       the street, gaps and pin channel keep their sizes, and the outline
+       reset after the first synthesis.
+     - utilization check of the placed design (planned)
+   * - M1
+     - F4 margin. 10.0 - 0.30 - 7.76 - 0.34 leaves about 1.6 ns, and 64
+       capture flops are 1,075 um wide against a 784 um pin edge.
+     - minor
+     - Capture flops in two rows along each bank's pin edge.
+     - sign-off timing, path group bank_to_tap (planned)
+   * - M2
+     - SRAM address hold of 0.85 ns at the slow corner.
+     - minor
+     - Hold buffering on the SRAM inputs.
+     - sign-off hold timing at both corners (planned)
+   * - M3
+     - Ready and acknowledge paths through logic miss a 4.5 to 5.0 ns budget
+       after the clock insertion delay to the far arm.
+     - minor
+     - Ready and acknowledge outputs straight from flops at their pins.
+     - sign-off port budgets (planned)
+   * - M4
+     - Output credits below 24 pixels cap the pixel rate.
+     - minor
+     - At least 24 credits.
+     - workload, backpressure (planned)
+   * - M5
+     - A line interval measured with slow input mistakes an along-track
+       scale above 1 for a slow block.
+     - minor
+     - line_cycles_max is the interval between output line starts with
+       input offered as fast as it is accepted.
+     - workload (planned)
+   * - M6
+     - Line tags and first lines wrap after 65,536 lines.
+     - minor
+     - Modular comparisons, and ``rst_n`` alone restarts line numbering.
+     - attitude and reset_core (planned). No planned run reaches the wrap
+       of the line number itself.
+   * - M7
+     - Large gains on a large error push the squared norm past the Q2.30
+       range.
+     - minor
+     - Saturating products and a stated legal gain range. See S12.
+     - attitude (planned)
+
+3. Second review
+================
+
+The second review worked cases through the first specification. The current
+specification settles each case as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A source window that moves back reads rows that the input has since
+       overwritten.
+     - serious
+     - The window top never decreases (specification, section 8.2).
+     - edges (planned)
+   * - V2
+     - A two-line advance of the window with seven rows takes at least 2,556
+       cycles.
+     - serious
+     - A six-row window leaves two lines for writing ahead (specification,
+       section 8.2).
+     - edges (planned)
+   * - V3
+     - A star quaternion of opposite sign drives the filter away from the
+       measurement.
+     - serious
+     - The error quaternion is negated when its scalar part is negative
+       (specification, section 5.3).
+     - attitude (planned)
+   * - V4
+     - A core reset in mid-record loses the framing of the DEM and attitude
+       ports.
+     - serious
+     - ``att_start`` and ``dem_start`` markers, and words discarded until
+       the first marker (specification, sections 3.3 and 3.4).
+     - reset_core (planned)
+   * - V5
+     - Writes after a pending commit tear the committed set.
+     - serious
+     - Configuration and COMMIT writes are ignored while a commit is pending,
+       with a sticky flag (specification, section 4.3).
+     - registers (planned)
+
+4. Review of the specification
+==============================
+
+The findings below were found in the review of the specification. The
+hold-off of S1 was changed in the specification while the review ran, and the
+other fixes are proposed and not yet in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Covered by
+   * - S1
+     - Hold-off deadlock. Between lines the hold-off used the bottom of the
+       last started line, so the input could reach at most that line's top + 2.
+       A line whose top is 3 or more rows higher never started. After
+       ``rst_n`` a uniform offset of +6 lines gives top(0) = 8 while only
+       lines 0 to 7 could be written.
+     - serious
+     - Settled. The hold-off now uses the bottom of the oldest line whose ray
+       table is complete and whose reads are not all issued (specification,
+       section 8.2).
+     - edges (line 0 six lines ahead, a jump of three rows), planned
+   * - S2
+     - Clamped rows against the bank rule. With a window of 99 to 104, a
+       pixel at row 104 needs rows 105 and 106, clamped to 104. The fixed
+       bank rule reads them from banks 1 and 2, whose slots may hold lines
+       105 and 106 in mid-write.
+     - serious
+     - A kernel row reads the bank of its clamped row, so one bank can feed
+       several kernel rows through a full 4-to-1 row select.
+     - edges (rows clamped at the top and bottom), planned
+   * - S3
+     - Repeated acknowledge after ``rst_n`` alone. The core leaves reset
+       while the request of an acknowledged access is still high at its
+       synchronizer, executes it again and raises the acknowledge. The
+       reg_clk side saw the acknowledge low during the reset, has finished,
+       and can take the repeated acknowledge for the master's next access.
+     - serious
+     - A transfer bit held with the request and echoed with the
+       acknowledge, so the reg_clk side takes only a matching acknowledge.
+     - reset_core (``rst_n`` released in each cycle around the fall of
+       ``reg_req``, the next access at minimum spacing), planned
+   * - S4
+     - COMMIT cut by ``rst_n`` runs on the reset state. The zero shadow set
+       is left pending, so the configuration written after the reset is
+       dropped until the commit line.
+     - moderate
+     - A COMMIT cut by ``rst_n`` is acknowledged without effect.
+     - reset_core (planned)
+   * - S5
+     - COMMIT repeated after ``reg_rst_n``. If the first copy ran and was
+       applied before the repeat, the repeat applies again at the next
+       snapshot and restarts the position from POS_X and POS_Y one line late.
+     - moderate
+     - The master reads ``commit_pending`` and APPLIED_LINE before it repeats
+       a cut COMMIT.
+     - reset_reg (planned)
+   * - S6
+     - Order within one cycle. A header tagged j accepted in the cycle of the
+       snapshot of line j is not late by the rule of section 5.5, yet that
+       snapshot did not include it. COMMIT and configuration writes in a
+       snapshot cycle have no stated order.
+     - moderate
+     - The snapshot acts before any port event of the same cycle.
+     - attitude and registers (planned)
+   * - S7
+     - Late tile header. A tile whose header is accepted after the snapshot
+       of its first line is used from the next line without any count.
+     - moderate
+     - State that outcome and count the late tile.
+     - tiles (planned)
+   * - S8
+     - Pixel framing never realigns. An input line of 511 words shifts every
+       later line by one word until ``rst_n``, with two framing errors per
+       line.
+     - moderate
+     - A word with ``pix_in_sol`` restarts the count as word 0 of the next
+       line, counted.
+     - none planned
+   * - S9
+     - Least and greatest row at the wrap. At line 65535 with offsets of +32
+       and -32 the values are 0 and 65534, and numeric order gives a
+       different top from modular order.
+     - minor
+     - ``lo`` and ``hi`` are taken in the modular order of section 2.2.
+     - edges (planned), with a line number near the wrap
+   * - S10
+     - Strict order undefined. Only "precedes or equals" is defined, and a
+       non-strict reading of the hold-off lets line B + 8 overwrite row B.
+     - minor
+     - Define "precedes" as precedes or equals and not equal.
+     - backpressure (planned)
+   * - S11
+     - Reciprocal range. A vertical component of 1.5 gives a reciprocal of 0
+       and one of 1.9 gives -4.0, since only the lower clamp exists.
+     - minor
+     - Limit look vectors to unit length, or clamp z to at most 2^30 and
+       count it as a look clamp.
+     - edges (planned)
+   * - S12
+     - Norm range. With q = (1, 0, 0, 0), m = (0, 1, 0, 0) and GAIN_ATT = 1.0,
+       n reaches 2^31 and saturates, against the stated bound.
+     - minor
+     - A gain range below 1.0, or a statement that n saturates there.
+     - attitude (planned)
+   * - S13
+     - Clamp count filled by the edges. With zero offsets, pixels 0, 2046 and
+       2047 clamp a column in every line, so CLAMP_COUNT saturates after
+       21,845 lines. Counts and ``write_dropped`` clear only by ``rst_n``.
+     - minor
+     - Count row clamps apart from edge columns, and add a way to clear the
+       counts and the flag.
+     - edges and registers (planned)
+   * - S14
+     - Reset values left open. ATT_W may read 0 or 2^30 before the first
+       snapshot, APPLIED_LINE 0 is also a real line, and LINE_COUNT may
+       saturate or wrap.
+     - minor
+     - A reset column in the register map and a stated LINE_COUNT rule.
+     - registers (planned)
+   * - S15
+     - Line bank priority unstated. A write that takes a bank in the cycle a
+       tap read needs it makes that fetch six cycles.
+     - minor
+     - Tap reads first, writes through a FIFO, as for the DEM banks.
+     - tap-fetch latency assertion in the RTL (planned)
+   * - S16
+     - Line length not bounded. Every bank row change and column jump costs
+       a cycle, and column offsets of rays 384 pixels apart make every pixel
+       of a segment a jump.
+     - minor
+     - State the geometry range within which a line completes in 2,500
+       cycles.
+     - workload (planned)

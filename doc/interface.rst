@@ -1,0 +1,551 @@
+.. ===========================================================================
+.. interface.rst -- Monoceros-GC ports, registers and ordering
+.. ===========================================================================
+
+==================================
+Monoceros-GC interface description
+==================================
+
+1. Design
+=========
+
+Monoceros-GC is seen from outside as a block with four streaming ports on the
+core clock ``clk`` (100 MHz) and one register port on ``reg_clk`` (50 MHz).
+The two clocks are asynchronous. Input lines of 2,048 pixels enter on the
+pixel input, attitude records and DEM tiles enter on their own ports, and
+corrected lines of 2,048 pixels leave on the pixel output at one pixel per
+clock. The register port sets the geometry and the filter gains and reads
+status and counts.
+
+This document gives what a testbench or an integrator observes at the pins.
+The arithmetic behind the output values is defined in the Monoceros-GC block
+specification, sections 5 to 9, and is not repeated here.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The table lists every port of ``monoceros_gc``. Directions are seen from the
+block. The budget is the external delay reserved outside the block, from the
+clock edge to an input pin or from an output pin to the next edge, in both
+the ``func`` and ``shift`` modes. Minimum external delays are 0 ns. Every
+input is driven by an sg13g2_buf_4 and every output drives 10 fF.
+
+================ ===== ====== ========= ======== ==========================================
+Port             Dir   Width  Clock     Budget   Function
+================ ===== ====== ========= ======== ==========================================
+clk              in    1                         core clock
+rst_n            in    1      async              core reset, active low
+reg_clk          in    1                         register-port clock
+reg_rst_n        in    1      async              register-port reset, active low
+pix_in_valid     in    1      clk       5.0 ns   input word valid
+pix_in_ready     out   1      clk       5.0 ns   input word accepted when both are high
+pix_in_data      in    64     clk       5.0 ns   four input pixels
+pix_in_sol       in    1      clk       5.0 ns   word 0 of an input line
+pix_out_valid    out   1      clk       3.5 ns   output word valid
+pix_out_ready    in    1      clk       5.0 ns   output word taken when both are high
+pix_out_data     out   64     clk       3.5 ns   four output pixels
+pix_out_sol      out   1      clk       3.5 ns   word 0 of an output line
+pix_out_block    out   1      clk       3.5 ns   word 0 of an output line j with j mod 16 = 0
+att_valid        in    1      clk       4.5 ns   attitude word valid
+att_ready        out   1      clk       4.5 ns   attitude word accepted when both are high
+att_data         in    32     clk       4.5 ns   attitude record word
+att_start        in    1      clk       4.5 ns   header word of a record
+dem_valid        in    1      clk       4.5 ns   DEM word valid
+dem_ready        out   1      clk       4.5 ns   DEM word accepted when both are high
+dem_data         in    64     clk       4.5 ns   DEM tile word
+dem_start        in    1      clk       4.5 ns   header word of a tile
+reg_req          in    1      reg_clk   9.0 ns   request level
+reg_ack          out   1      reg_clk   9.0 ns   acknowledge level
+reg_write        in    1      reg_clk   9.0 ns   1 for a write, 0 for a read
+reg_addr         in    8      reg_clk   9.0 ns   register address
+reg_wdata        in    32     reg_clk   9.0 ns   write data
+reg_rdata        out   32     reg_clk   9.0 ns   read data, valid while reg_ack is high
+test_mode        in    1      static             1 in scan test, 0 in function
+scan_en          in    1      static             1 during scan shift, 0 in function
+scan_in          in    8      see 3.3   10.0 ns  scan chain inputs, shift mode only
+scan_out         out   8      see 3.3   10.0 ns  scan chain outputs, shift mode only
+================ ===== ====== ========= ======== ==========================================
+
+2.2 Timing margins
+------------------
+
+The time left inside the block for each interface is the clock period less
+the budget and the setup uncertainty of that clock. The table gives it in the
+``func`` mode, and for the scan pins in the ``shift`` mode. It includes the
+clock insertion delay to the port flip-flops, so every ready and acknowledge
+output comes straight from a flip-flop placed at its pin.
+
+=================== ======== ======== ============= ===========
+Interface           Period   Budget   Uncertainty   Inside
+=================== ======== ======== ============= ===========
+pixel input         10 ns    5.0 ns   0.30 ns       4.70 ns
+pix_out_ready       10 ns    5.0 ns   0.30 ns       4.70 ns
+pixel output        10 ns    3.5 ns   0.30 ns       6.20 ns
+attitude, DEM       10 ns    4.5 ns   0.30 ns       5.20 ns
+register port       20 ns    9.0 ns   0.60 ns       10.40 ns
+scan, clk chains    40 ns    10.0 ns  0.30 ns       29.70 ns
+scan, reg_clk chain 40 ns    10.0 ns  0.60 ns       29.40 ns
+=================== ======== ======== ============= ===========
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The two clocks are listed below with their periods in each mode. They have no
+phase relation, and every crossing between them lies inside the register
+port.
+
+=========== ======= ======= ================= ===============
+Clock       func    shift   Setup uncertainty Hold uncertainty
+=========== ======= ======= ================= ===============
+clk         10 ns   40 ns   0.30 ns           0.05 ns
+reg_clk     20 ns   40 ns   0.60 ns           0.05 ns
+=========== ======= ======= ================= ===============
+
+3.2 Resets
+----------
+
+Both resets assert asynchronously and are released inside the block through a
+two-flop synchronizer in their own clock domain, so the logic leaves reset two
+edges of its clock after the pin rises. The minimum lengths and the effect of
+each reset alone are listed below.
+
+=========== ================== ==========================================================
+Reset       Minimum length     Clears
+=========== ================== ==========================================================
+rst_n       4 clk cycles       line store, line numbers, window, attitude state, both
+                               DEM slots, every register (shadow and active), every count
+reg_rst_n   4 reg_clk cycles   register-port front end in the reg_clk domain only
+=========== ================== ==========================================================
+
+While ``rst_n`` is low, and until the logic behind each port is ready again,
+``pix_in_ready``, ``att_ready`` and ``dem_ready`` are low, ``pix_out_valid`` is
+low and the core acknowledges no register access. ``reg_rst_n`` alone leaves
+every core port, the line numbering and every register untouched. While
+``reg_rst_n`` is low ``reg_ack`` is low and ``reg_req`` is not sampled. Section
+10 gives the outcome of each reset on a transfer in flight.
+
+3.3 Modes
+---------
+
+The block has two modes, set by two static pins. Both clocks run at 25 MHz in
+``shift``.
+
+======== ========= =========== ======================================================
+Mode     scan_en   test_mode   Behaviour
+======== ========= =========== ======================================================
+func     0         0           normal operation
+shift    1         1           eight scan chains shift, SRAMs disabled, reset pins
+                               bypass their synchronizers
+======== ========= =========== ======================================================
+
+Every flip-flop is on one of the eight chains. Seven chains are clocked by
+``clk`` and one by ``reg_clk``, so no chain crosses between the clocks.
+
+4. Streaming handshake
+======================
+
+The four streaming ports follow one rule. A word moves in every cycle in which
+valid and ready are both high at a rising edge of ``clk``. The source raises
+valid without waiting for ready and holds the word and its valid until the
+word moves, and the block does the same on the pixel output. The block drives
+``pix_in_ready``, ``att_ready`` and ``dem_ready`` from flip-flops, so none of
+them depends on an input in the same cycle. Ready may fall in any cycle, including the cycle after a word
+has moved, and a source must not assume that a ready seen high will still be
+high after the next edge. The start markers (``pix_in_sol``, ``att_start``,
+``dem_start``, ``pix_out_sol``, ``pix_out_block``) belong to the word that
+they accompany and are valid only with it.
+
+5. Pixel input
+==============
+
+5.1 Word format
+---------------
+
+A pixel is 16 bits and a word carries four adjacent pixels. Pixel ``4w + i`` of
+a line lies in word ``w`` as shown below.
+
+==================== =====================================
+Bits                 Field
+==================== =====================================
+16i + 11 to 16i      value of pixel 4w + i, 12 bits unsigned
+16i + 15 to 16i + 12 flags of pixel 4w + i, 4 bits
+==================== =====================================
+
+A line is 512 words. ``pix_in_sol`` is high with word 0 of every line and
+with no other word.
+
+5.2 Framing
+-----------
+
+After ``rst_n`` the block discards words until the first word with
+``pix_in_sol``, which becomes word 0 of input line 0. From then on it counts
+words 0 to 511 and advances the line number after word 511. A word with
+``pix_in_sol`` at a count other than 0, or a word 0 without it, is stored at
+its counted place and adds one to FRAMING bits 7:0. The count is not
+realigned by the marker.
+
+5.3 Acceptance
+--------------
+
+The block accepts up to one word per cycle. ``pix_in_ready`` falls for two
+reasons. The write FIFO can fill while the line bank of the current line is
+busy with reads, which costs a few cycles in a line. The line store also
+holds off the first word of input line ``n`` until line ``n - 8`` lies below
+the window of the oldest output line whose ray table is complete and whose
+reads are not all issued. When no such line is outstanding, the window of the
+last such line counts, and after ``rst_n`` the bottom is line 0. The input can
+therefore always reach two lines above the top of the next window, however far
+the window advances. Input line numbers, like every line number, wrap modulo
+2^16.
+
+6. Pixel output
+===============
+
+Output words have the format of section 5.1, with the flags of a pixel equal
+to the OR of the flags of its sixteen source taps. ``pix_out_sol`` is high
+with word 0 of every output line, and ``pix_out_block`` is high with word 0 of
+output line ``j`` when ``j mod 16 = 0``. Output lines are numbered from 0 after
+``rst_n`` and wrap modulo 2^16.
+
+The block produces one pixel per clock, so ``pix_out_valid`` is high for about
+one cycle in four during a line. A line costs 2,048 cycles of coordinate issue
+and one empty cycle more for its first pixel, for each change of source row in
+a line bank and for each column jump of more than one word. An output line
+starts when its ray table is written and the top row of its window has been
+received. In the sustained workload the interval between two ``pix_out_sol``
+words never exceeds 2,500 cycles.
+
+``pix_out_ready`` may be held low for any time. The block then stops issuing
+coordinates once its output buffer of at least 24 pixels is committed, and no
+word is lost or reordered. Back-pressure slows the line, so it shows in the
+line interval.
+
+7. Attitude port
+================
+
+7.1 Record format
+-----------------
+
+A record is one header word followed by its payload. ``att_start`` is high
+with the header and with no other word. The header is laid out as follows.
+
+========= =====================================================
+Bits      Field
+========= =====================================================
+31:28     record type
+27:16     ignored
+15:0      line tag, the first output line that the record affects
+========= =====================================================
+
+The record types and their payloads are listed below. Payload words are
+signed Q2.30 (1.0 = 2^30) in the order given.
+
+====== ======= ======== ===============================================
+Type   Name    Payload  Payload words
+====== ======= ======== ===============================================
+1      rate    3        gyro increments x, y, z, radians per sample
+2      star    4        measured quaternion w, x, y, z
+3      set     4        quaternion w, x, y, z that replaces the estimate
+====== ======= ======== ===============================================
+
+7.2 Framing
+-----------
+
+After ``rst_n`` words are discarded, without a count, until the first word
+with ``att_start``. A header of another type starts a record of unknown length
+whose words are discarded up to the next ``att_start``. A word with
+``att_start`` inside a record discards the partial record and starts a new
+one. A word without ``att_start`` where a header is expected is discarded.
+Each of these three cases adds one to FRAMING bits 15:8.
+
+7.3 Timing and effective line
+-----------------------------
+
+Every output line ``j`` takes a snapshot of the attitude when its geometry
+program starts. That is no earlier than the end of coordinate issue for line
+``j - 2``, so the snapshot falls at about the start of output line ``j - 1``.
+SNAPSHOT_LINE shows the line of the last snapshot and is 0xFFFF after
+``rst_n``. A record has an effective line, and the snapshot of line ``j`` uses
+the state after every record of effective line ``j`` or earlier, in arrival
+order. The port behaves as follows.
+
+1. A header tagged ``t`` is accepted and then held, with ``att_ready`` low,
+   until ``t - 1`` precedes or equals SNAPSHOT_LINE. Its payload is accepted
+   after that.
+2. The snapshot of line ``j`` waits until every accepted record whose tag
+   precedes or equals ``j`` is finished, including payload words still to come.
+3. A record whose tag precedes or equals SNAPSHOT_LINE when its header is
+   accepted is late. It gets the effective line SNAPSHOT_LINE + 1 and adds one
+   to ATT_COUNT bits 31:16.
+4. Records are taken in arrival order, so a record tagged far ahead holds every
+   record behind it at the port.
+
+Comparisons are modulo 2^16: ``a`` precedes or equals ``b`` when ``(b - a) mod
+2^16 < 2^15``. A record tagged ``t`` is never late when its header is offered
+before ``pix_out_sol`` of output line ``t - 2`` and no record ahead of it is
+held for a later line. A star and a rate record can share one tag. ATT_COUNT
+bits 15:0 count applied records.
+
+8. DEM port
+===========
+
+8.1 Tile format
+---------------
+
+A tile is one header word followed by 1,024 post words. ``dem_start`` is high
+with the header only. The header fields are listed below.
+
+========= ====================================================
+Bits      Field
+========= ====================================================
+63:40     origin x, signed whole metres, post column 0
+39:16     origin y, signed whole metres, post row 0
+15:0      first line, the output line from which the tile applies
+========= ====================================================
+
+Post word ``16r + q`` (``q`` = 0 to 15) holds the posts of row ``r`` at columns
+``4q`` to ``4q + 3``, post ``4q + i`` in bits ``16i + 15`` to ``16i``. A post is
+a signed 16-bit height in whole metres. Post ``(r, c)`` lies at x = origin x +
+c * spacing and y = origin y + r * spacing, with the spacing set by POST_SCALE.
+
+8.2 Framing
+-----------
+
+Framing follows the attitude port. After ``rst_n`` words are discarded,
+without a count, until the first ``dem_start``. A ``dem_start`` inside a tile
+discards the partial tile and starts a new one, and a word without
+``dem_start`` where a header is expected is discarded. Both add one to FRAMING
+bits 23:16.
+
+8.3 Tile switching
+------------------
+
+The block has two tile slots. The first complete tile after ``rst_n`` becomes
+active at once, whatever its first line. A later tile waits in the other slot
+and becomes active at the snapshot of the first line ``j`` for which its first
+line precedes or equals ``j``, which frees the old slot. If its first line has
+been reached but the tile is still loading, the geometry of that line waits
+for it and WAIT_COUNT bits 15:0 add one. The geometry also waits while no tile
+is active, so no output line starts after ``rst_n`` until a tile has loaded.
+
+``dem_ready`` is low during ``rst_n``, while both slots are in use and while
+the loader FIFO is nearly full. The next tile therefore loads only after the
+switch that frees a slot. A tile takes about 1,025 cycles to load at full rate
+and must be complete before the snapshot of its first line, which is taken
+while the line before it is output. STATUS shows ``tile_active`` and
+``tile_pending``.
+
+9. Register port
+================
+
+9.1 Handshake
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The phases are
+listed below in order.
+
+===== =========================================================================
+Phase Pins
+===== =========================================================================
+A     idle: ``reg_req`` and ``reg_ack`` low
+B     the master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+      ``reg_req``, and holds all four
+C     the block raises ``reg_ack`` 8 to 14 ``reg_clk`` cycles after ``reg_req``,
+      with ``reg_rdata`` valid for a read
+D     the master lowers ``reg_req`` after it has seen ``reg_ack`` high
+E     the block lowers ``reg_ack``, and the master may raise ``reg_req`` again
+      only after it has seen ``reg_ack`` low
+===== =========================================================================
+
+The latency of phase C depends on the phase relation of the clocks. The
+access itself takes place in the ``clk`` domain once, between phases B and C.
+``reg_rdata`` holds its value while ``reg_ack`` is high. A write to a
+read-only or unmapped address changes nothing and is acknowledged, and a read
+of an unmapped or write-only address returns 0.
+
+9.2 Register map
+----------------
+
+Registers are 32 bits wide, addressed by the 8-bit register number and held in
+the ``clk`` domain. The map lists every register with its value after
+``rst_n``. Unlisted addresses are unmapped. Fields narrower than 32 bits read
+0 in their unused bits, and the unused bits of COMMIT are ignored. Every count
+saturates at its largest value and is cleared only by ``rst_n``.
+
+======= ============== ===== ========== =========== ==============================================
+Address Name           Type  Format     Reset       Function
+======= ============== ===== ========== =========== ==============================================
+0x00    ID             RO               0x4D474301  block identifier
+0x10    LOOK_X0        RW    Q2.30      0           look vector of ray 0, x (body frame)
+0x11    LOOK_Y0        RW    Q2.30      0           look vector of ray 0, y
+0x12    LOOK_Z0        RW    Q2.30      0           look vector of ray 0, z (towards nadir)
+0x13    LOOK_DX        RW    Q2.30      0           look vector step per ray, x
+0x14    LOOK_DY        RW    Q2.30      0           look vector step per ray, y
+0x15    LOOK_DZ        RW    Q2.30      0           look vector step per ray, z
+0x16    POS_X          RW    Q24.8      0           position x at the commit line, metres
+0x17    POS_Y          RW    Q24.8      0           position y at the commit line, metres
+0x18    VEL_X          RW    Q24.8      0           position step per line, x
+0x19    VEL_Y          RW    Q24.8      0           position step per line, y
+0x1A    ALTITUDE       RW    Q24.8      0           altitude above the DEM datum
+0x1B    NOM_X0         RW    Q24.8      0           nominal cross-track offset of ray 0
+0x1C    NOM_DX         RW    Q24.8      0           nominal cross-track step per ray
+0x1D    INV_GSD_X      RW    Q8.24      0           pixels per metre across track
+0x1E    INV_GSD_Y      RW    Q8.24      0           lines per metre along track
+0x1F    POST_SCALE     RW    Q8.24      0           DEM posts per metre
+0x20    GAIN_ATT       RW    Q2.30      0           attitude correction gain, legal 0 to 1.0
+0x21    GAIN_BIAS      RW    Q2.30      0           gyro bias correction gain, legal 0 to 1.0
+0x22    COMMIT         WO    15:0                   output line from which the shadow set applies
+0x30    STATUS         RO    bits       0           state bits, section 9.3
+0x31    APPLIED_LINE   RO    15:0       0           line at which the last set was applied
+0x32    LINE_COUNT     RO    2 x 16     0           15:0 output lines started, 31:16 input lines complete
+0x33    GEOM_CYCLES    RO    2 x 16     0           15:0 last program, 31:16 largest since reset
+0x34    CLAMP_COUNT    RO    2 x 16     0           15:0 pixels with a clamped tap, 31:16 rays with a post clamp
+0x35    ATT_COUNT      RO    2 x 16     0           15:0 records applied, 31:16 late records
+0x36    WAIT_COUNT     RO    2 x 16     0           15:0 lines that waited for a tile, 31:16 look clamps
+0x37    SNAPSHOT_LINE  RO    15:0       0xFFFF      line of the last snapshot
+0x38    FRAMING        RO    3 x 8      0           7:0 pixel, 15:8 attitude, 23:16 DEM framing errors
+0x39    ATT_W          RO    Q2.30      0           estimate at the last snapshot, w
+0x3A    ATT_X          RO    Q2.30      0           estimate at the last snapshot, x
+0x3B    ATT_Y          RO    Q2.30      0           estimate at the last snapshot, y
+0x3C    ATT_Z          RO    Q2.30      0           estimate at the last snapshot, z
+0x3D    BIAS_X         RO    Q2.30      0           gyro bias after the last applied record, x
+0x3E    BIAS_Y         RO    Q2.30      0           gyro bias after the last applied record, y
+0x3F    BIAS_Z         RO    Q2.30      0           gyro bias after the last applied record, z
+======= ============== ===== ========== =========== ==============================================
+
+The registers 0x10 to 0x21 are shadow registers and read back the value last
+written. The geometry and the filter use only the active copy, which changes
+only as described in section 9.4. ATT_W to ATT_Z read 0 until the first
+snapshot, although the estimate itself starts at (1.0, 0, 0, 0). GEOM_CYCLES
+counts from the snapshot to the last ray table write. LINE_COUNT saturates like
+every other count and is not a line number.
+
+9.3 STATUS
+----------
+
+The STATUS bits are listed below. Bits 31:6 read 0.
+
+===== ================ ==========================================================
+Bit   Name             Meaning
+===== ================ ==========================================================
+0     commit_pending   a COMMIT was accepted and its line has not been reached
+1     write_dropped    sticky, a write to 0x10 to 0x22 was ignored
+2     tile_active      a DEM tile is active
+3     tile_pending     a second tile is loaded or loading
+4     geometry_busy    a geometry program is running
+5     line_active      an output line is being resampled
+===== ================ ==========================================================
+
+9.4 Commit
+----------
+
+A COMMIT write with line ``c`` marks the shadow set pending. At the snapshot of
+the first line ``j`` for which ``c`` precedes or equals ``j``, the whole shadow
+set is copied to the active set, APPLIED_LINE becomes ``j``, the position
+restarts from POS_X and POS_Y, and ``commit_pending`` clears. A commit for a
+line that has already passed is applied at the next snapshot. The new set is
+used by the geometry of line ``j`` and every later line, and by every attitude
+record of effective line ``j + 1`` or later. While a commit is pending, writes
+to 0x10 to 0x22 are acknowledged, change nothing and set ``write_dropped``.
+
+10. Ordering and resets
+=======================
+
+10.1 Requests on one resource
+-----------------------------
+
+Wherever two requests can meet on one register, memory or record, the outcome
+is given below. Where the order is free, neither request can change what the
+other one reads or writes, and only the timing differs.
+
+============================================ ===============================================================
+Requests that meet                           Outcome
+============================================ ===============================================================
+configuration write and a geometry or filter The geometry and the filter read only the active set, which
+read of the same register                    changes only at a snapshot with a commit. The order is free.
+configuration write while a commit is        The write is ignored and sets ``write_dropped``.
+pending
+configuration write in the cycle of the      The snapshot acts first. The commit is then no longer pending,
+snapshot that applies a commit               so the write lands in the shadow set and is not part of the set
+                                             just copied.
+COMMIT in the cycle of a snapshot            The snapshot acts first, so the commit is applied at the next
+                                             snapshot. APPLIED_LINE reports the line in every case.
+register read of a value that changes in     The read returns the value before or after the change. Each
+the same cycle                               register is read whole, but ATT_W to ATT_Z are four reads and
+                                             can span two snapshots. SNAPSHOT_LINE read before and after
+                                             shows whether they did.
+DEM load and a geometry lookup in one bank   The lookup goes first and the word waits in the loader FIFO,
+                                             which can lower ``dem_ready``. The loader writes only the free
+                                             slot and the geometry reads only the active one, so the order
+                                             is free.
+line write and a tap read in one line bank   The read goes first and the word waits in the write FIFO, which
+                                             can lower ``pix_in_ready``. The hold-off of section 5.3 keeps
+                                             every write away from the rows in use, so the order is free.
+attitude header and the snapshot of a line   Section 7.3 applies. A header accepted in the cycle of the
+                                             snapshot of line ``j`` is compared with the new SNAPSHOT_LINE
+                                             ``j``, so a record tagged ``j`` or earlier is late.
+DEM tile and the snapshot of its first line  A tile whose header has been accepted is always used from its
+                                             first line, waiting if it is still loading. Whether WAIT_COUNT
+                                             counts a wait of a few cycles depends on timing. A tile whose
+                                             header is accepted after the snapshot of its first line is used
+                                             from the next snapshot.
+============================================ ===============================================================
+
+10.2 Reset of the core alone
+----------------------------
+
+The outcome of ``rst_n`` alone on a transfer in flight is listed by port. A
+register access is listed by the phases of section 9.1.
+
+======================== ==========================================================================
+Port or phase            Outcome of rst_n alone
+======================== ==========================================================================
+pixel input              Accepted words of the current line are lost. After the release the block
+                         discards words until the next ``pix_in_sol``, which starts input line 0.
+pixel output             ``pix_out_valid`` falls at once, so a word offered but not taken is
+                         withdrawn. The next output word is word 0 of output line 0.
+attitude port            A partial record is lost. Words are discarded, uncounted, until the next
+                         ``att_start``. The estimate restarts from (1.0, 0, 0, 0) with zero bias.
+DEM port                 A partial tile is lost, both slots are freed and no tile is active. Words
+                         are discarded, uncounted, until the next ``dem_start``.
+register, phase B        The access is executed once after the release, on the reset state, and is
+                         then acknowledged.
+register, phase C        The access was executed before the reset, which cleared its effect. The
+                         core executes it again after the release if it still sees the request.
+                         ``reg_ack`` stays high until the master lowers ``reg_req``.
+register, phases D and E ``reg_ack`` falls once the reset has cleared the core acknowledge. The
+                         access is complete and its effect is cleared by the reset.
+======================== ==========================================================================
+
+A COMMIT executed on the reset state leaves the zero shadow set pending, and
+configuration writes are then dropped until its line is reached. A master that
+sees SNAPSHOT_LINE at 0xFFFF after an access has met a core reset should
+therefore read STATUS before it writes the configuration again.
+
+10.3 Reset of the register port alone
+-------------------------------------
+
+``reg_rst_n`` alone lowers ``reg_ack`` and the request level at once in every
+phase. An access cut in phase B or C may or may not have been executed in the
+core, and a read returns nothing. The master repeats a cut write after the
+release. A repeated configuration write is harmless. A repeated COMMIT whose
+first copy was executed is ignored and sets ``write_dropped`` while that
+commit is pending, and is scheduled again if the first copy has already been
+applied. The core ports, the line numbering and every register are not
+affected.
+
+10.4 Access after a reset
+-------------------------
+
+A transfer may be offered in the first cycle after either reset ends. On the
+streaming ports the block raises ready once the logic behind the port is out
+of reset, and the word moves then. ``reg_req`` is a level, so a request raised
+while the register port is still in reset is taken as soon as it leaves
+reset, and a request that reaches the core in the first cycle after ``rst_n``
+is executed on the reset state.
