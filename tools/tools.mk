@@ -1,0 +1,16 @@
+# ===========================================================================
+# tools.mk -- commands of the tools behind each step
+# ===========================================================================
+
+# Synthesis: gatesyn, with its own Tcl script
+SYNTH        = gatesyn tools/synth.tcl
+
+# Layout: laypnr, which runs the OpenROAD scripts of flow/
+LAYOUT       = laypnr -exit
+
+# Pictures: OpenROAD without a display
+PICTURE      = QT_QPA_PLATFORM=offscreen openroad -exit
+
+# Simulation and equivalence
+SIMULATE     = poppy sim
+EQUIVALENCE  = eqcheck --config
