@@ -1,0 +1,102 @@
+# ===========================================================================
+# Makefile -- monoceros_gc from RTL to a placed, scan-stitched design
+# ===========================================================================
+
+include tools/tools.mk
+
+DESIGN  := monoceros_gc
+BUILD   := build
+PYTHON  ?= python3
+
+.DEFAULT_GOAL := place
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(RTL_FILES),)
+$(error design.json names no RTL files)
+endif
+
+SDC_FILES   := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+# Each stage reruns only when the content of its inputs changes: the hash
+# file is rewritten only then, and the stage's result depends on it alone.
+.PHONY: FORCE
+FORCE:
+
+define inputs_hash
+$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SYNTH_INPUTS     := $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
+FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON)
+SCAN_INPUTS      := $(BUILD)/floorplan/$(DESIGN).odb flow/scan_swap.tcl $(FLOW_COMMON)
+GRID_INPUTS      := $(BUILD)/scan/$(DESIGN).odb flow/pdn.tcl $(FLOW_COMMON)
+PLACE_INPUTS     := $(BUILD)/grid/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+
+$(eval $(call inputs_hash,synth,$(SYNTH_INPUTS)))
+$(eval $(call inputs_hash,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call inputs_hash,scan,$(SCAN_INPUTS)))
+$(eval $(call inputs_hash,grid,$(GRID_INPUTS)))
+$(eval $(call inputs_hash,place,$(PLACE_INPUTS)))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
+	printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/rtl.f
+	$(SYNTH) $(BUILD)/synth/rtl.f constraints/$(DESIGN).func.sdc $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
+	    || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
+	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan/floorplan.log; exit 1)
+
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha256
+	$(LAYOUT) flow/scan_swap.tcl > $(BUILD)/scan/scan.log 2>&1 || (tail -20 $(BUILD)/scan/scan.log; exit 1)
+
+$(BUILD)/grid/$(DESIGN).odb: $(BUILD)/grid/inputs.sha256
+	$(LAYOUT) flow/pdn.tcl > $(BUILD)/grid/grid.log 2>&1 || (tail -20 $(BUILD)/grid/grid.log; exit 1)
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
+	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || (tail -20 $(BUILD)/place/place.log; exit 1)
+
+.PHONY: synth floorplan scan grid place
+synth:     $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+scan:      $(BUILD)/scan/$(DESIGN).odb
+grid:      $(BUILD)/grid/$(DESIGN).odb
+place:     $(BUILD)/place/$(DESIGN).odb
+
+# ---------------------------------------------------------------------------
+# Checks and pictures
+# ---------------------------------------------------------------------------
+
+.PHONY: utilization chains picture early shift
+utilization: $(BUILD)/place/$(DESIGN).odb
+	$(PYTHON) scripts/utilization.py $(BUILD)/place/$(DESIGN).def
+
+chains: $(BUILD)/place/$(DESIGN).odb
+	$(PYTHON) scripts/scan_chains.py $(BUILD)/place/$(DESIGN).v $(BUILD)/place/scan_chains.txt
+
+# The layout is drawn at 1,000 px, since smaller cells drop out of the
+# drawing, and then scaled down.
+picture: $(BUILD)/place/$(DESIGN).odb
+	PICTURE_STAGE=place PICTURE_FILE=$(BUILD)/place/$(DESIGN).full.png $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	convert $(BUILD)/place/$(DESIGN).full.png -resize 800x800 -colors 64 $(BUILD)/place/$(DESIGN).png
+
+shift: $(BUILD)/place/$(DESIGN).odb
+	REPORT_STAGE=place SDC_FILE=constraints/$(DESIGN).shift.sdc $(LAYOUT) flow/report_mode.tcl > $(BUILD)/place/shift.log 2>&1
+
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/place

@@ -1,0 +1,148 @@
+.. ===========================================================================
+.. floorplan.rst -- outline, macros, pins and grid of the block
+.. ===========================================================================
+
+======================
+Monoceros-GC floorplan
+======================
+
+1. Outline
+==========
+
+The block is a square of side S less its northeast quarter, which the
+compressor takes. The die is the full square, and the notch (x and y from S/2
+to S) is a hard placement blockage with routing obstructions on every layer.
+It holds no rows and no power grid. The core lies 20 um inside the die on
+every edge of the L, including the two inner edges of the notch. The rows are
+snapped to the site grid (0.48 um by 3.78 um), so the core starts at
+(20.16, 22.68) um and every margin is at least 20 um.
+
+The chosen outline is S = 2,840 um. The core area over the L is
+
+    A = (S - 40)^2 - (S/2)^2
+
+which is 5.824 mm2 at S = 2,840 um. The rows themselves cover 5.813 mm2, the
+difference being lost to the snapping.
+
+2. Sizing
+=========
+
+The outline is set so that cells and macros fill 46% of the L-shaped core
+in the placed design, with scan flops, tie cells and the buffers of
+placement and repair in. The figures below come from the first synthesis of
+the full RTL and from its placement.
+
+=============================================== ===============
+Quantity                                        Value
+=============================================== ===============
+cells after synthesis                           53,622
+of which flops (all sg13g2_dfrbpq_1)            9,916
+clock gates (sg13g2_slgcp_1)                    155
+cell area after synthesis                       0.899 mm2
+placed cells (scan flops, ties, buffers)        61,686
+placed cell area                                1.099 mm2
+SRAM area (six 784.48 um x 336.46 um)           1.584 mm2
+core area needed at 46%                         5.832 mm2
+S from the formula of section 1                 2,842 um
+S chosen                                        2,840 um
+utilization measured over the rows              46.2%
+=============================================== ===============
+
+The swap to scan flops adds 0.144 mm2 (63.5 um2 against 49.0 um2 a flop).
+Flops without a reset keep a tie cell on their reset pin, and so do the
+unused SRAM test pins. The outline that the plan gives as a first cut
+(2,680 um) reads 52.0% with the same netlist.
+
+3. Macros
+=========
+
+The six SRAMs stand unrotated, so their Metal4 supply pins run vertically
+and the horizontal Metal5 straps cross them. The street height, the gap
+between the banks of a row and the pin channel are fixed, while the columns
+move with S. The gap between banks 0 and 1 lies just below the notch's inner
+corner and carries the output pixels to it. The DEM banks are centred in the
+west arm, with the geometry between them.
+
+The table gives the lower left corners at S = 2,840 um.
+
+============ ============================== ================== ======
+Instance     Rule                           Place (um)         Orient
+============ ============================== ================== ======
+line bank 2  south row, west column         590.24, 140.96     MX
+line bank 3  south row, east column         1,449.92, 140.96   MX
+line bank 0  north row, west column         590.24, 900.74     R0
+line bank 1  north row, east column         1,449.92, 900.74   R0
+DEM bank 0   west arm, 90 um above S/2      317.76, 1,509.32   MX
+DEM bank 1   west arm, 44 um below the top  317.76, 2,439.20   R0
+============ ============================== ================== ======
+
+The fixed sizes are listed below.
+
+=============================================== ===============
+Size                                            Value
+=============================================== ===============
+pin channel, core edge to south row             120 um
+street between the rows                         423.54 um
+gap between the banks of a row                  75.52 um
+east edge of that gap from the notch corner     30 um
+row halo around every SRAM (x, y)               10 um, 4 um
+=============================================== ===============
+
+The two gaps between the banks of a row carry soft placement blockages, so
+that the placer leaves their mouths to the wires that pass.
+
+4. Pins
+=======
+
+Pins are placed by interface. Signals use Metal2 on horizontal edges and
+Metal3 on vertical edges, with at least 4.8 um between pins.
+
+================================ ============================================
+Interface                        Edge
+================================ ============================================
+pixels in                        west edge, at street level (y 476 to 900)
+pixels out, bits 0 to 31, valid, notch's south edge, from its inner corner
+ready, sol, block                eastwards
+pixels out, bits 32 to 63        notch's west edge, from its inner corner
+                                 northwards
+DEM stream                       south edge, below the west column
+clk                              south edge at x = S/2 - 20, below the street
+rst_n, test_mode, scan ports     south edge, within 250 um of S/2
+attitude, register port,         south edge, below the southeast strip
+reg_clk, reg_rst_n
+================================ ============================================
+
+5. Power grid
+=============
+
+The grid is built from the layers below. VDDARRAY! of the SRAMs is joined to
+VDD. The TopMetal1 straps are the block's supply pins.
+
+================ =========== ========== ========== ==========================
+Layer            Width (um)  Pitch (um) Offset     Use
+================ =========== ========== ========== ==========================
+Metal1           0.44        row        rows       rails
+Metal5           2.2         75.6       20.79      horizontal straps
+TopMetal1        4.0         75.6       30.0       vertical straps, pins
+Metal5 (SRAM)    2.0         15.0       5.0        across VDD!, VDDARRAY!, VSS!
+================ =========== ========== ========== ==========================
+
+The Metal5 straps of the core lie half a row off the rails, so the via
+stacks from the rails to TopMetal1 pass between them.
+
+6. Scan chains
+==============
+
+Every flop is swapped for its scan twin after the floorplan, before the grid.
+After the first global placement the flops are ordered along horizontal
+stripes 60 um high, west to east and back, and cut into eight chains: seven
+of equal length on clk and one on reg_clk. A synchronizer's first stage is
+always followed by its own second stage, so it ends no chain. The first run
+gave chains of 1,404 or 1,405 flops on clk and 84 on reg_clk.
+
+7. Checks
+=========
+
+``scripts/utilization.py`` reads the placed DEF and measures cells and
+macros over the L-shaped core, taken from the rows. It fails when the figure
+is more than 1 point from 46%.

@@ -1,0 +1,78 @@
+# ===========================================================================
+# backend.tcl -- corners and settings of the back-end stages
+# ===========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+
+# The kit's SRAM has no fast view at -40 C, so its -55 C view stands in.
+set corners     {slow fast}
+set fast_libs   [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $platform_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
+set rcx_rules   $platform_dir/rcx_patterns.rules
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the clock pins too.
+set cts_fanout          8
+set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set trunk_buffer        sg13g2_buf_16
+set trunk_spacing       450.0
+set cts_max_skew        0.15
+
+# Branches are evened out at the taps by buffers, to within the tolerance.
+# The SRAMs are clocked early by the advance, which the read cycle gains
+# and the address cycle, with several ns of slack, gives up.
+set balance_buffer      sg13g2_buf_2
+set balance_tolerance   0.04
+set balance_limit       16
+set sram_clock_advance  0.40
+
+# Hold into the SRAMs is the first to fail at sign-off with less.
+set hold_margin         0.10
+set setup_margin        0.05
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set route_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      30
+set route_setup_limit   -0.10
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+
+# Decap cells break rule M1.b, so the rows get plain fill only.
+set fill_cells          {sg13g2_fill_2 sg13g2_fill_1}
+set modes               {func shift}
+
+# ---------------------------------------------------------------------------
+# Loading
+# ---------------------------------------------------------------------------
+
+# Both corners in one session, for repair. Reports and views that feed
+# sign-off or a top are written one corner a session instead.
+proc open_corners {stage {corner_list ""}} {
+    if {$corner_list eq ""} { set corner_list $::corners }
+    define_corners {*}$corner_list
+    read_lef $::tech_lef
+    foreach lef $::lef_files { read_lef $lef }
+    foreach corner $corner_list {
+        set libs [expr {$corner eq "slow" ? $::slow_libs : $::fast_libs}]
+        foreach lib $libs { read_liberty -corner $corner $lib }
+    }
+    read_db $::build_dir/$stage/$::design.odb
+}
+
+proc load_clocked_constraints {} {
+    set ::clock_tree_built 1
+    load_constraints
+}

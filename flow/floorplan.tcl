@@ -1,0 +1,191 @@
+# ===========================================================================
+# floorplan.tcl -- L-shaped outline, SRAMs, blockages and pins
+# ===========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_views
+read_verilog $build_dir/synth/$design.v
+link_design $design
+load_constraints
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+set half      [expr {$die_size / 2.0}]
+set core_low  $core_margin
+set core_high [expr {$die_size - $core_margin}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_size $die_size] \
+    -core_area [list $core_low $core_low $core_high $core_high]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$tech getDbUnitsPerMicron]
+proc dbu {microns} { expr {round($microns * $::dbu)} }
+
+# Rows end one core margin short of the notch, so the core is the L.
+set notch_core [dbu [expr {$half - $core_margin}]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $notch_core} continue
+    set site    [$row getSite]
+    set sites   [expr {($notch_core - [$box xMin]) / [$site getWidth]}]
+    set name    [$row getName]
+    set origin  [$row getOrigin]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+}
+
+# The notch is the compressor's: no cells, no wires on any layer.
+set notch [list [dbu $half] [dbu $half] [dbu $die_size] [dbu $die_size]]
+odb::dbBlockage_create $block {*}$notch
+foreach layer [$tech getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+        odb::dbObstruction_create $block $layer {*}$notch
+    }
+}
+
+# ---------------------------------------------------------------------------
+# SRAMs
+# ---------------------------------------------------------------------------
+
+# Line banks stand in two rows about the street: banks 2 and 3 in the south
+# row with their pins north, banks 0 and 1 in the north row with their pins
+# south. The gap between banks 0 and 1 lies below the notch's inner corner,
+# and carries the output pixels up to it.
+set south_row_y  [expr {$core_low + $pin_channel}]
+set north_row_y  [expr {$south_row_y + $sram_height + $street_height}]
+set east_bank_x  [expr {$half + $gap_east_of_corner}]
+set west_bank_x  [expr {$east_bank_x - $bank_gap - $sram_width}]
+
+# The DEM banks are centred in the west arm with their pins facing each
+# other, and the geometry between them.
+set dem_x        [expr {($core_low + $half - $core_margin - $sram_width) / 2.0}]
+set dem_low_y    [expr {$half + $dem_inset}]
+set dem_high_y   [expr {$core_high - $sram_height - $dem_top_clearance}]
+
+set bank_places [dict create \
+    line0 [list $west_bank_x $north_row_y R0] \
+    line1 [list $east_bank_x $north_row_y R0] \
+    line2 [list $west_bank_x $south_row_y MX] \
+    line3 [list $east_bank_x $south_row_y MX] \
+    dem0  [list $dem_x $dem_low_y  MX] \
+    dem1  [list $dem_x $dem_high_y R0]]
+
+set site        [[lindex [$block getRows] 0] getSite]
+set site_width  [expr {[$site getWidth] / double($dbu)}]
+set row_height  [expr {[$site getHeight] / double($dbu)}]
+proc on_rows {x y} {
+    set x [expr {$::core_low + round(($x - $::core_low) / $::site_width) * $::site_width}]
+    set y [expr {$::core_low + round(($y - $::core_low) / $::row_height) * $::row_height}]
+    list $x $y
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_cell} continue
+    set name    [$inst getName]
+    set numbers [lsort -unique [regexp -all -inline {\d+} $name]]
+    if {[llength $numbers] != 1} { error "SRAM $name has no single bank number" }
+    if {[string match $line_bank_pattern $name]} {
+        set key line$numbers
+    } elseif {[string match $dem_bank_pattern $name]} {
+        set key dem$numbers
+    } else {
+        error "SRAM $name belongs to no line or DEM bank"
+    }
+    if {$key in $placed} { error "two SRAMs claim bank $key" }
+    lassign [dict get $bank_places $key] x y orient
+    place_macro -macro_name $name -location [on_rows $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    lappend placed $key
+    puts [format "SRAM %-5s %s at %.2f %.2f %s" $key $name {*}[on_rows $x $y] $orient]
+}
+if {[llength $placed] != 6} { error "placed [llength $placed] of six SRAMs" }
+
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# Soft blockages keep the placer out of the channels between the banks of a
+# row, so their mouths stay free for the wires that pass.
+foreach row_y [list $south_row_y $north_row_y] {
+    set gap_low  [expr {$west_bank_x + $sram_width}]
+    set gap_high $east_bank_x
+    set channel  [odb::dbBlockage_create $block [dbu $gap_low] [dbu $row_y] \
+                      [dbu $gap_high] [dbu [expr {$row_y + $sram_height}]]]
+    $channel setSoft
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
+    return $names
+}
+
+# Pixels in: west edge at street level
+set street_low  [expr {$south_row_y + $sram_height}]
+set street_high $north_row_y
+set_io_pin_constraint -region left:$street_low-$street_high \
+    -pin_names [port_names {pix_in_valid pix_in_ready pix_in_data[*] pix_in_sol}]
+
+# DEM stream: south edge below the west strip
+set_io_pin_constraint -region bottom:[expr {$core_low + 20}]-[expr {$west_bank_x + 200}] \
+    -pin_names [port_names {dem_valid dem_ready dem_data[*] dem_start}]
+
+# Resets and test: south edge, either side of the clock
+set_io_pin_constraint -region bottom:[expr {$half - 250}]-[expr {$half + 250}] \
+    -pin_names [port_names {rst_n test_mode scan_en scan_in[*] scan_out[*]}]
+
+# Attitude and register port: south edge below the southeast strip
+set_io_pin_constraint -region bottom:[expr {$east_bank_x + $sram_width - 300}]-[expr {$core_high - 20}] \
+    -pin_names [port_names {att_valid att_ready att_data[*] att_start reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr[*] reg_wdata[*] reg_rdata[*]}]
+
+# The core clock enters below the tap core.
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$half - 20}] 0.5] -pin_size {0.2 1.0}
+
+# Pixels out: both inner edges of the notch, from its corner outwards. Bits
+# 0 to 31 and the controls face south, bits 32 to 63 face west. Each pin
+# stops 0.25 um short of the notch, clear of its obstructions.
+set south_face {pix_out_valid pix_out_ready pix_out_sol pix_out_block}
+for {set bit 0} {$bit < 32} {incr bit} { lappend south_face "pix_out_data\[$bit\]" }
+set west_face {}
+for {set bit 32} {$bit < 64} {incr bit} { lappend west_face "pix_out_data\[$bit\]" }
+
+set offset [expr {2 * $pin_spacing}]
+foreach name $south_face {
+    place_pin -pin_name $name -layer $pin_layer_vertical \
+        -location [list [expr {$half + $offset}] [expr {$half - 0.75}]] -pin_size {0.2 1.0}
+    set offset [expr {$offset + $pin_spacing}]
+}
+set offset [expr {2 * $pin_spacing}]
+foreach name $west_face {
+    place_pin -pin_name $name -layer $pin_layer_horizontal \
+        -location [list [expr {$half - 0.75}] [expr {$half + $offset}]] -pin_size {1.0 0.2}
+    set offset [expr {$offset + $pin_spacing}]
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance $pin_spacing
+
+# ---------------------------------------------------------------------------
+# Save
+# ---------------------------------------------------------------------------
+
+save_stage floorplan
+report_stage floorplan

@@ -1,0 +1,112 @@
+# ===========================================================================
+# settings.tcl -- layout settings by stage
+# ===========================================================================
+
+set design       monoceros_gc
+set build_dir    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set thread_count 8
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_cell    RM_IHPSG13_1P_1024x64_c2_bm_bist
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set lef_files    [list $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram_cell.lef]
+
+# The SRAM view is the kit's own: the flow platform's copy gives the read data
+# a load limit of 6.4e-14 pF, which no wire meets.
+set slow_libs    [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                       $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib]
+set rc_script    $platform_dir/setRC.tcl
+set site_name    CoreSite
+set tie_cells    {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+
+# Repairs use none of the cells that synthesis may not use, and neither the
+# clock gates nor the scan flop with a set pin.
+set dont_use_cells {
+    sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll*
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
+}
+
+# Mode in which the layout is timed
+set sdc_file     [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/monoceros_gc.func.sdc"}]
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Square bounding box; the northeast quarter is the compressor's notch.
+set die_size           2840.0
+set core_margin        20.0
+
+# Fixed sizes that do not scale with the outline
+set sram_width         784.48
+set sram_height        336.46
+set pin_channel        120.0
+set street_height      423.54
+set bank_gap           75.52
+set gap_east_of_corner 30.0
+set dem_inset          90.0
+set dem_top_clearance  44.0
+set macro_halo_x       10.0
+set macro_halo_y       4.0
+
+# SRAM instances by hierarchical name, each holding its bank number alone
+set line_bank_pattern  {*line_store*}
+set dem_bank_pattern   {*dem_store*}
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal2
+set pin_spacing          4.8
+
+# Signals stay on Metal1 to Metal5; Metal1 is left to the cells' own pins.
+set routing_layers       Metal2-Metal5
+
+# Tracks on the cell grid, 0.48 um across and 0.42 um up, in place of the
+# platform's, which miss it
+set track_pitch_x        0.48
+set track_pitch_y        0.42
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width          0.44
+set strap_m5_width      2.2
+set strap_m5_pitch      75.6
+# Half a row off the rails, so the rail vias up to TopMetal1 pass between.
+set strap_m5_offset     20.79
+set strap_tm1_width     4.0
+set strap_tm1_pitch     75.6
+set strap_tm1_offset    30.0
+set sram_strap_width    2.0
+set sram_strap_pitch    15.0
+set sram_strap_offset   5.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Plain flop and its scan twin
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_chains_clk     7
+set scan_stripe_height  60.0
+set scan_out_buffer     sg13g2_buf_2
+
+# First stages of the two-flop synchronizers, which must not end a chain
+set synchronizer_first_stages {{\.metastable\$} {\.stages\[0\]\$}}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density       0.60

@@ -1,0 +1,5 @@
+run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold_wns_ns,overflow,drc,cell_area_mm2,record
+01,place,2680,62172,52.04,-0.320,-0.320,5.258,-0.097,2,not routed,1.102,01_first_cut_outline.rst
+02,place,2840,62057,46.21,1.173,0.000,5.478,-0.005,0,not routed,1.102,02_outline_2840.rst
+03,place,2840,61670,46.15,1.014,0.000,5.430,0.017,0,not routed,1.099,03_sram_view.rst
+04,place,2840,61686,46.15,0.994,0.000,5.429,0.031,0,not routed,1.099,03_sram_view.rst
