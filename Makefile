@@ -78,7 +78,14 @@ place:     $(BUILD)/place/$(DESIGN).odb
 # Checks and pictures
 # ---------------------------------------------------------------------------
 
-.PHONY: utilization chains picture early shift
+.PHONY: utilization chains picture early shift check-place
+# Constraints, macros and supplies of the placed design; a constraint that
+# matches nothing shows only as a warning of the timer, so the log is read.
+check-place: $(BUILD)/place/$(DESIGN).odb
+	$(LAYOUT) flow/check_place.tcl > $(BUILD)/place/check.log 2>&1 || (grep "CHECK\|unconnected" $(BUILD)/place/check.log | head -40; exit 1)
+	@if grep -n "not found" $(BUILD)/place/check.log; then echo "CHECK FAIL: a constraint matches nothing"; exit 1; fi
+	@grep "CHECK PASS" $(BUILD)/place/check.log
+
 utilization: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) scripts/utilization.py $(BUILD)/place/$(DESIGN).def
 
@@ -100,3 +107,21 @@ early: $(BUILD)/place/$(DESIGN).odb
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/place
+
+# ---------------------------------------------------------------------------
+# Tests of every landing
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: model-check bench early-check test
+model-check:
+	$(PYTHON) tests/model_check.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+early-check: $(BUILD)/place/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
+
+test: model-check bench place check-place early-check

@@ -184,3 +184,6 @@ foreach chain $chains {
     incr number
 }
 close $chain_file
+
+# The scan output buffers are new cells, so they join the grid's supply rules
+global_connect
