@@ -72,7 +72,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Synthesis
 # ---------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 
 file mkdir $out_dir/reports
 write_netlist $out_dir/$design.v

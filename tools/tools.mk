@@ -11,6 +11,6 @@ LAYOUT       = laypnr -exit
 # Pictures: OpenROAD without a display
 PICTURE      = QT_QPA_PLATFORM=offscreen openroad -exit
 
-# Simulation and equivalence
+# Simulation and equivalence; the equivalence script writes its own job file
 SIMULATE     = poppy sim
-EQUIVALENCE  = eqcheck --config
+EQUIVALENCE  = tools/equiv.sh
