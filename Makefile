@@ -78,7 +78,7 @@ place:     $(BUILD)/place/$(DESIGN).odb
 # Checks and pictures
 # ---------------------------------------------------------------------------
 
-.PHONY: utilization chains picture early shift check-place
+.PHONY: utilization chains targets equiv picture early shift check-place
 # Constraints, macros and supplies of the placed design; a constraint that
 # matches nothing shows only as a warning of the timer, so the log is read.
 check-place: $(BUILD)/place/$(DESIGN).odb
@@ -91,6 +91,13 @@ utilization: $(BUILD)/place/$(DESIGN).odb
 
 chains: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) scripts/scan_chains.py $(BUILD)/place/$(DESIGN).v $(BUILD)/place/scan_chains.txt
+
+targets: $(BUILD)/place/$(DESIGN).odb
+	$(PYTHON) scripts/check_targets.py $(BUILD)/place/$(DESIGN).def $(BUILD)/place/scan_chains.txt \
+	    --settings flow/settings.tcl --output $(BUILD)/targets/targets.txt
+
+equiv: $(BUILD)/place/$(DESIGN).odb
+	$(EQUIVALENCE) $(DESIGN) $(BUILD)/synth/rtl.f $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv
 
 # The layout is drawn at 1,000 px, since smaller cells drop out of the
 # drawing, and then scaled down.

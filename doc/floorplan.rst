@@ -146,3 +146,27 @@ gave chains of 1,404 or 1,405 flops on clk and 84 on reg_clk.
 ``scripts/utilization.py`` reads the placed DEF and measures cells and
 macros over the L-shaped core, taken from the rows. It fails when the figure
 is more than 1 point from 46%.
+
+``scripts/check_targets.py`` (``make targets``) holds the placed DEF, the
+scan chain list and the layout settings to the rules of this document. It
+prints one line for each target below and fails on any miss.
+
+=============== ==============================================================
+Target          Rule
+=============== ==============================================================
+utilization     as above, measured by the same function
+notch           no cell, SRAM or signal pin overlaps the notch, and a hard
+                placement blockage and obstructions on Metal1 to Metal5
+                cover it
+pin sides       pixels in on the west edge, pixels out on the notch's inner
+                edges, every other signal on the south edge
+macros          six SRAMs in R0 or MX only, line banks 0 and 1 level in the
+                north row in R0, banks 2 and 3 level in the south row in MX,
+                both rows below the notch, the DEM banks in the west arm
+layers          signal pins and signal wires on Metal1 to Metal5 only, and
+                the routing layer range of the settings within them
+scan chains     seven chains on clk and one on reg_clk by the list and by
+                tracing each flop's clock in the DEF, every flop a scan flop
+                in exactly one chain, counts as listed, and no chain ending
+                on a synchronizer's first stage
+=============== ==============================================================

@@ -51,17 +51,13 @@ def read_def(path):
     return rows, [(name, master) for name, master, _ in components], unplaced
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file")
-    parser.add_argument("--target", type=float, default=46.0, help="utilization in percent")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target in points")
-    parser.add_argument("--lef", action="append", default=None)
-    parser.add_argument("--row-height", type=float, default=3.78)
-    options = parser.parse_args()
+TARGET = 46.0
+TOLERANCE = 1.0
 
-    sizes, kinds = read_sizes(options.lef or LEF_FILES)
-    rows, components, unplaced = read_def(options.def_file)
+
+def measure(def_file, lef_files=None, row_height=3.78):
+    sizes, kinds = read_sizes(lef_files or LEF_FILES)
+    rows, components, unplaced = read_def(def_file)
 
     # The L is measured from the rows: at each row height it spans from the
     # first row start to the last row end, which also covers the macros.
@@ -69,7 +65,7 @@ def main():
     for x_low, y, x_high in rows:
         spans[round(y, 3)][0] = min(spans[round(y, 3)][0], x_low)
         spans[round(y, 3)][1] = max(spans[round(y, 3)][1], x_high)
-    core_area = sum((high - low) * options.row_height for low, high in spans.values())
+    core_area = sum((high - low) * row_height for low, high in spans.values())
 
     cell_area = macro_area = 0.0
     cells = macros = 0
@@ -86,8 +82,31 @@ def main():
             cell_area += width * height
             cells += 1
 
+    utilization = 100.0 * (cell_area + macro_area) / core_area if core_area > 0 else 0.0
+    return {
+        "core_area": core_area, "cells": cells, "cell_area": cell_area, "macros": macros,
+        "macro_area": macro_area, "utilization": utilization,
+        "missing": sorted(missing), "unplaced": unplaced,
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--target", type=float, default=TARGET, help="utilization in percent")
+    parser.add_argument("--tolerance", type=float, default=TOLERANCE, help="allowed distance from the target in points")
+    parser.add_argument("--lef", action="append", default=None)
+    parser.add_argument("--row-height", type=float, default=3.78)
+    options = parser.parse_args()
+
+    result = measure(options.def_file, options.lef, options.row_height)
+    core_area = result["core_area"]
+    utilization = result["utilization"]
+    missing = result["missing"]
+    unplaced = result["unplaced"]
+
     if missing:
-        print(f"FAIL: no LEF size for {', '.join(sorted(missing))}")
+        print(f"FAIL: no LEF size for {', '.join(missing)}")
         return 1
     if unplaced:
         print(f"FAIL: {len(unplaced)} components are not placed, such as {unplaced[0]}")
@@ -96,10 +115,9 @@ def main():
         print("FAIL: the DEF has no rows")
         return 1
 
-    utilization = 100.0 * (cell_area + macro_area) / core_area
     print(f"core area (L)      {core_area / 1e6:10.4f} mm2")
-    print(f"cells              {cells:10d}  {cell_area / 1e6:8.4f} mm2")
-    print(f"macros             {macros:10d}  {macro_area / 1e6:8.4f} mm2")
+    print(f"cells              {result['cells']:10d}  {result['cell_area'] / 1e6:8.4f} mm2")
+    print(f"macros             {result['macros']:10d}  {result['macro_area'] / 1e6:8.4f} mm2")
     print(f"utilization        {utilization:10.2f} %  (target {options.target:g} +- {options.tolerance:g})")
     if abs(utilization - options.target) > options.tolerance:
         print(f"FAIL: utilization {utilization:.2f}% is {utilization - options.target:+.2f} points off the target")
