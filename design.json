@@ -63,9 +63,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
+      "+test=edges",
+      "+test=tiles",
+      "+test=attitude",
+      "+test=flat",
+      "+test=phases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -476,7 +476,12 @@ def case_registers():
     for address in [0x00, 0x01, 0x0F] + list(range(0x10, 0x23)) + list(range(0x30, 0x40)) + [0x40, 0x80, 0xFF]:
         value = {0x00: 0x4D474301, 0x37: NO_SNAPSHOT}.get(address, 0)
         mask = 0 if 0x39 <= address <= 0x3C else 0xFFFFFFFF
+        # The first program waits for a tile from the first cycle after the
+        # reset, so the tile wait count may already read 1
+        if address == 0x36:
+            mask = 0xFFFF0000
         case.read(address, value, mask)
+    case.reg_flag(3)
 
     # Read-only and unmapped writes
     for address in (0x00, 0x30, 0x31, 0x37, 0x3F, 0x01, 0x23, 0xFF):
@@ -551,6 +556,9 @@ def case_registers():
     case.read(0x31, pin_tag)
     case.read(0x30, 0x6, 0x7)
 
+    # The input waits for the reset values to be read, since LINE_COUNT is
+    # compared in full there
+    case.pix.wait("F", 3)
     for n in range(n_input):
         case.pixel_line(scene.line(n))
 
@@ -607,7 +615,7 @@ def case_resets():
     case.segment(result, minimum_words=2 * LINE_WORDS + 1)
     results.append(result)
 
-    case.control += ["W F 10", "W F 12", "W F 13", "W O 2", "RC 4", "F 11"]
+    case.control += ["W F 10", "W F 12", "W F 13", "W O 2", "RC 8", "F 11"]
 
     # Segment 1, rst_n released: the sources resume mid-line, mid-record and mid-tile
     def resume(flag):
@@ -666,7 +674,7 @@ def case_resets():
     results.append(result)
 
     # Segment 2, both resets together
-    case.control += ["W F 14", "W F 15", "W F 16", "W O 5", "RB 4", "F 6"]
+    case.control += ["W F 14", "W F 15", "W F 16", "W O 5", "RB 8", "F 6"]
     starts = resume(6)
     case.reg_wait("F", 6)
     case.read(0x37, NO_SNAPSHOT)
