@@ -57,9 +57,13 @@ module pix_out #(
     end
   end
 
+  // Constant slices, since one reader of the RTL took the variable part
+  // select at the width of the count and dropped pixels 1 and 2
   always_ff @(posedge clk) begin
-    if (pixel_valid) begin
-      pack_pixels[16*pack_count +: 16] <= {pixel_flags, pixel_value};
+    for (int slot = 0; slot < 3; slot++) begin
+      if (pixel_valid && (pack_count == 2'(slot))) begin
+        pack_pixels[16*slot +: 16] <= {pixel_flags, pixel_value};
+      end
     end
   end
 
