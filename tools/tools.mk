@@ -14,3 +14,6 @@ PICTURE      = QT_QPA_PLATFORM=offscreen openroad -exit
 # Simulation and equivalence; the equivalence script writes its own job file
 SIMULATE     = poppy sim
 EQUIVALENCE  = tools/equiv.sh
+
+# Testbench checks of their own (scan shift, reset unknowns, fetch latency)
+SIM_CHECK    = tools/sim_check.sh
