@@ -118,9 +118,11 @@ module pix_out #(
     end
   end
 
+  // The buffer has no reset, so the marks are qualified by the valid flop to
+  // keep these control outputs known from reset on
   assign pix_out_data  = head[63:0];
-  assign pix_out_sol   = head[64];
-  assign pix_out_block = head[65];
+  assign pix_out_sol   = pix_out_valid && head[64];
+  assign pix_out_block = pix_out_valid && head[65];
 
   // The credits at the issue stage keep the buffer from overflowing
   a_buffer_room: assert property (@(posedge clk) word_push |-> (word_count < COUNT_BITS'(BUFFER_WORDS)) || word_pop);
