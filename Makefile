@@ -81,10 +81,17 @@ place:     $(BUILD)/place/$(DESIGN).odb
 .PHONY: utilization chains targets equiv picture early shift check-place
 # Constraints, macros and supplies of the placed design; a constraint that
 # matches nothing shows only as a warning of the timer, so the log is read.
+CHECK_SDC_DIR ?= constraints
 check-place: $(BUILD)/place/$(DESIGN).odb
-	$(LAYOUT) flow/check_place.tcl > $(BUILD)/place/check.log 2>&1 || (grep "CHECK\|unconnected" $(BUILD)/place/check.log | head -40; exit 1)
-	@if grep -n "not found" $(BUILD)/place/check.log; then echo "CHECK FAIL: a constraint matches nothing"; exit 1; fi
-	@grep "CHECK PASS" $(BUILD)/place/check.log
+	@for mode in func shift; do \
+	    SDC_FILE=$(CHECK_SDC_DIR)/$(DESIGN).$$mode.sdc $(LAYOUT) flow/check_place.tcl > $(BUILD)/place/check.$$mode.log 2>&1 \
+	        || { grep "CHECK\|unconnected" $(BUILD)/place/check.$$mode.log | head -40; exit 1; }; \
+	    if grep -n "not found" $(BUILD)/place/check.$$mode.log; then echo "CHECK FAIL: a constraint of $$mode matches nothing"; exit 1; fi; \
+	    sort $(BUILD)/place/untimed.$$mode.txt > $(BUILD)/place/untimed.$$mode.sorted; \
+	done
+	@comm -12 $(BUILD)/place/untimed.func.sorted $(BUILD)/place/untimed.shift.sorted > $(BUILD)/place/untimed.txt
+	@if [ -s $(BUILD)/place/untimed.txt ]; then head -20 $(BUILD)/place/untimed.txt; echo "CHECK FAIL: untimed in every mode"; exit 1; fi
+	@echo "CHECK PASS: placed design in both modes"
 
 utilization: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) scripts/utilization.py $(BUILD)/place/$(DESIGN).def
@@ -131,4 +138,28 @@ bench:
 early-check: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
-test: model-check bench place check-place targets equiv early-check
+test: model-check bench xcheck-rtl fetch-check place check-place targets equiv early-check
+
+# ---------------------------------------------------------------------------
+# Scan shift, reset unknowns and fetch latency
+# ---------------------------------------------------------------------------
+
+# The routed netlist when there is one, else the placed one. The chain list
+# comes from the stitch at placement.
+CHECK_NETLIST := $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v) $(BUILD)/place/$(DESIGN).v)
+CHAIN_LIST    := $(BUILD)/place/scan_chains.txt
+
+.PHONY: scan-sim xcheck xcheck-rtl xcheck-netlist fetch-check
+scan-sim:
+	$(SIM_CHECK) $(BUILD)/scan_sim scan_shift_tb $(CHECK_NETLIST) tests/scan/scan_shift_tb.sv +chains=$(CHAIN_LIST)
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(SIM_CHECK) $(BUILD)/xcheck/rtl reset_x_tb $(RTL_FILES) tests/xcheck/reset_x_tb.sv
+
+xcheck-netlist:
+	$(SIM_CHECK) $(BUILD)/xcheck/netlist reset_x_tb $(CHECK_NETLIST) tests/xcheck/reset_x_tb.sv
+
+fetch-check:
+	$(SIM_CHECK) $(BUILD)/fetch fetch_latency_tb $(RTL_FILES) tests/fetch/fetch_latency_tb.sv

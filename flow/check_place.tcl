@@ -11,10 +11,14 @@ set failures {}
 # Constraints
 # ---------------------------------------------------------------------------
 
+# An endpoint or port may be left untimed in one mode (the scan chain heads
+# in function mode) as long as another mode times it, so each mode writes
+# its list and the recipe fails on what every mode leaves untimed.
+set mode [lindex [split [file tail $sdc_file] .] end-1]
+set untimed [open $build_dir/place/untimed.$mode.txt w]
 with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
-if {[string trim $unconstrained] ne ""} {
-    puts $unconstrained
-    lappend failures "unconstrained endpoints"
+foreach line [split $unconstrained "\n"] {
+    if {[string match "  *" $line]} { puts $untimed "endpoint [string trim $line]" }
 }
 
 # The resets alone may lack an input delay, since they carry set_max_delay
@@ -30,9 +34,10 @@ foreach line [split $everything "\n"] {
         continue
     }
     if {$section eq "missing" && [string trim $line] ni {rst_n reg_rst_n}} {
-        lappend failures "port [string trim $line] has no budget"
+        puts $untimed "port [string trim $line]"
     }
 }
+close $untimed
 
 with_output_to_variable clocking { check_setup -no_clock -generated_clocks -loops -verbose }
 if {[string trim $clocking] ne ""} {
