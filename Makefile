@@ -138,7 +138,7 @@ bench:
 early-check: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
-test: model-check bench xcheck-rtl fetch-check place check-place targets equiv early-check
+test: model-check bench bench-sim xcheck-rtl fetch-check place check-place targets equiv early-check
 
 # ---------------------------------------------------------------------------
 # Scan shift, reset unknowns and fetch latency
@@ -163,3 +163,17 @@ xcheck-netlist:
 
 fetch-check:
 	$(SIM_CHECK) $(BUILD)/fetch fetch_latency_tb $(RTL_FILES) tests/fetch/fetch_latency_tb.sv
+
+# Every testbench run in the four-state simulator as well
+TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := workload backpressure registers reset_core reset_reg reset_both edges tiles attitude flat phases
+
+.PHONY: bench-sim
+bench-sim:
+	@for run in $(BENCH_RUNS); do \
+	    SIM_THREADS=1 $(SIM_CHECK) $(BUILD)/bench_sim/$$run monoceros_gc_tb $(RTL_FILES) $(TB_FILES) +test=$$run +seed=5 +period_ns=10 \
+	        > $(BUILD)/bench_sim/$$run.out 2>&1 & \
+	done; wait; \
+	failed=0; for run in $(BENCH_RUNS); do \
+	    if grep -q "SIM FAIL" $(BUILD)/bench_sim/$$run.out || ! grep -q "BENCH PASS" $(BUILD)/bench_sim/$$run.out; then echo "$$run: FAIL"; failed=1; else echo "$$run: PASS"; fi; \
+	done; exit $$failed

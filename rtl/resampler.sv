@@ -243,8 +243,10 @@ module resampler #(
     return ($signed(weight) >= -10'sd31) && ($signed(weight) <= 10'sd0);
   endfunction
 
-  a_weight_range: assert property (@(posedge clk) tap_load |->
-    outer_fits(row_weights_next[9:0]) && outer_fits(row_weights_next[39:30]) && !row_weights_next[19] && !row_weights_next[29] &&
+  // Row weights are taken at the tap load and column weights one cycle later
+  a_row_weight_range: assert property (@(posedge clk) disable iff (!rst_n) tap_load |->
+    outer_fits(row_weights_next[9:0]) && outer_fits(row_weights_next[39:30]) && !row_weights_next[19] && !row_weights_next[29]);
+  a_column_weight_range: assert property (@(posedge clk) disable iff (!rst_n) tap_valid |->
     outer_fits(column_weights_next[9:0]) && outer_fits(column_weights_next[39:30]) && !column_weights_next[19] && !column_weights_next[29]);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -103,6 +103,6 @@ module tap_network (
 
   assign tap_data = tap_reg;
 
-  a_fetch_latency: assert property (@(posedge clk) tap_valid |-> (tap_latency == 3'd5));
+  a_fetch_latency: assert property (@(posedge clk) disable iff (!rst_n) tap_valid |-> (tap_latency == 3'd5));
 
 endmodule
