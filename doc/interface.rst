@@ -118,7 +118,7 @@ each reset alone are listed below.
 =========== ================== ==========================================================
 Reset       Minimum length     Clears
 =========== ================== ==========================================================
-rst_n       4 clk cycles       line store, line numbers, window, attitude state, both
+rst_n       8 clk cycles       line store, line numbers, window, attitude state, both
                                DEM slots, every register (shadow and active), every count
 reg_rst_n   4 reg_clk cycles   register-port front end in the reg_clk domain only
 =========== ================== ==========================================================

@@ -577,10 +577,14 @@ Kernel row ``i`` of a pixel at row ``R`` comes from bank ``(R' - 1 + i) mod
 4``, where ``R' - 1 + i`` is the row after the window clamp, so each bank
 supplies at most one distinct row. Four consecutive columns span at
 most two words, so each bank keeps a tagged window of two words at the tap
-network and reads only the words that the window lacks. When a bank needs two
-reads for one pixel (the first pixel of a line, a new row in that bank, or a
-jump of more than one word), ``coord_interp`` inserts one empty slot ahead of
-the pixel, which carries the first read. Every coordinate takes exactly five
+network, the last two words that it read, and reads only the words that the
+window lacks. A read replaces the older of the two. When a bank needs two
+reads for one pixel (the first pixel of a line, a new row in that bank, a
+jump of more than one word, or a step back past the older word),
+``coord_interp`` inserts one empty slot ahead of the pixel, which reads the
+lower word, and the pixel's own slot reads the higher one. The number of
+empty slots of a line therefore follows from its coordinates alone, and the
+model counts it. Every coordinate takes exactly five
 cycles from entering F1 to its taps being registered at the multipliers:
 
 ===== ================================================================= ==================

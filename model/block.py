@@ -6,7 +6,7 @@ from dataclasses import dataclass
 
 from .attitude import AttitudeFilter, AttitudeRecord
 from .coordinates import (LINE_PIXELS, RESET_TOP, WRITE_AHEAD, clamp_column, clamp_row,
-                          pixel_coordinate, window_bottom, window_top)
+                          pixel_coordinate, tap_reads, window_bottom, window_top)
 from .geometry import Config, Tile, advance_position, ray_table
 from .numeric import check_line, line_distance, precedes, precedes_or_equals, wrap16
 from .ports import LINE_WORDS, pack_pixels, unpack_words
@@ -16,6 +16,11 @@ ID_VALUE = 0x4D474301
 COUNT16_MAX = 0xFFFF
 NO_SNAPSHOT = 0xFFFF
 BLOCK_LINES = 16
+
+# Word 0 of a line leaves after pixel 3 and word 511 after pixel 2,047, so
+# with the output never held the line takes this many issue cycles between
+# them, plus one for each empty slot ahead of pixels 4 to 2,047.
+FIRST_WORD_PIXEL = 3
 
 # The first line after rst_n always waits for the first tile, which takes
 # over 1,024 cycles to load, and the model counts that wait in WAIT_COUNT.
@@ -50,6 +55,7 @@ class LineProgram:
     tile_index: int
     table: object
     top: int = None
+    fetch: tuple = None
 
 
 @dataclass
@@ -68,6 +74,14 @@ class Result:
                 block = int(w == 0 and j % BLOCK_LINES == 0)
                 words.append((sol, block, data))
         return words
+
+    def line_cycles(self):
+        """Cycles from word 0 to word 511 of each line when the output is never held."""
+        cycles = []
+        for program in self.programs[:len(self.lines)]:
+            late = sum(empty for empty, _ in program.fetch[FIRST_WORD_PIXEL + 1:])
+            cycles.append(LINE_PIXELS - 1 - FIRST_WORD_PIXEL + late)
+        return cycles
 
     def registers(self, shadow=None, write_dropped=False):
         """Expected (value, mask) by address once the block is idle."""
@@ -108,9 +122,10 @@ def _check_order(items, key, what):
 
 
 def resample_line(line, table, top, input_lines):
-    """Output words of one line and the number of clamped pixels."""
+    """Output words of one line, its clamped pixels and its bank reads."""
     bottom = window_bottom(top)
     pixels = []
+    kernels = []
     clamps = 0
     for p in range(LINE_PIXELS):
         coordinate = pixel_coordinate(line, table.lines, table.columns, p)
@@ -126,9 +141,10 @@ def resample_line(line, table, top, input_lines):
             clamped |= hit
             columns.append(column)
         clamps += clamped
+        kernels.append((rows, columns))
         taps = [[input_lines[row][column] for column in columns] for row in rows]
         pixels.append(resample(taps, coordinate.row_phase, coordinate.column_phase))
-    return pack_pixels(pixels), clamps
+    return pack_pixels(pixels), clamps, tuple(tap_reads(kernels))
 
 
 def run(input_lines, tiles, records=(), commits=(), framing=(0, 0, 0), max_lines=512):
@@ -236,7 +252,7 @@ def run(input_lines, tiles, records=(), commits=(), framing=(0, 0, 0), max_lines
             if n_input and line_distance(new_top, n_input - 1) >= 0:
                 # The window of line j releases the input as soon as it is known
                 write_limit = window_bottom(new_top)
-                words, clamps = resample_line(j, table, new_top, pixels_by_line)
+                words, clamps, program.fetch = resample_line(j, table, new_top, pixels_by_line)
                 counts["pixel_clamps"] = _saturate(counts["pixel_clamps"] + clamps)
                 lines.append(words)
                 top = new_top

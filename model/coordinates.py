@@ -94,3 +94,53 @@ def clamp_column(column):
     if column >= LINE_PIXELS:
         return LINE_PIXELS - 1, True
     return column, False
+
+
+# ---------------------------------------------------------------------------
+# Tap fetch
+# ---------------------------------------------------------------------------
+
+def tap_reads(kernels):
+    """Bank reads of one line: for every pixel, whether an empty slot goes
+    ahead of it, and the reads of the pixel itself as (bank, word).
+
+    kernels holds, for every pixel in order, the four kernel rows after the
+    window clamp and the four kernel columns after the column clamp.
+    """
+    windows = [[] for _ in range(4)]
+    pixels = []
+
+    def read(bank, tag):
+        windows[bank] = windows[bank][-1:] + [tag]
+
+    for rows, columns in kernels:
+        low = columns[0] >> 2
+        high = columns[3] >> 2
+        needed = {row % 4: (row >> 2) & 1 for row in rows}
+
+        # Each bank keeps the last two words that it read. A pixel needs two
+        # reads when it lacks both of its words, or when it lacks one and the
+        # read of it would push out the other.
+        double = []
+        for bank, half in needed.items():
+            words = [(half, low), (half, high)]
+            window = windows[bank]
+            newest = window[-1] if window else None
+            if high != low and not all(w in window for w in words) and newest not in words:
+                double.append(bank)
+
+        # The empty slot carries the read of the lower word
+        for bank in double:
+            read(bank, (needed[bank], low))
+
+        reads = []
+        for bank, half in needed.items():
+            if (half, low) not in windows[bank]:
+                reads.append((bank, low))
+                read(bank, (half, low))
+            elif (half, high) not in windows[bank]:
+                reads.append((bank, high))
+                read(bank, (half, high))
+        pixels.append((bool(double), tuple(reads)))
+    return pixels
+

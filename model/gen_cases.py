@@ -10,9 +10,8 @@ from pathlib import Path
 
 from .attitude import RATE, SET, STAR, AttitudeRecord
 from .block import NO_SNAPSHOT, TimedCommit, TimedRecord, TimedTile, run
-from .coordinates import pixel_coordinate
+from .coordinates import RESET_TOP, clamp_column, pixel_coordinate, row_span
 from .geometry import Config, Tile
-from .coordinates import RESET_TOP, row_span
 from .numeric import line_distance, line_max, line_min, wrap16
 from .ports import (attitude_words, frame_pixels, pack_pixels, parse_attitude, parse_dem,
                     tile_words)
@@ -249,7 +248,7 @@ class Case:
     def segment(self, result, minimum_words=None):
         words = result.output_words()
         minimum = len(words) if minimum_words is None else minimum_words
-        self.segments.append((len(result.lines), minimum, words))
+        self.segments.append((len(result.lines), minimum, words, result.line_cycles()))
 
     # Files
     def write_files(self):
@@ -271,9 +270,12 @@ class Case:
             "control.txt": [header] + self.control,
         }
         expected = [header]
-        for index, (lines, minimum, words) in enumerate(self.segments):
+        for index, (lines, minimum, words, cycles) in enumerate(self.segments):
             expected.append(f"S {index} {lines} {minimum}")
-            expected += [f"D {sol} {block} {data:016x}" for sol, block, data in words]
+            for line, line_cycles in enumerate(cycles):
+                expected.append(f"L {line_cycles}")
+                line_words = words[line * LINE_WORDS:(line + 1) * LINE_WORDS]
+                expected += [f"D {sol} {block} {data:016x}" for sol, block, data in line_words]
         files["pix_out.txt"] = expected
         limits = {"pix_in.txt": 32768, "att_in.txt": 4096, "dem_in.txt": 8192,
                   "reg_ops.txt": 1024, "control.txt": 256, "pix_out.txt": 32768}
@@ -372,9 +374,23 @@ def phase_coverage(result):
 # ---------------------------------------------------------------------------
 
 
+def backward_reads(program):
+    """Reads of a pixel's left word while the bank still holds its right word."""
+    count = 0
+    for p, (empty, reads) in enumerate(program.fetch):
+        if empty or not reads:
+            continue
+        c = pixel_coordinate(program.line, program.table.lines, program.table.columns, p)
+        low = clamp_column(c.column - 1)[0] >> 2
+        high = clamp_column(c.column + 2)[0] >> 2
+        count += sum(1 for _, word in reads if high != low and word == low)
+    return count
+
+
 def edge_features(result):
     """Window and clamp events that the edge case must contain."""
-    features = dict(span=0, held_back=0, advance_two=0, column_clamp=0, post_clamps=result.counts["post_clamps"])
+    features = dict(span=0, held_back=0, advance_two=0, column_clamp=0, post_clamps=result.counts["post_clamps"],
+                    look_clamp_lines=0, backward_reads=0)
     top = RESET_TOP
     for program in result.programs[:len(result.lines)]:
         lo, hi = row_span(program.line, program.table.lines)
@@ -385,6 +401,9 @@ def edge_features(result):
         if line_distance(top, program.top) == 2:
             features["advance_two"] += 1
         top = program.top
+        if 0 < program.table.look_clamps < 33:
+            features["look_clamp_lines"] += 1
+        features["backward_reads"] += backward_reads(program)
         for p in (0, 2047):
             c = pixel_coordinate(program.line, program.table.lines, program.table.columns, p)
             if c.column < 0 or c.column > 2047:
@@ -708,11 +727,20 @@ def case_resets():
 
 
 def case_edges():
-    case = Case("e_edges", "window clamp, window held back, two-row advance, column and post clamps", 200000)
-    n_input = 17
+    case = Case("e_edges", "window clamp, window held back, two-row advance, column, post and look clamps, "
+                "source columns running left", 200000)
+    n_input = 21
     scene = TextureScene(31, kind="checker", flag_rate=0.005)
     config = base_config(post_scale=(1 << 24) // 30)
     tile0 = relief_tile(105, -700, -300, 0, 80)
+
+    # From line 16 the look vectors are halved with z about 0.5, and the upper
+    # rays clamp. The column offsets fall by about 290 pixels a ray over rays
+    # 16 to 23, where the source column runs left by about 3.5 pixels a pixel.
+    fold_line = 16
+    fold = replace(config, look_x0=q30(-0.0512), look_dx=q30(0.0032), look_z0=q30(0.5006),
+                   look_dz=-q30(0.0012) // 32, pos_x=0, pos_y=fold_line * 256,
+                   nom_x0=330 * 256, nom_dx=-8 * 256, inv_gsd_x=4 << 24)
 
     # Wide yaw span released slowly, since a window held back by a wide span
     # may advance by at most two rows a line when the span shrinks.
@@ -720,7 +748,7 @@ def case_edges():
     records += [rate(t, 0, 0, -0.0005) for t in range(3, 11)]
     records += [set_record(11, 0, 0.002, 0), set_record(12, 1.0e-4, 0.002, 0), rate(13, 0.1e-4),
                 set_record(14, -0.5e-4, -0.0025, 0), rate(15, 0.1e-4), set_record(16, 0, -0.0025, 0.0016)]
-    records += [rate(t, 0.1e-4, 0.2e-4, 0) for t in range(17, n_input + 2)]
+    records += [rate(t, 0.1e-4, 0.2e-4, 0) for t in range(17, n_input + 1)]
 
     standard_start(case, config)
     case.tile(tile0)
@@ -729,13 +757,20 @@ def case_edges():
         case.pixel_line(scene.line(n), sol_errors=errors)
     for record in records:
         case.attitude_record(record)
+
+    case.reg_wait("O", 2)
     case.commit_applied()
+    case.setup(fold, fold_line)
+    case.reg_wait("O", fold_line)
+    case.commit_applied()
+    case.read(0x31, fold_line)
 
     result = model_segment(case.pix.words, case.att.words, case.dem.words, [TimedTile(0, tile0)],
-                           records, [TimedCommit(0, config)])
+                           records, [TimedCommit(0, config), TimedCommit(fold_line, fold)])
     features = edge_features(result)
     if (features["span"] < 8 or not features["held_back"] or not features["advance_two"]
-            or not features["column_clamp"] or not features["post_clamps"]):
+            or not features["column_clamp"] or not features["post_clamps"]
+            or not features["look_clamp_lines"] or not features["backward_reads"]):
         raise AssertionError(f"edge case misses a feature: {features}")
     case.notes.append("edges " + " ".join(f"{k} {v}" for k, v in features.items()))
     case.segment(result)

@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.attitude import ONE, RATE, STAR, AttitudeRecord, rate_update, renormalize, star_update
-from model.coordinates import pixel_coordinate, window_top
+from model.coordinates import pixel_coordinate, tap_reads, window_top
 from model.geometry import Tile, post_lookup, reciprocal, rotation_matrix
 from model.numeric import mulsh, precedes_or_equals, sat32
 from model.ports import attitude_words, parse_attitude
@@ -118,6 +118,27 @@ coordinate = pixel_coordinate(0, (0,) * 32 + (64,), (0,) * 33, 2047)
 check("interpolated offset", coordinate.source_line, 63)
 check("window at reset", window_top(5, 0, (0,) * 33), 5)
 check("window from the lowest row", window_top(5, 10, (-96,) + (0,) * 31 + (96,)), 11)
+
+# ---------------------------------------------------------------------------
+# Tap fetch
+# ---------------------------------------------------------------------------
+
+rows = (4, 5, 6, 7)
+def kernel(first, kernel_rows=rows):
+    return (kernel_rows, tuple(first + n for n in range(4)))
+
+forward = tap_reads([kernel(2), kernel(3), kernel(4), kernel(6), kernel(14)])
+check("first pixel of two words", forward[0], (True, ((0, 1), (1, 1), (2, 1), (3, 1))))
+check("window hit", forward[1], (False, ()))
+check("one word", forward[2], (False, ()))
+check("next word", forward[3], (False, ((0, 2), (1, 2), (2, 2), (3, 2))))
+check("jump of two words", forward[4][0], True)
+check("new row in one bank", tap_reads([kernel(2), kernel(2, (5, 6, 7, 8))])[1], (True, ((0, 1),)))
+left = tap_reads([kernel(8), kernel(6), kernel(4), kernel(2)])
+check("leftward from one word", [pixel[0] for pixel in left], [False, False, False, False])
+check("leftward read of the left word", left[1][1][0], (0, 1))
+left = tap_reads([kernel(9), kernel(7), kernel(5), kernel(3)])
+check("leftward from two words", [pixel[0] for pixel in left], [True, True, False, True])
 
 if failures:
     for failure in failures:
