@@ -122,6 +122,8 @@ early: $(BUILD)/place/$(DESIGN).odb
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/place
 
+include flow/backend.mk
+
 # ---------------------------------------------------------------------------
 # Tests of every landing
 # ---------------------------------------------------------------------------
@@ -177,3 +179,14 @@ bench-sim:
 	failed=0; for run in $(BENCH_RUNS); do \
 	    if grep -q "SIM FAIL" $(BUILD)/bench_sim/$$run.out || ! grep -q "BENCH PASS" $(BUILD)/bench_sim/$$run.out; then echo "$$run: FAIL"; failed=1; else echo "$$run: PASS"; fi; \
 	done; exit $$failed
+
+# ---------------------------------------------------------------------------
+# Sign-off: every stage to GDS and views, the own checks, then the command
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff own-checks
+own-checks: gds views
+	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check clock-skew
+
+signoff: own-checks
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(DESIGN)

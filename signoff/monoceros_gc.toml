@@ -32,3 +32,26 @@ reason = "scan flops are swapped and stitched by location in the layout flow"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# Clock-domain crossings, all in the register port
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_level", "u_reg_port.ack_level", "u_reg_port.core_alive"]
+reason = "request and acknowledge levels of the four-phase handshake, and the core's out-of-reset level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_wdata", "u_reg_port.read_hold"]
+reason = "held access and read data, stable while the request or acknowledge level that qualifies them is high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through a reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the resets bypass their synchronizers so that scan controls them directly"
