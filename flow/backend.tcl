@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] common.tcl]
 # The kit's SRAM has no fast view at -40 C, so its -55 C view stands in.
 set corners     {slow fast}
 set fast_libs   [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                      $platform_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
+                      $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
 set rcx_rules   $platform_dir/rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
@@ -41,10 +41,15 @@ set setup_margin        0.05
 # Routing
 # ---------------------------------------------------------------------------
 
-set route_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# The platform's uniform reserve for the detailed router. The heavier cuts
+# that suit a dense IHP block (0.65 on Metal2, 0.5 on Metal3, 0.15 above)
+# overflowed at the SRAM corners, where the TopMetal1 via stacks already take
+# tracks, and this sparse die routes in seconds without them.
+set route_adjustments   {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05}
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30
 set route_setup_limit   -0.10
+set routed_hold_margin  0.05
 
 # ---------------------------------------------------------------------------
 # Finish
@@ -75,4 +80,44 @@ proc open_corners {stage {corner_list ""}} {
 proc load_clocked_constraints {} {
     set ::clock_tree_built 1
     load_constraints
+}
+
+# Timing of each corner on its own, from the parasitics read for it
+proc report_corners {dir} {
+    foreach corner $::corners {
+        set target $dir/$corner
+        file mkdir $target
+        report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack \
+            -fields {slew cap fanout} -digits 3 > $target/setup.rpt
+        report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack \
+            -digits 3 > $target/hold.rpt
+        report_checks -corner $corner -path_delay max -path_group bank_to_tap \
+            -group_path_count 10 -digits 3 > $target/bank_to_tap.rpt
+        corner_slack $corner $target/slack.rpt
+        report_check_types -corner $corner -max_slew -max_capacitance -max_fanout \
+            -violators > $target/electrical.rpt
+    }
+}
+
+# Worst and total negative slack of setup and hold at one corner
+proc corner_slack {corner file} {
+    set channel [open $file w]
+    puts $channel [format "%-8s %-6s %10s %10s %8s" corner delay wns_ns tns_ns failing]
+    foreach delay {max min} {
+        set ends [find_timing_paths -corner $corner -path_delay $delay \
+                      -group_path_count 1000000 -endpoint_path_count 1]
+        set worst 1e9
+        set total 0.0
+        set failing 0
+        foreach end $ends {
+            set slack [get_property $end slack]
+            set worst [expr {min($worst, $slack)}]
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+        }
+        puts $channel [format "%-8s %-6s %10.3f %10.3f %8d" $corner $delay $worst $total $failing]
+    }
+    close $channel
 }

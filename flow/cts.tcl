@@ -7,6 +7,13 @@ source [file join [file dirname [info script]] backend.tcl]
 open_corners place
 load_constraints
 
+# Every switching port gets a buffer of its own, which sign-off asks for and
+# the placement leaves out where a port meets logic directly. Setup repair
+# would take some out again, so they are kept by setting.
+set_opt_config -keep_port_buffers 1
+buffer_ports
+detailed_placement
+
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 proc um {value} { expr {$value / double($::dbu)} }
@@ -233,9 +240,13 @@ clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $cts_fanout \
 # The legs differ in length by up to 1.5 mm and the tree builder does not
 # balance one tap against another, so each early branch gets buffers at its
 # tap until the mean arrival below it meets its target. The SRAM branches
-# aim a set advance ahead of the registers.
+# aim a set advance ahead of the registers. Arrivals are read from global
+# routes, because placement estimates priced the long legs up to 0.5 ns
+# slower than they routed; these routes are only for the estimate.
 load_clocked_constraints
-estimate_parasitics -placement
+set_routing_layers -signal $routing_layers -clock $routing_layers
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 proc pins_below {net} {
     set pins {}
@@ -274,7 +285,7 @@ proc balance_branch {buffer target} {
         set_dont_touch $inst
         lappend ::trunk_cells $inst
         incr added
-        estimate_parasitics -placement
+        estimate_parasitics -global_routing
     }
     set_dont_touch [get_cells $buffer]
     puts [format "branch %-28s %2d buffers, mean arrival %.3f ns for %.3f" \

@@ -3,3 +3,5 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 02,place,2840,62057,46.21,1.173,0.000,5.478,-0.005,0,not routed,1.102,02_outline_2840.rst
 03,place,2840,61670,46.15,1.014,0.000,5.430,0.017,0,not routed,1.099,03_sram_view.rst
 04,place,2840,61686,46.15,0.994,0.000,5.429,0.031,0,not routed,1.099,03_sram_view.rst
+05,cts,2840,63801,47.46,1.433,0.000,5.293,0.100,-,not routed,1.175,05_back_end.rst
+06,route,2840,65015,47.70,1.352,0.000,5.451,0.061,0,0,1.189,05_back_end.rst

@@ -1,0 +1,96 @@
+# ===========================================================================
+# backend.mk -- clock tree, routing, finish and hand-off views
+# ===========================================================================
+
+# Included by the Makefile after its front stages, whose inputs_hash macro,
+# FLOW_COMMON and tool commands it uses.
+
+BACKEND_COMMON := flow/backend.tcl $(FLOW_COMMON)
+KIT_DIR        ?= $(PDK_ROOT)/ihp-sg13g2
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_CELL      := RM_IHPSG13_1P_1024x64_c2_bm_bist
+KLAYOUT        ?= klayout
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+CTS_INPUTS    := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(BACKEND_COMMON)
+ROUTE_INPUTS  := $(BUILD)/cts/$(DESIGN).odb flow/route.tcl $(BACKEND_COMMON)
+FINAL_INPUTS  := $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/final_mode.tcl $(BACKEND_COMMON)
+GDS_INPUTS    := $(BUILD)/final/$(DESIGN).def flow/gds.py
+VIEWS_INPUTS  := $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(BACKEND_COMMON)
+ECO_INPUTS    := $(BUILD)/final/$(DESIGN).odb flow/eco.tcl $(BACKEND_COMMON)
+
+$(eval $(call inputs_hash,cts,$(CTS_INPUTS)))
+$(eval $(call inputs_hash,route,$(ROUTE_INPUTS)))
+$(eval $(call inputs_hash,final,$(FINAL_INPUTS)))
+$(eval $(call inputs_hash,gds,$(GDS_INPUTS)))
+$(eval $(call inputs_hash,views,$(VIEWS_INPUTS)))
+$(eval $(call inputs_hash,eco,$(ECO_INPUTS)))
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -20 $(BUILD)/cts/cts.log; exit 1)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
+	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -20 $(BUILD)/route/route.log; exit 1)
+
+# The functional mode is timed with the finish, the shift mode in a session
+# of its own.
+$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def &: $(BUILD)/final/inputs.sha256
+	$(LAYOUT) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || (tail -20 $(BUILD)/final/finish.log; exit 1)
+	SDC_FILE=constraints/$(DESIGN).shift.sdc $(LAYOUT) flow/final_mode.tcl > $(BUILD)/final/shift.log 2>&1 \
+	    || (tail -20 $(BUILD)/final/shift.log; exit 1)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds/inputs.sha256
+	$(KLAYOUT) -zz -r flow/gds.py \
+	    -rd design=$(BUILD)/final/$(DESIGN).def \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(KIT_DIR)/libs.ref/sg13g2_sram/lef/$(SRAM_CELL).lef" \
+	    -rd cells="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/libs.ref/sg13g2_sram/gds/$(SRAM_CELL).gds" \
+	    -rd out=$@ > $(BUILD)/gds/gds.log 2>&1 || (tail -20 $(BUILD)/gds/gds.log; exit 1)
+
+# Each corner's timing view is written in a session of its own, so that no
+# corner's delays reach another's view.
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha256
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/views/views_$$corner.log; exit 1; }; \
+	done
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)
+
+.PHONY: cts route finish gds views eco
+cts:    $(BUILD)/cts/$(DESIGN).odb
+route:  $(BUILD)/route/$(DESIGN).odb
+finish: $(BUILD)/final/$(DESIGN).odb
+gds:    $(BUILD)/final/$(DESIGN).gds
+views:  $(BUILD)/views/$(DESIGN).lef
+eco:    $(BUILD)/eco/$(DESIGN).odb
+
+# ---------------------------------------------------------------------------
+# Checks and pictures
+# ---------------------------------------------------------------------------
+
+# Skew and insertion delay of the routed design, one corner a session
+CLOCK_SKEW_BOUND_NS ?= 0.30
+PORT_SKEW_BOUND_NS  ?= 0.20
+
+.PHONY: clock-skew routed-picture
+clock-skew: $(BUILD)/final/$(DESIGN).odb
+	for corner in slow fast; do \
+	    SKEW_CORNER=$$corner CLOCK_SKEW_BOUND_NS=$(CLOCK_SKEW_BOUND_NS) PORT_SKEW_BOUND_NS=$(PORT_SKEW_BOUND_NS) \
+	        $(LAYOUT) scripts/clock_skew.tcl > $(BUILD)/final/clock_skew_$$corner.log 2>&1; \
+	    status=$$?; grep "^SKEW" $(BUILD)/final/clock_skew_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+routed-picture: $(BUILD)/final/$(DESIGN).odb
+	PICTURE_STAGE=final PICTURE_FILE=$(BUILD)/final/$(DESIGN).full.png $(PICTURE) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	convert $(BUILD)/final/$(DESIGN).full.png -resize 800x800 -colors 64 $(BUILD)/final/$(DESIGN).png
+
+.PHONY: clean-backend
+clean-backend:
+	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/views $(BUILD)/eco

@@ -1,0 +1,16 @@
+# ===========================================================================
+# final_mode.tcl -- final timing and constraints of one mode
+# ===========================================================================
+
+source [file join [file dirname [info script]] backend.tcl]
+
+set mode [lindex [split [file tail $sdc_file] .] 1]
+
+open_corners final
+load_clocked_constraints
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/final/$design.$corner.spef
+}
+
+report_corners $build_dir/final/reports/$mode
+write_sdc -map_hpins $build_dir/final/$design.$mode.sdc

@@ -1,0 +1,87 @@
+# ===========================================================================
+# views.tcl -- abstract and timing view of one corner
+# ===========================================================================
+
+source [file join [file dirname [info script]] backend.tcl]
+
+set corner $::env(VIEW_CORNER)
+set views  $build_dir/views
+file mkdir $views
+
+# One corner alone in the session: with both loaded, the fast view took the
+# slow corner's clock-to-output and would hide hold misses at the top.
+open_corners final [list $corner]
+
+# The views are timed from a run-time copy of the constraints without the
+# ports' driving cells, which would otherwise be counted into every arc.
+set view_sdc $views/sdc
+file mkdir $view_sdc
+foreach file [glob constraints/*.sdc] {
+    set source [open $file r]
+    set target [open $view_sdc/[file tail $file] w]
+    while {[gets $source line] >= 0} {
+        if {![regexp {^\s*set_driving_cell\s} $line]} { puts $target $line }
+    }
+    close $source
+    close $target
+}
+set sdc_file $view_sdc/[file tail $sdc_file]
+load_clocked_constraints
+read_spef $build_dir/final/$design.$corner.spef
+
+write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# ---------------------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------------------
+
+# The abstract does not depend on the corner, so the slow session writes it.
+if {$corner eq "slow"} {
+    write_abstract_lef $views/$design.raw.lef
+
+    # The notch belongs to the compressor. Its routing obstructions only keep
+    # this block's own wires out, so the abstract drops every obstruction that
+    # lies in it, and the top can route and place there freely.
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set notch {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box   [$blockage getBBox]
+        set notch [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+    lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+
+    set source [open $views/$design.raw.lef r]
+    set target [open $views/$design.lef w]
+    set in_obstruction 0
+    set dropped 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+        if {$in_obstruction && [regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} {
+            # Rectangles that reach into the notch are cut back to the L.
+            if {$x1 > $notch_x0 && $y1 > $notch_y0} {
+                if {$x0 >= $notch_x0 && $y0 >= $notch_y0} {
+                    incr dropped
+                    continue
+                }
+                set parts {}
+                if {$x0 < $notch_x0} { lappend parts [list $x0 $y0 [expr {min($x1, $notch_x0)}] $y1] }
+                if {$y0 < $notch_y0} { lappend parts [list [expr {max($x0, $notch_x0)}] $y0 $x1 [expr {min($y1, $notch_y0)}]] }
+                regexp {^(\s*)} $line -> indent
+                foreach part $parts {
+                    puts $target [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent {*}$part]
+                }
+                incr dropped
+                continue
+            }
+        }
+        if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+        puts $target $line
+    }
+    close $source
+    close $target
+    file delete $views/$design.raw.lef
+    puts "abstract: $dropped obstruction rectangles cut back out of the notch"
+}
