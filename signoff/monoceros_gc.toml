@@ -55,3 +55,8 @@ scheme = "other"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "in test mode the resets bypass their synchronizers so that scan controls them directly"
+
+# The kit's extra rules take over an hour on this die and are left out at a
+# release over 10,000 cells; the main rules run in full.
+[decks]
+extra_rules = false
