@@ -126,6 +126,17 @@ foreach row_y [list $south_row_y $north_row_y] {
     $channel setSoft
 }
 
+# The street's wires to the west arm turn north at the southwest corner of
+# bank 0, beside a TopMetal1 via stack that takes the Metal2 to Metal4
+# tracks there, and global routing overflowed by one track at that corner.
+# A soft blockage leaves the corner to the wires.
+set corner_low_x  [expr {$west_bank_x - $corner_keepout}]
+set corner_low_y  [expr {$north_row_y - $corner_keepout}]
+set corner_high_y [expr {$north_row_y + $corner_keepout}]
+set corner [odb::dbBlockage_create $block [dbu $corner_low_x] [dbu $corner_low_y] \
+                [dbu $west_bank_x] [dbu $corner_high_y]]
+$corner setSoft
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------

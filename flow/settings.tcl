@@ -53,6 +53,7 @@ set dem_inset          90.0
 set dem_top_clearance  44.0
 set macro_halo_x       10.0
 set macro_halo_y       4.0
+set corner_keepout     40.0
 
 # SRAM instances by hierarchical name, each holding its bank number alone
 set line_bank_pattern  {*line_store*}
