@@ -82,26 +82,25 @@ set_output_delay {*}$port_clock -max 9.0 $register_outputs
 set_output_delay {*}$port_clock -min 0.0 $register_outputs
 
 # Scan chains, seven on clk and the last on reg_clk
+# In function mode the scan ports are static, and they get the budget of the
+# stream ports so that every chain head stays a timed endpoint.
+if {$mode eq "shift"} {
+    set scan_budget 10.0
+} else {
+    set scan_budget 4.5
+}
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set port_scan_inputs  [get_ports {scan_in[7]}]
 set port_scan_outputs [get_ports {scan_out[7]}]
-if {$mode eq "shift"} {
-    set_input_delay  {*}$core_clock -max 10.0 $core_scan_inputs
-    set_input_delay  {*}$core_clock -min 0.0  $core_scan_inputs
-    set_output_delay {*}$core_clock -max 10.0 $core_scan_outputs
-    set_output_delay {*}$core_clock -min 0.0  $core_scan_outputs
-    set_input_delay  {*}$port_clock -max 10.0 $port_scan_inputs
-    set_input_delay  {*}$port_clock -min 0.0  $port_scan_inputs
-    set_output_delay {*}$port_clock -max 10.0 $port_scan_outputs
-    set_output_delay {*}$port_clock -min 0.0  $port_scan_outputs
-} else {
-    # With scan_en low nothing shifts: scan_in reaches only unselected scan
-    # inputs and scan_out carries no data, so the scan ports are timed in
-    # shift alone, where their budgets are given.
-    set_false_path -from [get_ports {scan_in[*]}]
-    set_false_path -to   [get_ports {scan_out[*]}]
-}
+set_input_delay  {*}$core_clock -max $scan_budget $core_scan_inputs
+set_input_delay  {*}$core_clock -min 0.0          $core_scan_inputs
+set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0          $core_scan_outputs
+set_input_delay  {*}$port_clock -max $scan_budget $port_scan_inputs
+set_input_delay  {*}$port_clock -min 0.0          $port_scan_inputs
+set_output_delay {*}$port_clock -max $scan_budget $port_scan_outputs
+set_output_delay {*}$port_clock -min 0.0          $port_scan_outputs
 
 # ---------------------------------------------------------------------------
 # Asynchronous resets

@@ -60,3 +60,13 @@ reason = "in test mode the resets bypass their synchronizers so that scan contro
 # release over 10,000 cells; the main rules run in full.
 [decks]
 extra_rules = false
+
+# The limits budget the scan ports in shift only. In function mode they are
+# static and carry the stream ports' budget, so the chain heads stay timed.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
