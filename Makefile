@@ -184,9 +184,16 @@ bench-sim:
 # Sign-off: every stage to GDS and views, the own checks, then the command
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff own-checks
-own-checks: gds views
+.PHONY: signoff own-checks pin-order handoff
+# Pin order of every edge for the owners of the neighbouring blocks
+pin-order: $(BUILD)/final/$(DESIGN).def
+	mkdir -p $(BUILD)/views
+	$(PYTHON) scripts/pin_order.py $(BUILD)/final/$(DESIGN).def $(BUILD)/views/pin_order.txt
+
+handoff: gds views pin-order
+
+own-checks: handoff
 	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check clock-skew
 
 signoff: own-checks
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
