@@ -112,6 +112,17 @@ proc centroid {pins} {
     list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
 }
 
+# A region that the placer left without clock loads gets no tap and no leg
+set loaded_regions {}
+foreach region $regions {
+    if {[llength $sinks($region)]} {
+        lappend loaded_regions $region
+    } else {
+        puts "region $region has no clock sinks and gets no tap"
+    }
+}
+set regions $loaded_regions
+
 foreach region $regions {
     set tap_place($region) [centroid $sinks($region)]
     puts [format "region %-10s %5d sinks, tap at %7.1f %7.1f" $region \
@@ -189,18 +200,27 @@ foreach pin $dem_clock_pins {
 set dem_load [trunk_buffer clk_sram_dem $dem_clock_pins \
                   [list $dem_x [expr {$dem_sum_y / [llength $dem_clock_pins]}]]]
 
-# Legs from the hub
-set west_arm_load [trunk_buffer clk_west_arm_end [list $tap_load(west_arm) $dem_load] $tap_place(west_arm)]
-set west_arm_load [repeat_along clk_west_arm $west_arm_load \
-                       [list $hub_place $north_exit $tap_place(west_arm)]]
-set west_strip_load [repeat_along clk_west_strip $tap_load(west_strip) \
-                         [list $hub_place [list [lindex $tap_place(west_strip) 0] $street_y] $tap_place(west_strip)]]
-set southeast_load [repeat_along clk_southeast $tap_load(southeast) \
-                        [list $hub_place [list [lindex $tap_place(southeast) 0] $street_y] $tap_place(southeast)]]
-set street_load [repeat_along clk_street $tap_load(street) [list $hub_place $tap_place(street)]]
+# Legs from the hub. The west arm's leg also carries the DEM banks.
+set hub_loads [list $sram_load]
+if {"west_arm" in $regions} {
+    set west_arm_end [trunk_buffer clk_west_arm_end [list $tap_load(west_arm) $dem_load] $tap_place(west_arm)]
+    set west_arm_target $tap_place(west_arm)
+} else {
+    set west_arm_end $dem_load
+    set west_arm_target [list $dem_x [expr {$dem_sum_y / [llength $dem_clock_pins]}]]
+}
+lappend hub_loads [repeat_along clk_west_arm $west_arm_end \
+                       [list $hub_place $north_exit $west_arm_target]]
+foreach region {west_strip southeast} {
+    if {$region ni $regions} continue
+    lappend hub_loads [repeat_along clk_$region $tap_load($region) \
+                           [list $hub_place [list [lindex $tap_place($region) 0] $street_y] $tap_place($region)]]
+}
+if {"street" in $regions} {
+    lappend hub_loads [repeat_along clk_street $tap_load(street) [list $hub_place $tap_place(street)]]
+}
 
-set hub_load [trunk_buffer clk_hub \
-                  [list $street_load $west_strip_load $southeast_load $west_arm_load $sram_load] $hub_place]
+set hub_load [trunk_buffer clk_hub $hub_loads $hub_place]
 
 # Root, at the port and up the gap between the south row's banks
 set root_load [repeat_along clk_root $hub_load [list $root_place $hub_place]]

@@ -126,13 +126,13 @@ foreach row_y [list $south_row_y $north_row_y] {
     $channel setSoft
 }
 
-# The street's wires to the west arm turn north at the southwest corner of
-# bank 0, beside a TopMetal1 via stack that takes the Metal2 to Metal4
-# tracks there, and global routing overflowed by one track at that corner.
-# A soft blockage leaves the corner to the wires.
+# The street's wires to the west arm run north along the west edge of bank
+# 0, beside a TopMetal1 via stack that takes the Metal2 to Metal4 tracks
+# there, and global routing overflowed by one track at either corner of that
+# edge on different placements. A soft blockage leaves the edge to the wires.
 set corner_low_x  [expr {$west_bank_x - $corner_keepout}]
 set corner_low_y  [expr {$north_row_y - $corner_keepout}]
-set corner_high_y [expr {$north_row_y + $corner_keepout}]
+set corner_high_y [expr {$north_row_y + $sram_height + $corner_keepout}]
 set corner [odb::dbBlockage_create $block [dbu $corner_low_x] [dbu $corner_low_y] \
                 [dbu $west_bank_x] [dbu $corner_high_y]]
 $corner setSoft

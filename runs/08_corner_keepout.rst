@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ======================================
-Run 08: one track over at bank 0
+Run 08: one track over beside the banks
 ======================================
 
 1. Failure
@@ -29,19 +29,32 @@ global-route reserve saw the same corner over by one track on another
 placement. The placer had filled the corner with cells, whose pins add to
 the demand.
 
-The floorplan now puts a soft placement blockage of 40 um on each side of
-that corner, west of the bank and across its lower edge, so only repair
-buffers may stand there. The table compares the two runs.
+The floorplan now puts a soft placement blockage of 40 um along the whole
+west edge of bank 0, corners included, so only repair buffers may stand
+there. That cleared the southwest corner, but the next rebuild (with the scan
+ports timed in function mode, which moved the placement) left one track over
+at the northwest corner of the same bank, and with the edge blocked, one at
+the southwest corner of DEM bank 0. Each time the edge exceeded only the
+capacity reduced by the router's 5% reserve, with physical tracks free, and
+the first full route of the same design had no overflow. Routing the whole
+design once more after the incremental repair changed nothing. The reserve
+was then set to zero on every layer: the die uses about 12% of its tracks,
+and the reserve only serves the detailed router on dense dies.
 
-=============================== ========== ==========
-Figure                          Run 07b    Run 08
-=============================== ========== ==========
-Global-route overflow, tracks   1          0
-Overflow among the banks        1          0
-Setup WNS at global route, ns   1.275      1.366
-Hold WNS at global route, ns    0.100      0.102
-Utilization over the L, %       46.17      46.17
-=============================== ========== ==========
+The table compares the runs (global route after repair).
 
-Detailed routing then ran to the end, and the sign-off run of this layout is
-recorded in the sign-off excerpt of the runs table.
+=============================== ========== ========== ========== ==========
+Figure                          07b        08a        08b        08c
+=============================== ========== ========== ========== ==========
+Edge keep-out at bank 0         none       corner     edge       edge
+Reserve on Metal2 to Metal5     0.05       0.05       0.05       0
+Overflow, tracks                1          1          1          0
+Tightest gcell (um)             547, 893   547, 1210  245, 1498
+Overflow among the banks        1          0          0          0
+Setup WNS at global route, ns   1.275      1.248      1.142      0.871
+=============================== ========== ========== ========== ==========
+
+Run 08a already carried the function-mode scan budgets, whose new
+scan-output paths account for the lower setup figures. Detailed routing of
+run 08c ran to the end; the whole sign-off of that layout is in the runs
+table and its excerpt.
