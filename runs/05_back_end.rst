@@ -92,11 +92,19 @@ and hold slack 0.073 ns. The first pass of these checks also failed
 ``port_buffers`` at 154 ports; the clock-tree stage now buffers every port,
 and setup repair keeps those buffers.
 
-5. Open
+5. DRC
+======
+
+The sign-off command's drc check ran on the GDS from the merge, with the
+kit's main and extra rules. Of its decks, the front-end, back-end, wells and
+four of six extra-rule parts finished with no marker. Two extra-rule parts
+(``extra0``, ``extra4``) were still running after 1 h 45 min, so the drc
+check has no verdict yet, and LVS was not run.
+
+6. Open
 =======
 
-The kit's DRC and LVS decks, power and IR drop were not part of these
-checks. Both corners' SPEF files come from one extraction, since the kit's
-rules hold one model; sign-off extracts its own. Hold at the SRAM inputs
-stands at 0.061 ns at the fast corner after routing, under the 0.1 ns that
-the earlier stages aim at.
+Power and IR drop were not part of these checks. Both corners' SPEF files
+come from one extraction, since the kit's rules hold one model; sign-off
+extracts its own. Hold at the SRAM inputs stands at 0.061 ns at the fast
+corner after routing, under the 0.1 ns that the earlier stages aim at.

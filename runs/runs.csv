@@ -5,3 +5,6 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 04,place,2840,61686,46.15,0.994,0.000,5.429,0.031,0,not routed,1.099,03_sram_view.rst
 05,cts,2840,63801,47.46,1.433,0.000,5.293,0.100,-,not routed,1.175,05_back_end.rst
 06,route,2840,65015,47.70,1.352,0.000,5.451,0.061,0,0,1.189,05_back_end.rst
+07,final,2840,65015,47.70,1.352,0.000,5.451,0.061,0,0 router; deck partial,1.189,05_back_end.rst
+08,route,2840,64503,47.51,1.026,0.000,5.548,0.096,0,0,1.178,08_corner_keepout.rst
+09,signoff,2840,64503,47.51,1.009,0.000,5.548,0.092,0,0 router; 0 drc; lvs clean,1.178,09_signoff.rst
