@@ -94,3 +94,10 @@ routed-picture: $(BUILD)/final/$(DESIGN).odb
 .PHONY: clean-backend
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/views $(BUILD)/eco
+
+# Congestion map: OpenROAD's own global route of the clocked design, with the
+# route stage's layers and reserve, drawn as its congestion heat map
+.PHONY: congestion-picture
+congestion-picture: $(BUILD)/cts/$(DESIGN).odb
+	PICTURE_FILE=$(BUILD)/route/congestion.full.png $(PICTURE) flow/congestion_picture.tcl > $(BUILD)/route/congestion_picture.log 2>&1
+	convert $(BUILD)/route/congestion.full.png -resize 800x800 -colors 64 $(BUILD)/route/congestion.png

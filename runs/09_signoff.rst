@@ -74,3 +74,14 @@ fed over every TopMetal1 pin shape, as the chip's TopMetal2 grid will feed
 them, and so shows the block's own share only. Equivalence with the RTL
 rests on random cycles for 363 of 31,534 compare points in the attitude
 filter's digit-serial products.
+
+4. Congestion map
+=================
+
+``runs/monoceros_gc_congestion.png`` is the congestion heat map of the
+clocked design of this run, from OpenROAD's global router with the route
+stage's layers and zero reserve (``make congestion-picture``). It is drawn
+by another router than the flow's, so its hot spots are indicative: the
+street, the west strip where the street's wires turn north, and the west
+edge of bank 0. The flow's own global route of the same design ended with no
+overflow on the die and none between the strip banks.
