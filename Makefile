@@ -172,6 +172,7 @@ BENCH_RUNS := workload backpressure registers reset_core reset_reg reset_both ed
 
 .PHONY: bench-sim
 bench-sim:
+	@mkdir -p $(BUILD)/bench_sim
 	@for run in $(BENCH_RUNS); do \
 	    SIM_THREADS=1 $(SIM_CHECK) $(BUILD)/bench_sim/$$run monoceros_gc_tb $(RTL_FILES) $(TB_FILES) +test=$$run +seed=5 +period_ns=10 \
 	        > $(BUILD)/bench_sim/$$run.out 2>&1 & \

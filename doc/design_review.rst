@@ -15,8 +15,14 @@ in the same way. Each finding below gives the failing case, its severity, the
 fix or the reason for none, and the run that covers it. Severity is serious
 where the block hangs, misses a requirement or gives output that differs from
 the model, moderate where a legal sequence gives an outcome that a master or
-testbench cannot predict, and minor otherwise. No testbench or layout run has
-been recorded yet, so every covering run is marked planned.
+testbench cannot predict, and minor otherwise.
+
+A covering run is one of the testbench runs (Monoceros-GC testbench, section
+2), a check of the whole sign-off run of the routed layout (Runs 09, section
+2), or one of the project's own checks of the same build. Every testbench run
+and every one of these checks passed in that build. The tap-fetch latency
+assertion of the RTL is live in every testbench run. A finding that no run
+exercises is marked not covered, with the reason.
 
 2. Review of the plan
 =====================
@@ -43,8 +49,9 @@ specification.
        acknowledge is seen low, holding registers without reset, an access
        cut by ``rst_n`` executed once after the release, no acknowledge while
        the core is in reset.
-     - reset_core, reset_reg and reset_both (each reset in every cycle of a
-       transfer, and an access in the first cycle after it), planned
+     - reset_core, reset_reg and reset_both (the reset in each of 48 core
+       cycles after ``reg_req`` rises, and a read in the first cycle after a
+       second reset)
    * - R2
      - Span of eight source rows. Rays 0 and 32 at source lines 1000.3 and
        1005.2 need rows 999 to 1007, and line 1007 overwrites the slot of
@@ -55,7 +62,7 @@ specification.
        the window top is complete, input held only before it overwrites the
        window bottom, rows clamped into the window in RTL and model and
        counted.
-     - edges (spans of eight and more rows), planned
+     - edges (a span of nine rows, a window held back)
    * - R3
      - Tile switch. A tile for line 1000 sent during line 999 needs 1,025
        cycles against a 500-cycle allowance. Keeping the old tile makes the
@@ -66,8 +73,8 @@ specification.
      - The first line is binding and the geometry waits, counted. The first
        tile after ``rst_n`` is active once loaded. Post coordinates are
        clamped to 0 to 62 + 255/256 and counted.
-     - tiles (a late tile, a first tile after reset, rays at tile edges) and
-       workload (a tile switch), planned
+     - tiles (a late tile with a counted wait, a first tile for line
+       0xFFF0), workload (a tile switch) and edges (post clamps)
    * - R4
      - Record timing. A rate record tagged n applied on arrival before the
        snapshot of line n - 1 changes line n - 1. A star record tagged j just
@@ -79,8 +86,8 @@ specification.
        finishes a star and a rate record of one tag in about 280 cycles. Tags
        are 16 bits, compared modulo 2^16. A late record goes to the next line
        and is counted.
-     - workload (star and rate records of one tag) and attitude (records far
-       ahead, late records), planned
+     - workload (star and rate records of one tag) and attitude (records
+       held behind one tagged ahead, a late record)
    * - R5
      - Coefficient sums. Rounding each weight alone leaves phases 1, 2, 6, 7,
        10, 22, 25, 26, 30 and 31 at 255 or 257, so a flat 4095 field comes
@@ -88,8 +95,8 @@ specification.
      - serious
      - The rounding residual is added to the largest weight, so every phase
        sums to 256, asserted in the model.
-     - flat (fields of 0, 2048 and 4095 at all 32 phases in both passes),
-       planned
+     - flat (fields of 0, 2048 and 4095 at all 32 phases in both passes)
+       and phases
    * - R6
      - Register landing line. Two gain writes land 12 to 16 core cycles
        apart, so a star record can use the new attitude gain with the old
@@ -97,8 +104,7 @@ specification.
      - serious
      - Shadow registers and a COMMIT that names the output line, copied at
        that line's snapshot, with APPLIED_LINE in status.
-     - registers (a commit in mid-traffic, the lines around it checked
-       against the model), planned
+     - registers and workload (a commit in traffic, APPLIED_LINE read back)
    * - R7
      - DEM bank sharing. A tile loaded at one word per clock during a
        2,000-cycle program meets about 64 of its 124 lookup cycles in the
@@ -107,7 +113,7 @@ specification.
      - serious
      - Geometry reads first, a loader FIFO of at least four words,
        ``dem_ready`` registered from its fill level.
-     - workload (a full-rate tile load during the geometry), planned
+     - workload (a tile streamed during the geometry)
    * - R8
      - Two reads in one bank. The first pixel of a line at column 100.3
        needs words 24 and 25 of every bank, so the taps register after six
@@ -116,7 +122,8 @@ specification.
      - The interpolator compares a copy of the window tags one pixel ahead
        and inserts an empty slot that carries the first read, so every
        coordinate takes exactly five cycles from F1.
-     - tap-fetch latency assertion in the RTL, in every run (planned)
+     - tap-fetch latency assertion in every run, the fetch check (5 cycles
+       for all 28,672 coordinates), edges (source columns running left)
    * - R9
      - Cell area. About 8,000 scan flops of 63.5 um2 take 0.51 mm2, and with
        24,000 other cells of about 10.5 um2 the cells take about 0.76 mm2,
@@ -125,49 +132,51 @@ specification.
      - serious
      - A 2,680 um first cut, with the macros moving with the outline while
        the street, gaps and pin channel keep their sizes, and the outline
-       reset after the first synthesis.
-     - utilization check of the placed design (planned)
+       reset after the first synthesis (2,840 um).
+     - utilization check of the placed design (46.20%)
    * - M1
      - F4 margin. 10.0 - 0.30 - 7.76 - 0.34 leaves about 1.6 ns, and 64
        capture flops are 1,075 um wide against a 784 um pin edge.
      - minor
      - Capture flops in two rows along each bank's pin edge.
-     - sign-off timing, path group bank_to_tap (planned)
+     - sign-off setup timing with path group bank_to_tap (block slack
+       +1.009 ns at the slow corner)
    * - M2
      - SRAM address hold of 0.85 ns at the slow corner.
      - minor
      - Hold buffering on the SRAM inputs.
-     - sign-off hold timing at both corners (planned)
+     - sign-off hold timing at both corners (slack +0.092 ns at the fast
+       corner)
    * - M3
      - Ready and acknowledge paths through logic miss a 4.5 to 5.0 ns budget
        after the clock insertion delay to the far arm.
      - minor
      - Ready and acknowledge outputs straight from flops at their pins.
-     - sign-off port budgets (planned)
+     - sign-off port budgets
    * - M4
      - Output credits below 24 pixels cap the pixel rate.
      - minor
      - At least 24 credits.
-     - workload, backpressure (planned)
+     - workload and backpressure
    * - M5
      - A line interval measured with slow input mistakes an along-track
        scale above 1 for a slow block.
      - minor
      - line_cycles_max is the interval between output line starts with
        input offered as fast as it is accepted.
-     - workload (planned)
+     - workload (line_cycles_max 2,054)
    * - M6
      - Line tags and first lines wrap after 65,536 lines.
      - minor
      - Modular comparisons, and ``rst_n`` alone restarts line numbering.
-     - attitude and reset_core (planned). No planned run reaches the wrap
-       of the line number itself.
+     - reset_core (line numbering restarted by ``rst_n``). The wrap is not
+       covered, because no run reaches 65,536 lines.
    * - M7
      - Large gains on a large error push the squared norm past the Q2.30
        range.
      - minor
      - Saturating products and a stated legal gain range. See S12.
-     - attitude (planned)
+     - attitude
 
 3. Second review
 ================
@@ -189,41 +198,42 @@ specification settles each case as listed.
        overwritten.
      - serious
      - The window top never decreases (specification, section 8.2).
-     - edges (planned)
+     - workload (drift back across a row) and edges
    * - V2
      - A two-line advance of the window with seven rows takes at least 2,556
        cycles.
      - serious
      - A six-row window leaves two lines for writing ahead (specification,
        section 8.2).
-     - edges (planned)
+     - edges (two-row advances)
    * - V3
      - A star quaternion of opposite sign drives the filter away from the
        measurement.
      - serious
      - The error quaternion is negated when its scalar part is negative
        (specification, section 5.3).
-     - attitude (planned)
+     - attitude and workload (star records of both signs)
    * - V4
      - A core reset in mid-record loses the framing of the DEM and attitude
        ports.
      - serious
      - ``att_start`` and ``dem_start`` markers, and words discarded until
        the first marker (specification, sections 3.3 and 3.4).
-     - reset_core (planned)
+     - reset_core, reset_reg and reset_both (sources cut mid-record and
+       mid-tile by ``rst_n``), attitude and tiles (framing errors)
    * - V5
      - Writes after a pending commit tear the committed set.
      - serious
      - Configuration and COMMIT writes are ignored while a commit is pending,
        with a sticky flag (specification, section 4.3).
-     - registers (planned)
+     - registers
 
 4. Review of the specification
 ==============================
 
 The findings below were found in the review of the specification. The
-hold-off of S1 was changed in the specification while the review ran, and the
-other fixes are proposed and not yet in the specification.
+specification now settles each of them as listed, or states the outcome where
+no fix was made.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +242,7 @@ other fixes are proposed and not yet in the specification.
    * - Ref
      - Failing case
      - Severity
-     - Proposed fix
+     - Fix
      - Covered by
    * - S1
      - Hold-off deadlock. Between lines the hold-off used the bottom of the
@@ -241,19 +251,19 @@ other fixes are proposed and not yet in the specification.
        ``rst_n`` a uniform offset of +6 lines gives top(0) = 8 while only
        lines 0 to 7 could be written.
      - serious
-     - Settled. The hold-off now uses the bottom of the oldest line whose ray
-       table is complete and whose reads are not all issued (specification,
-       section 8.2).
-     - edges (line 0 six lines ahead, a jump of three rows), planned
+     - The hold-off uses the bottom of the oldest line whose ray table is
+       complete and whose reads are not all issued (specification, section
+       8.2).
+     - edges (a span of nine rows, a window held back, two-row advances)
    * - S2
      - Clamped rows against the bank rule. With a window of 99 to 104, a
        pixel at row 104 needs rows 105 and 106, clamped to 104. The fixed
        bank rule reads them from banks 1 and 2, whose slots may hold lines
        105 and 106 in mid-write.
      - serious
-     - A kernel row reads the bank of its clamped row, so one bank can feed
-       several kernel rows through a full 4-to-1 row select.
-     - edges (rows clamped at the top and bottom), planned
+     - A clamped kernel row reads the bank of the row it is clamped to
+       (specification, sections 8.2 and 8.3).
+     - edges (rows clamped into the window)
    * - S3
      - Repeated acknowledge after ``rst_n`` alone. The core leaves reset
        while the request of an acknowledged access is still high at its
@@ -261,99 +271,127 @@ other fixes are proposed and not yet in the specification.
        reg_clk side saw the acknowledge low during the reset, has finished,
        and can take the repeated acknowledge for the master's next access.
      - serious
-     - A transfer bit held with the request and echoed with the
-       acknowledge, so the reg_clk side takes only a matching acknowledge.
-     - reset_core (``rst_n`` released in each cycle around the fall of
-       ``reg_req``, the next access at minimum spacing), planned
+     - An access in flight at ``rst_n`` completes exactly once. The reset
+       lasts long enough for the reg_clk side to see it and request the
+       access again. If the core had executed it, the reset clears its
+       effect and the acknowledge follows, otherwise it is executed after
+       the release on the reset state (specification, section 10.3).
+     - reset_core (``rst_n`` in each of 48 core cycles after ``reg_req``
+       rises during a write, a COMMIT and a read, then a read in the first
+       cycle after a second reset)
    * - S4
      - COMMIT cut by ``rst_n`` runs on the reset state. The zero shadow set
        is left pending, so the configuration written after the reset is
        dropped until the commit line.
      - moderate
-     - A COMMIT cut by ``rst_n`` is acknowledged without effect.
-     - reset_core (planned)
+     - The outcome is stated. A COMMIT that the core had executed is
+       cleared by the reset, and one that it had not is executed once after
+       the release on the reset state. Software writes its configuration
+       again and checks ``commit_pending`` before it repeats a COMMIT
+       (specification, section 10.3).
+     - reset_core (STATUS read after a COMMIT cut at each offset)
    * - S5
      - COMMIT repeated after ``reg_rst_n``. If the first copy ran and was
        applied before the repeat, the repeat applies again at the next
        snapshot and restarts the position from POS_X and POS_Y one line late.
      - moderate
-     - The master reads ``commit_pending`` and APPLIED_LINE before it repeats
-       a cut COMMIT.
-     - reset_reg (planned)
+     - The master repeats a write cut by ``reg_rst_n``, and reads
+       ``commit_pending`` and APPLIED_LINE first when it was a COMMIT
+       (specification, section 10.3).
+     - reset_reg repeats a cut write of LOOK_X0. A COMMIT cut by
+       ``reg_rst_n`` is not covered, because the sweep of that run reads
+       LOOK_Z0 in its place.
    * - S6
      - Order within one cycle. A header tagged j accepted in the cycle of the
        snapshot of line j is not late by the rule of section 5.5, yet that
        snapshot did not include it. COMMIT and configuration writes in a
        snapshot cycle have no stated order.
      - moderate
-     - The snapshot acts before any port event of the same cycle.
-     - attitude and registers (planned)
+     - The snapshot acts first, and a write, COMMIT or header accepted in
+       its cycle is treated as arriving after it (specification, section
+       2.2).
+     - Not covered. No case places a write or a header in the cycle of a
+       snapshot.
    * - S7
      - Late tile header. A tile whose header is accepted after the snapshot
        of its first line is used from the next line without any count.
      - moderate
-     - State that outcome and count the late tile.
-     - tiles (planned)
+     - Such a tile becomes active at the next snapshot, and no count is kept
+       (specification, section 7.2).
+     - Not covered. The late tile of the tiles run has its header accepted
+       early and only its last words late, so it waits as in R3.
    * - S8
      - Pixel framing never realigns. An input line of 511 words shifts every
        later line by one word until ``rst_n``, with two framing errors per
        line.
      - moderate
-     - A word with ``pix_in_sol`` restarts the count as word 0 of the next
-       line, counted.
-     - none planned
+     - None, because every framing error is counted in FRAMING and ``rst_n``
+       realigns the line store (specification, section 3.2).
+     - edges (two pixel framing errors), reset_core, reset_reg and
+       reset_both (input resumed mid-line after ``rst_n``)
    * - S9
      - Least and greatest row at the wrap. At line 65535 with offsets of +32
        and -32 the values are 0 and 65534, and numeric order gives a
        different top from modular order.
      - minor
-     - ``lo`` and ``hi`` are taken in the modular order of section 2.2.
-     - edges (planned), with a line number near the wrap
+     - ``lo`` and ``hi`` are formed from the least and greatest line offset
+       of the rays (specification, section 8.2).
+     - Not covered, because no run reaches line 65,535.
    * - S10
      - Strict order undefined. Only "precedes or equals" is defined, and a
        non-strict reading of the hold-off lets line B + 8 overwrite row B.
      - minor
-     - Define "precedes" as precedes or equals and not equal.
-     - backpressure (planned)
+     - "Precedes" is defined as precedes or equals and not equal
+       (specification, section 2.2).
+     - workload (input offered as fast as accepted, held by the hold-off)
    * - S11
      - Reciprocal range. A vertical component of 1.5 gives a reciprocal of 0
        and one of 1.9 gives -4.0, since only the lower clamp exists.
      - minor
-     - Limit look vectors to unit length, or clamp z to at most 2^30 and
-       count it as a look clamp.
-     - edges (planned)
+     - Legal look vectors have a norm of 1.0 or less, within the range of
+       the reciprocal seed (specification, section 6.2).
+     - edges (look clamps on the upper rays)
    * - S12
      - Norm range. With q = (1, 0, 0, 0), m = (0, 1, 0, 0) and GAIN_ATT = 1.0,
        n reaches 2^31 and saturates, against the stated bound.
      - minor
-     - A gain range below 1.0, or a statement that n saturates there.
-     - attitude (planned)
+     - Gains from 0 to 1.0 keep ``n`` in range, and ``n`` saturates only at
+       a gain of exactly 1.0 on an error of 90 degrees (specification,
+       section 5.4).
+     - attitude (GAIN_ATT 0.5). The saturating case is not covered.
    * - S13
      - Clamp count filled by the edges. With zero offsets, pixels 0, 2046 and
        2047 clamp a column in every line, so CLAMP_COUNT saturates after
        21,845 lines. Counts and ``write_dropped`` clear only by ``rst_n``.
      - minor
-     - Count row clamps apart from edge columns, and add a way to clear the
-       counts and the flag.
-     - edges and registers (planned)
+     - None, because the specification, section 4.1, notes the edge clamps
+       and states that the counts saturate and clear by ``rst_n`` only.
+     - CLAMP_COUNT compared at the end of every run. Saturation is not
+       covered.
    * - S14
      - Reset values left open. ATT_W may read 0 or 2^30 before the first
        snapshot, APPLIED_LINE 0 is also a real line, and LINE_COUNT may
        saturate or wrap.
      - minor
-     - A reset column in the register map and a stated LINE_COUNT rule.
-     - registers (planned)
+     - Every register is 0 after ``rst_n`` (ATT_W to ATT_Z until the first
+       snapshot) except ID and SNAPSHOT_LINE, and the LINE_COUNT fields wrap
+       modulo 2^16 (specification, section 4.1).
+     - registers (every address after reset, but ATT_W to ATT_Z, which are
+       not compared before the first snapshot). The wrap is not covered.
    * - S15
      - Line bank priority unstated. A write that takes a bank in the cycle a
        tap read needs it makes that fetch six cycles.
      - minor
-     - Tap reads first, writes through a FIFO, as for the DEM banks.
-     - tap-fetch latency assertion in the RTL (planned)
+     - Tap reads have priority, and writes wait in an input FIFO of at least
+       four words (specification, section 8.2).
+     - tap-fetch latency assertion in every run, and the fetch check
    * - S16
      - Line length not bounded. Every bank row change and column jump costs
        a cycle, and column offsets of rays 384 pixels apart make every pixel
        of a segment a jump.
      - minor
-     - State the geometry range within which a line completes in 2,500
-       cycles.
-     - workload (planned)
+     - A line completes within 2,500 cycles when adjacent rays' column
+       offsets differ by less than 64 pixels and it crosses fewer than 100
+       source rows (specification, section 8.3).
+     - workload (longest line 2,054 cycles), and the cycles of every line
+       checked against the model in runs without output gaps

@@ -50,6 +50,9 @@ Open items, none of which the sign-off command judges:
   over 10,000 cells does, and density was not checked.
 - Five mutants survive: three change no port, and two need 2,000 and 32,768
   lines (`tb/README.rst`).
+- Four review findings have no covering run yet: a COMMIT cut by `reg_rst_n`,
+  port events in a snapshot's own cycle, a tile header accepted after its
+  first line's snapshot, and the line-number wrap (`doc/design_review.rst`).
 - The SRAM models are the kit's, so figures that rest on them (the F4 read
   cycle) carry the kit's characterization.
 
