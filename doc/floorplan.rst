@@ -89,7 +89,12 @@ row halo around every SRAM (x, y)               10 um, 4 um
 =============================================== ===============
 
 The two gaps between the banks of a row carry soft placement blockages, so
-that the placer leaves their mouths to the wires that pass.
+that the placer leaves their mouths to the wires that pass. A further soft
+blockage, 40 um wide, runs along the west edge of line bank 0 and 40 um past
+its corners, where the street's wires turn north to the west arm beside a
+TopMetal1 via stack. The placer put the attitude filter and the register
+port in the west strip, beside the register-port pins, rather than in the
+southeast strip, which therefore holds no clock loads.
 
 4. Pins
 =======
