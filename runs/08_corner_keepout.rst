@@ -2,9 +2,9 @@
 .. 08_corner_keepout.rst -- one track over at the corner of bank 0
 .. ===========================================================================
 
-======================================
+=======================================
 Run 08: one track over beside the banks
-======================================
+=======================================
 
 1. Failure
 ==========

@@ -22,9 +22,10 @@ Output pixels per clock     1            1/2
 Cycles per output line      2,054 (1)    4,096 or more (2)
 =========================== ============ ============
 
-(1) The longest line of the sustained testbench run.
-(2) By construction: 2,048 pixels at one per two clocks. Not simulated,
-because the testbench runs the design with its default parameters.
+Note (1) is the longest line of the sustained testbench run. Note (2)
+holds by construction, 2,048 pixels at one per two clocks, and was not
+simulated, because the testbench runs the design with its default
+parameters.
 
 Two columns save 241 cells, under half a percent, because the vertical
 multipliers are a small part of the block: the ray table, the geometry's
