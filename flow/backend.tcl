@@ -41,13 +41,12 @@ set setup_margin        0.05
 # Routing
 # ---------------------------------------------------------------------------
 
-# No reserve for the detailed router. The heavier cuts that suit a dense IHP
-# block (0.65 on Metal2, 0.5 on Metal3, 0.15 above) overflowed at the SRAM
-# corners, where the TopMetal1 via stacks already take tracks, and even the
-# platform's 0.05 left one edge a track over its reduced capacity beside a
-# bank on some placements, with physical tracks free. The die uses about 12%
-# of its tracks and routes in seconds, so the reserve buys nothing here.
-set route_adjustments   {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+# The platform's reserve for the detailed router. The rail via stacks that
+# once took the tracks along the SRAM edges are kept out of those channels
+# by the grid, so the reserve no longer overflows there.
+set route_adjustments   {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05}
+# Window about each SRAM corner in which the tightest gcell is reported
+set gcell_corner_window 40.0
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30
 set route_setup_limit   -0.10

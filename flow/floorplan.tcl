@@ -116,15 +116,23 @@ if {[llength $placed] != 6} { error "placed [llength $placed] of six SRAMs" }
 
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Soft blockages keep the placer out of the channels between the banks of a
-# row, so their mouths stay free for the wires that pass.
-foreach row_y [list $south_row_y $north_row_y] {
-    set gap_low  [expr {$west_bank_x + $sram_width}]
-    set gap_high $east_bank_x
-    set channel  [odb::dbBlockage_create $block [dbu $gap_low] [dbu $row_y] \
-                      [dbu $gap_high] [dbu [expr {$row_y + $sram_height}]]]
-    $channel setSoft
+# The channels between the banks of a row carry wires alone, so they hold
+# no rows: no cell narrows them, and no rail draws a via stack into them.
+set gap_low  [dbu [expr {$west_bank_x + $sram_width}]]
+set gap_high [dbu $east_bank_x]
+set channel_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach row_y [list $south_row_y $north_row_y] {
+        if {[$box xMin] >= $gap_low && [$box xMax] <= $gap_high &&
+            [$box yMin] >= [dbu $row_y] && [$box yMax] <= [dbu [expr {$row_y + $sram_height}]]} {
+            odb::dbRow_destroy $row
+            incr channel_rows
+            break
+        }
+    }
 }
+puts "rows removed from the channels between banks: $channel_rows"
 
 # The street's wires to the west arm run north along the west edge of bank
 # 0, beside a TopMetal1 via stack that takes the Metal2 to Metal4 tracks
@@ -155,17 +163,24 @@ set street_high $north_row_y
 set_io_pin_constraint -region left:$street_low-$street_high \
     -pin_names [port_names {pix_in_valid pix_in_ready pix_in_data[*] pix_in_sol}]
 
-# DEM stream: south edge below the west strip
-set_io_pin_constraint -region bottom:[expr {$core_low + 20}]-[expr {$west_bank_x + 200}] \
+# DEM stream, attitude and register port: south edge below the west strip,
+# west to east, since the DEM store, the attitude filter, the register file
+# and the geometry that they all feed stand in the west strip and arm. The
+# register port comes last, nearest the street's source-coordinate unit.
+set south_west_low  [expr {$core_low + 20}]
+set dem_high        [expr {$south_west_low + $dem_pin_span}]
+set attitude_high   [expr {$dem_high + $attitude_pin_span}]
+set register_high   [expr {$attitude_high + $register_pin_span}]
+set_io_pin_constraint -region bottom:$south_west_low-$dem_high \
     -pin_names [port_names {dem_valid dem_ready dem_data[*] dem_start}]
+set_io_pin_constraint -region bottom:$dem_high-$attitude_high \
+    -pin_names [port_names {att_valid att_ready att_data[*] att_start}]
+set_io_pin_constraint -region bottom:$attitude_high-$register_high \
+    -pin_names [port_names {reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr[*] reg_wdata[*] reg_rdata[*]}]
 
 # Resets and test: south edge, either side of the clock
 set_io_pin_constraint -region bottom:[expr {$half - 250}]-[expr {$half + 250}] \
     -pin_names [port_names {rst_n test_mode scan_en scan_in[*] scan_out[*]}]
-
-# Attitude and register port: south edge below the southeast strip
-set_io_pin_constraint -region bottom:[expr {$east_bank_x + $sram_width - 300}]-[expr {$core_high - 20}] \
-    -pin_names [port_names {att_valid att_ready att_data[*] att_start reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr[*] reg_wdata[*] reg_rdata[*]}]
 
 # The core clock enters below the tap core.
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$half - 20}] 0.5] -pin_size {0.2 1.0}

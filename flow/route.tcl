@@ -80,6 +80,99 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# ---------------------------------------------------------------------------
+# Tightest gcells
+# ---------------------------------------------------------------------------
+
+# Usage against capacity of every gcell and layer in a box; the tightest one
+# is reported for the street, the channels between the banks of each row and
+# a window about each SRAM corner. The router counts every track of a gcell
+# that an SRAM or the notch overlaps as used, and so every edge into such a
+# gcell, so gcells within one gcell of them are left out; the usage of the
+# others includes the tracks that the grid's vias take.
+set gcells      [$block getGCellGrid]
+set grid_x      [$gcells getGridX]
+set grid_y      [$gcells getGridY]
+set gcell_pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set gcell_layers {}
+foreach name {Metal2 Metal3 Metal4 Metal5} { lappend gcell_layers [[[ord::get_db] getTech] findLayer $name] }
+
+set die_box [$block getDieArea]
+set blocked_boxes [list [list [expr {[$die_box xMax] / 2}] [expr {[$die_box yMax] / 2}] [$die_box xMax] [$die_box yMax]]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_cell} continue
+    set box [$inst getBBox]
+    lappend blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc blocked {x0 y0 x1 y1} {
+    foreach box $::blocked_boxes {
+        lassign $box bx0 by0 bx1 by1
+        set bx0 [expr {$bx0 - $::gcell_pitch}]
+        set by0 [expr {$by0 - $::gcell_pitch}]
+        set bx1 [expr {$bx1 + $::gcell_pitch}]
+        set by1 [expr {$by1 + $::gcell_pitch}]
+        if {$x0 <= $bx1 && $bx0 <= $x1 && $y0 <= $by1 && $by0 <= $y1} { return 1 }
+    }
+    return 0
+}
+
+proc tightest_gcell {x0 y0 x1 y1} {
+    set best {0 0 0 - 0 0}
+    for {set i 0} {$i < [llength $::grid_x] - 1} {incr i} {
+        set gx  [lindex $::grid_x $i]
+        set gx1 [lindex $::grid_x [expr {$i + 1}]]
+        if {$gx1 <= $x0 || $gx >= $x1} continue
+        for {set j 0} {$j < [llength $::grid_y] - 1} {incr j} {
+            set gy  [lindex $::grid_y $j]
+            set gy1 [lindex $::grid_y [expr {$j + 1}]]
+            if {$gy1 <= $y0 || $gy >= $y1 || [blocked $gx $gy $gx1 $gy1]} continue
+            foreach layer $::gcell_layers {
+                set capacity [$::gcells getCapacity $layer $i $j]
+                if {$capacity <= 0} continue
+                set usage [$::gcells getUsage $layer $i $j]
+                set ratio [expr {$usage / double($capacity)}]
+                if {$ratio > [lindex $best 0] || ($ratio == [lindex $best 0] && $usage > [lindex $best 4])} {
+                    set best [list $ratio $gx $gy [$layer getName] $usage $capacity]
+                }
+            }
+        }
+    }
+    return $best
+}
+
+set gcell_report [open $reports/gcells.rpt w]
+puts $gcell_report [format "%-22s %10s %10s %-8s %6s %9s %7s" region x_um y_um layer usage capacity ratio]
+proc report_gcell {name x0 y0 x1 y1} {
+    lassign [tightest_gcell $x0 $y0 $x1 $y1] ratio gx gy layer usage capacity
+    puts $::gcell_report [format "%-22s %10.1f %10.1f %-8s %6.0f %9.0f %7.2f" $name \
+        [expr {$gx / double($::dbu)}] [expr {$gy / double($::dbu)}] $layer $usage $capacity $ratio]
+}
+
+report_gcell die 0 0 [$die_box xMax] [$die_box yMax]
+set south_top    [tcl::mathfunc::min {*}[lmap box $banks { $box yMax }]]
+set north_bottom [tcl::mathfunc::max {*}[lmap box $banks { $box yMin }]]
+report_gcell street $low_x $south_top $high_x $north_bottom
+foreach {row row_y0 row_y1} [list south $low_y $south_top north $north_bottom $high_y] {
+    set gap_x0 [tcl::mathfunc::min {*}[lmap box $banks { expr {[$box yMin] >= $row_y0 && [$box yMax] <= $row_y1 ? [$box xMax] : 1e12} }]]
+    set gap_x1 [tcl::mathfunc::max {*}[lmap box $banks { expr {[$box yMin] >= $row_y0 && [$box yMax] <= $row_y1 ? [$box xMin] : -1} }]]
+    report_gcell "gap, $row row" $gap_x0 $row_y0 $gap_x1 $row_y1
+}
+
+set corner_window [expr {round($gcell_corner_window * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_cell} continue
+    set box  [$inst getBBox]
+    set kind [expr {[string match $line_bank_pattern [$inst getName]] ? "line" : "DEM"}]
+    set bank "$kind bank [regexp -inline {\d+} [$inst getName]]"
+    foreach {corner cx cy} [list SW [$box xMin] [$box yMin] SE [$box xMax] [$box yMin] \
+                                 NW [$box xMin] [$box yMax] NE [$box xMax] [$box yMax]] {
+        report_gcell "$bank $corner" [expr {$cx - $corner_window}] [expr {$cy - $corner_window}] \
+            [expr {$cx + $corner_window}] [expr {$cy + $corner_window}]
+    }
+}
+close $gcell_report
+
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 set summary [open $reports/judgement.rpt w]

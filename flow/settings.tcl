@@ -64,6 +64,15 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical   Metal2
 set pin_spacing          4.8
 
+# South-edge spans below the west strip: 67 DEM, 35 attitude and 77
+# register-port pins at the pin spacing, with about a tenth to spare
+set dem_pin_span         360.0
+set attitude_pin_span    190.0
+set register_pin_span    410.0
+
+# Largest distance from a signal pin to the nearest register behind it
+set pin_register_bound   500.0
+
 # Signals stay on Metal1 to Metal5; Metal1 is left to the cells' own pins.
 set routing_layers       Metal2-Metal5
 
@@ -84,9 +93,13 @@ set strap_m5_offset     20.79
 set strap_tm1_width     4.0
 set strap_tm1_pitch     75.6
 set strap_tm1_offset    30.0
+set rail_stack_columns  2
 set sram_strap_width    2.0
 set sram_strap_pitch    15.0
 set sram_strap_offset   5.0
+
+# No rail via stacks within this distance of an SRAM's west or east edge
+set via_free_band       30.0
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -111,3 +124,16 @@ set synchronizer_first_stages {{\.metastable\$} {\.stages\[0\]\$}}
 # ---------------------------------------------------------------------------
 
 set place_density       0.60
+
+# Strips that hold the port registers of each interface, and how many cell
+# levels behind a pin a register may stand
+set port_register_interfaces {
+    pixels_in     {pix_in_*}
+    pixels_out    {pix_out_*}
+    attitude      {att_*}
+    dem           {dem_*}
+    register_port {reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}
+}
+set port_register_depth     150.0
+set port_register_margin    20.0
+set port_register_levels    16

@@ -14,7 +14,19 @@ import utilization
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 FLOP = re.compile(r"sg13g2_s?df")
-OUTPUT_PINS = ("X", "Y", "Q", "GCLK", "L_HI", "L_LO")
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO")
+REGISTER = re.compile(r"sg13g2_s?df|sg13g2_s?lgcp|sg13g2_dl")
+
+# Interfaces whose pins are held near their first register. Clocks, resets
+# and scan, whose first registers are the trees, synchronizers and chain
+# ends, are left out.
+PIN_INTERFACES = [
+    ("pixels in", ["pix_in_*"]),
+    ("pixels out", ["pix_out_*"]),
+    ("attitude", ["att_*"]),
+    ("DEM", ["dem_*"]),
+    ("register port", ["reg_req", "reg_ack", "reg_write", "reg_addr*", "reg_wdata*", "reg_rdata*"]),
+]
 
 SOUTH_PORTS = ["att_*", "dem_*", "reg_*", "clk", "rst_n", "test_mode", "scan_*"]
 WEST_PORTS = ["pix_in_*"]
@@ -381,6 +393,103 @@ def check_chains(options, design, settings):
     return not faults, "; ".join(faults[:6]) or f"{len(chains)} chains of {sizes} flops hold all {len(flops)} flops"
 
 
+def connectivity(design):
+    pin_nets, drivers, sinks = {}, {}, defaultdict(list)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            inst = inst.replace("\\", "")
+            if inst == "PIN":
+                continue
+            pin_nets[(inst, pin)] = net
+            if pin in OUTPUT_PINS:
+                drivers[net] = inst
+            else:
+                sinks[net].append(inst)
+    cell_pins = defaultdict(list)
+    for (inst, pin), net in pin_nets.items():
+        cell_pins[inst].append((pin, net))
+    return pin_nets, drivers, sinks, cell_pins
+
+
+def is_register(master, sram):
+    return master == sram or bool(REGISTER.match(master))
+
+
+def first_registers(port, direction, design, links, sram, depth=16):
+    """Registers reached from an input port, or reaching an output port,
+    through combinational cells only."""
+    _, drivers, sinks, cell_pins = links
+    nets = [net for net, connections in design["nets"].items() if ("PIN", port) in connections]
+    found, seen = set(), set(nets)
+    for _ in range(depth):
+        cells = set()
+        for net in nets:
+            cells.update(sinks.get(net, []) if direction == "in" else [drivers[net]] if net in drivers else [])
+        nets = []
+        for cell in cells:
+            master = design["components"][cell][0]
+            if is_register(master, sram):
+                found.add(cell)
+                continue
+            for pin, net in cell_pins[cell]:
+                if (pin in OUTPUT_PINS) == (direction == "in") and net not in seen:
+                    seen.add(net)
+                    nets.append(net)
+        if not nets:
+            break
+    return found
+
+
+def distance_to(point, box):
+    x, y = point
+    return max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3])
+
+
+def check_pin_registers(options, design, settings):
+    bound = float(settings["pin_register_bound"])
+    sram = settings["sram_cell"]
+    sizes, _ = utilization.read_sizes(utilization.LEF_FILES)
+    links = connectivity(design)
+    directions = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                directions[pin] = "in" if net in links[1] else directions.get(pin, "in")
+    for net, connections in design["nets"].items():
+        ports = [pin for inst, pin in connections if inst == "PIN"]
+        for port in ports:
+            directions[port] = "out" if net in links[1] else "in"
+
+    faults, lines = [], []
+    for interface, patterns in PIN_INTERFACES:
+        worst = (-1.0, None, None)
+        for port, shapes in design["pins"].items():
+            if not matches(port.split("[")[0], patterns) and not matches(port, patterns):
+                continue
+            if not shapes:
+                faults.append(f"{port} has no shape")
+                continue
+            box = shapes[0][1]
+            point = ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
+            registers = first_registers(port, directions.get(port, "in"), design, links, sram)
+            if not registers:
+                faults.append(f"{port} reaches no register")
+                continue
+            distance, register = min((distance_to(point, component_box(*design["components"][name], sizes)), name)
+                                     for name in registers)
+            if distance > worst[0]:
+                worst = (distance, port, register)
+        distance, port, register = worst
+        if port is None:
+            faults.append(f"no pin of the {interface} interface")
+            continue
+        lines.append(f"{interface} {distance:.0f} um ({port})")
+        if distance > bound:
+            faults.append(f"{interface}: {port} is {distance:.0f} um from {register}, over {bound:g} um")
+    detail = "; ".join(faults[:6]) if faults else f"largest pin-to-register distance, bound {bound:g} um: " + ", ".join(lines)
+    return not faults, detail
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -409,6 +518,7 @@ def main():
             ("macros", check_macros),
             ("layers", check_layers),
             ("scan chains", check_chains),
+            ("pin registers", check_pin_registers),
         ]
         for name, check in targets:
             try:
