@@ -191,10 +191,10 @@ pin-order: $(BUILD)/final/$(DESIGN).def
 	mkdir -p $(BUILD)/views
 	$(PYTHON) scripts/pin_order.py $(BUILD)/final/$(DESIGN).def $(BUILD)/views/pin_order.txt
 
-handoff: gds views pin-order
+handoff: gds handoff-sdc views pin-order
 
 own-checks: handoff
-	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check clock-skew
+	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check clock-skew check-handoff-sdc
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)

@@ -19,13 +19,17 @@ CTS_INPUTS    := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(BACKEND_COMMON)
 ROUTE_INPUTS  := $(BUILD)/cts/$(DESIGN).odb flow/route.tcl $(BACKEND_COMMON)
 FINAL_INPUTS  := $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/final_mode.tcl $(BACKEND_COMMON)
 GDS_INPUTS    := $(BUILD)/final/$(DESIGN).def flow/gds.py
-VIEWS_INPUTS  := $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(BACKEND_COMMON)
+HANDOFF_MODES := func shift
+HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff/$(DESIGN).$(mode).sdc)
+HANDOFF_INPUTS := $(BUILD)/final/$(DESIGN).odb flow/handoff_sdc.tcl $(BACKEND_COMMON)
+VIEWS_INPUTS  := $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SDC) flow/views.tcl $(BACKEND_COMMON)
 ECO_INPUTS    := $(BUILD)/final/$(DESIGN).odb flow/eco.tcl $(BACKEND_COMMON)
 
 $(eval $(call inputs_hash,cts,$(CTS_INPUTS)))
 $(eval $(call inputs_hash,route,$(ROUTE_INPUTS)))
 $(eval $(call inputs_hash,final,$(FINAL_INPUTS)))
 $(eval $(call inputs_hash,gds,$(GDS_INPUTS)))
+$(eval $(call inputs_hash,handoff,$(HANDOFF_INPUTS)))
 $(eval $(call inputs_hash,views,$(VIEWS_INPUTS)))
 $(eval $(call inputs_hash,eco,$(ECO_INPUTS)))
 
@@ -51,6 +55,15 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds/inputs.sha256
 	    -rd cells="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/libs.ref/sg13g2_sram/gds/$(SRAM_CELL).gds" \
 	    -rd out=$@ > $(BUILD)/gds/gds.log 2>&1 || (tail -20 $(BUILD)/gds/gds.log; exit 1)
 
+# Stand-alone constraints of each mode, with the port budgets referred to a
+# register clock pin of the routed tree
+$(HANDOFF_SDC) &: $(BUILD)/handoff/inputs.sha256
+	for mode in $(HANDOFF_MODES); do \
+	    SDC_FILE=constraints/$(DESIGN).$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl > $(BUILD)/handoff/handoff_$$mode.log 2>&1 \
+	        || { tail -20 $(BUILD)/handoff/handoff_$$mode.log; exit 1; }; \
+	    grep "^REFERENCE" $(BUILD)/handoff/handoff_$$mode.log; \
+	done
+
 # Each corner's timing view is written in a session of its own, so that no
 # corner's delays reach another's view.
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha256
@@ -62,11 +75,12 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha256
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)
 
-.PHONY: cts route finish gds views eco
+.PHONY: cts route finish gds handoff-sdc views eco
 cts:    $(BUILD)/cts/$(DESIGN).odb
 route:  $(BUILD)/route/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).odb
 gds:    $(BUILD)/final/$(DESIGN).gds
+handoff-sdc: $(HANDOFF_SDC)
 views:  $(BUILD)/views/$(DESIGN).lef
 eco:    $(BUILD)/eco/$(DESIGN).odb
 
@@ -77,6 +91,26 @@ eco:    $(BUILD)/eco/$(DESIGN).odb
 # Skew and insertion delay of the routed design, one corner a session
 CLOCK_SKEW_BOUND_NS ?= 0.30
 PORT_SKEW_BOUND_NS  ?= 0.20
+
+# The hand-off constraints as the views folder holds them, each mode read in
+# a fresh timer session at each corner, with nothing else sourced
+STA                  ?= sta
+HANDOFF_NETLIST      := $(BUILD)/final/$(DESIGN).netlist.v
+HANDOFF_LIBERTY_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT_DIR)/libs.ref/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+HANDOFF_LIBERTY_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT_DIR)/libs.ref/sg13g2_sram/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc: $(BUILD)/views/$(DESIGN).lef
+	@failed=0; for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
+	    case $$corner in slow) libs="$(HANDOFF_LIBERTY_SLOW)";; fast) libs="$(HANDOFF_LIBERTY_FAST)";; esac; \
+	    log=$(BUILD)/handoff/check_$$mode.$$corner.log; \
+	    DESIGN=$(DESIGN) HANDOFF_SDC=$(BUILD)/views/$(DESIGN).$$mode.sdc HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_LIBERTY="$$libs" \
+	        $(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $$log 2>&1 || failed=1; \
+	    grep -h "^CHECK FAIL: line\|^CHECK FAIL: read_sdc\|^Error" $$log | head -10; \
+	    echo "$$mode $$corner: `grep -h '^CHECK PASS\|^CHECK FAIL: [^ ]*$$' $$log || echo 'CHECK FAIL: no result'`"; \
+	done; done; exit $$failed
 
 .PHONY: clock-skew routed-picture
 clock-skew: $(BUILD)/final/$(DESIGN).odb
@@ -93,7 +127,7 @@ routed-picture: $(BUILD)/final/$(DESIGN).odb
 
 .PHONY: clean-backend
 clean-backend:
-	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/views $(BUILD)/eco
+	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/handoff $(BUILD)/views $(BUILD)/eco
 
 # Congestion map: OpenROAD's own global route of the clocked design, with the
 # route stage's layers and reserve, drawn as its congestion heat map

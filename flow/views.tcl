@@ -12,24 +12,36 @@ file mkdir $views
 # slow corner's clock-to-output and would hide hold misses at the top.
 open_corners final [list $corner]
 
-# The views are timed from a run-time copy of the constraints without the
-# ports' driving cells, which would otherwise be counted into every arc.
-set view_sdc $views/sdc
-file mkdir $view_sdc
-foreach file [glob constraints/*.sdc] {
-    set source [open $file r]
-    set target [open $view_sdc/[file tail $file] w]
-    while {[gets $source line] >= 0} {
-        if {![regexp {^\s*set_driving_cell\s} $line]} { puts $target $line }
-    }
-    close $source
-    close $target
+# The views are timed from the hand-off constraints, less the ports' driving
+# cells, which would otherwise be counted into every arc.
+set mode        [lindex [split [file tail $sdc_file] .] 1]
+set handoff_sdc $build_dir/handoff/$design.$mode.sdc
+set view_sdc    $views/sdc/$design.$mode.no_driver.sdc
+file mkdir [file dirname $view_sdc]
+set source [open $handoff_sdc r]
+set target [open $view_sdc w]
+while {[gets $source line] >= 0} {
+    if {![regexp {^\s*set_driving_cell\s} $line]} { puts $target $line }
 }
-set sdc_file $view_sdc/[file tail $sdc_file]
-load_clocked_constraints
+close $source
+close $target
+
+# The loads are set ahead of the parasitics, since a load set after them is
+# not timed until they are read again.
+read_sdc $view_sdc
 read_spef $build_dir/final/$design.$corner.spef
 
 write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# ---------------------------------------------------------------------------
+# Hand-off constraints
+# ---------------------------------------------------------------------------
+
+if {$corner eq "slow"} {
+    foreach mode_name $modes {
+        file copy -force $build_dir/handoff/$design.$mode_name.sdc $views
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Abstract
