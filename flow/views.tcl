@@ -66,34 +66,74 @@ if {$corner eq "slow"} {
     lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
 
     set source [open $views/$design.raw.lef r]
+    set lines  [split [read $source] \n]
+    close $source
+
+    # Pin shapes by layer, grown by the clearance that the top's wire to a
+    # pin needs. The abstract's merged obstructions cover the pins on their
+    # own layer, which would leave them without access, so they are cut back.
+    set pin_clearance 0.5
+    set pin_boxes [dict create]
+    set in_pin 0
+    foreach line $lines {
+        if {[regexp {^\s*PIN\s} $line]} { set in_pin 1 }
+        if {[regexp {^\s*END\s+\S} $line] && $in_pin} { set in_pin 0 }
+        if {$in_pin && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} { set pin_layer $layer }
+        if {$in_pin && [regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} {
+            dict lappend pin_boxes $pin_layer [list [expr {$x0 - $pin_clearance}] [expr {$y0 - $pin_clearance}] \
+                                                   [expr {$x1 + $pin_clearance}] [expr {$y1 + $pin_clearance}]]
+        }
+    }
+
+    # A rectangle less one box, as up to four rectangles
+    proc cut_box {rect box} {
+        lassign $rect x0 y0 x1 y1
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 >= $x1 || $bx1 <= $x0 || $by0 >= $y1 || $by1 <= $y0} { return [list $rect] }
+        set parts {}
+        if {$bx0 > $x0} { lappend parts [list $x0 $y0 $bx0 $y1] }
+        if {$bx1 < $x1} { lappend parts [list $bx1 $y0 $x1 $y1] }
+        set cx0 [expr {max($x0, $bx0)}]
+        set cx1 [expr {min($x1, $bx1)}]
+        if {$by0 > $y0} { lappend parts [list $cx0 $y0 $cx1 $by0] }
+        if {$by1 < $y1} { lappend parts [list $cx0 $by1 $cx1 $y1] }
+        return $parts
+    }
+
     set target [open $views/$design.lef w]
     set in_obstruction 0
     set dropped 0
-    while {[gets $source line] >= 0} {
+    set cleared 0
+    set obstruction_layer ""
+    foreach line $lines {
         if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
-        if {$in_obstruction && [regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} {
+        if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} { set obstruction_layer $layer }
+        if {$in_obstruction && [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> indent x0 y0 x1 y1]} {
             # Rectangles that reach into the notch are cut back to the L.
+            set parts [list [list $x0 $y0 $x1 $y1]]
             if {$x1 > $notch_x0 && $y1 > $notch_y0} {
-                if {$x0 >= $notch_x0 && $y0 >= $notch_y0} {
-                    incr dropped
-                    continue
-                }
                 set parts {}
                 if {$x0 < $notch_x0} { lappend parts [list $x0 $y0 [expr {min($x1, $notch_x0)}] $y1] }
                 if {$y0 < $notch_y0} { lappend parts [list [expr {max($x0, $notch_x0)}] $y0 $x1 [expr {min($y1, $notch_y0)}]] }
-                regexp {^(\s*)} $line -> indent
-                foreach part $parts {
-                    puts $target [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent {*}$part]
-                }
                 incr dropped
-                continue
             }
+            if {[dict exists $pin_boxes $obstruction_layer]} {
+                foreach box [dict get $pin_boxes $obstruction_layer] {
+                    set kept {}
+                    foreach part $parts { lappend kept {*}[cut_box $part $box] }
+                    if {[llength $kept] != [llength $parts] || $kept ne $parts} { incr cleared }
+                    set parts $kept
+                }
+            }
+            foreach part $parts {
+                puts $target [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent {*}$part]
+            }
+            continue
         }
         if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
         puts $target $line
     }
-    close $source
     close $target
     file delete $views/$design.raw.lef
-    puts "abstract: $dropped obstruction rectangles cut back out of the notch"
+    puts "abstract: $dropped obstruction rectangles cut back out of the notch, $cleared cuts clear of the pins"
 }
