@@ -490,6 +490,32 @@ def check_pin_registers(options, design, settings):
     return not faults, detail
 
 
+UNITS = [
+    ("line store", "u_line_store."), ("tap fetch", "u_tap_fetch."), ("tap network", "u_tap_network."),
+    ("resampler", "u_resampler."), ("output", "u_pix_out."), ("geometry", "u_geometry."),
+    ("source coordinates", "u_coord_interp."), ("attitude filter", "u_att_filter."),
+    ("DEM store", "u_dem_store."), ("register port", "u_reg_port."),
+]
+
+
+def unit_regions(design):
+    """Box holding the middle 80% of each unit's named cells (its registers
+    and the cells that keep their names), in x and in y."""
+    lines = []
+    for unit, prefix in UNITS:
+        places = [location for name, (master, location) in design["components"].items()
+                  if name.startswith(prefix) and location and not master.startswith("RM_")]
+        if not places:
+            lines.append(f"INFO  unit          {unit}: no placed cell")
+            continue
+        xs = sorted(x for x, _, _ in places)
+        ys = sorted(y for _, y, _ in places)
+        low, high = int(0.1 * (len(xs) - 1)), int(0.9 * (len(xs) - 1))
+        lines.append(f"INFO  unit          {unit:18s} {len(xs):5d} cells  x {xs[low]:6.0f} to {xs[high]:6.0f}  "
+                     f"y {ys[low]:6.0f} to {ys[high]:6.0f} um")
+    return lines
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -527,6 +553,7 @@ def main():
                 passed, detail = False, f"cannot check: {error!r}"
             failed |= not passed
             lines.append(f"{'PASS' if passed else 'FAIL'}  {name:12s}  {detail}")
+        lines.extend(unit_regions(design))
 
     lines.append("TARGETS FAIL" if failed else "TARGETS PASS")
     print("\n".join(lines))
