@@ -94,16 +94,21 @@ module reg_file
       write_dropped <= 1'b0;
       applied_line <= '0;
     end else begin
-      if (configuration_write & commit_pending) begin
+      // A snapshot acts first, so a write in the cycle that applies the
+      // pending commit already finds it applied.
+      if (configuration_write & commit_pending & ~apply) begin
         write_dropped <= 1'b1;
       end
 
       if (apply) begin
-        commit_pending <= 1'b0;
         applied_line <= next_line;
-      end else if (write_strobe & (address == ADDR_COMMIT) & ~commit_pending) begin
+      end
+
+      if (write_strobe & (address == ADDR_COMMIT) & (~commit_pending | apply)) begin
         commit_pending <= 1'b1;
         commit_line <= write_data[15:0];
+      end else if (apply) begin
+        commit_pending <= 1'b0;
       end
     end
   end
@@ -122,7 +127,7 @@ module reg_file
   for (genvar i = 0; i < CONFIG_WORDS; i++) begin : g_shadow
     logic shadow_enable;
 
-    assign shadow_enable = write_strobe & ~commit_pending & (address == ADDR_CONFIG + 8'(i));
+    assign shadow_enable = write_strobe & (~commit_pending | apply) & (address == ADDR_CONFIG + 8'(i));
 
     clock_gate u_gate (
       .clk         (clk),
