@@ -5,8 +5,9 @@
 # Synthesis: gatesyn, with its own Tcl script
 SYNTH        = gatesyn tools/synth.tcl
 
-# Layout: laypnr, which runs the OpenROAD scripts of flow/
-LAYOUT       = laypnr -exit
+# Layout: laypnr, which runs the OpenROAD scripts of flow/, with a hook of
+# its own settings that the back-end stages source after loading a stage
+LAYOUT       = LAYOUT_HOOK=tools/layout_hook.tcl laypnr -exit
 
 # Pictures: OpenROAD without a display
 PICTURE      = QT_QPA_PLATFORM=offscreen openroad -exit
