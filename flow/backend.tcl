@@ -31,6 +31,11 @@ set cts_max_skew        0.15
 set balance_buffer      sg13g2_buf_2
 set balance_tolerance   0.04
 set balance_limit       16
+
+# Delay of one balance buffer in a chain at the slow corner, as the clock
+# tree stage reads it, and the rounds of balance on routed wires
+set balance_step        0.10
+set balance_rounds      2
 set sram_clock_advance  0.40
 
 # Hold into the SRAMs is the first to fail at sign-off with less.
@@ -76,6 +81,12 @@ proc open_corners {stage {corner_list ""}} {
         foreach lib $libs { read_liberty -corner $corner $lib }
     }
     read_db $::build_dir/$stage/$::design.odb
+
+    # Settings that only the layout tool in use understands, such as how its
+    # estimates follow the extraction rules, come from a hook of the tool's own
+    if {[info exists ::env(LAYOUT_HOOK)]} {
+        source $::env(LAYOUT_HOOK)
+    }
 }
 
 proc load_clocked_constraints {} {
@@ -121,4 +132,69 @@ proc corner_slack {corner file} {
         puts $channel [format "%-8s %-6s %10.3f %10.3f %8d" $corner $delay $worst $total $failing]
     }
     close $channel
+}
+
+# ---------------------------------------------------------------------------
+# Clock branch balance
+# ---------------------------------------------------------------------------
+
+# Register and SRAM clock pins below a tree net, through its buffers and
+# clock gates
+proc pins_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output [dict get {buf X gcp GCLK} [expr {[string match *gcp* $master] ? "gcp" : "buf"}]]
+        if {[string match sg13g2_buf* $master] || [string match *gcp* $master]} {
+            lappend pins {*}[pins_below [[$inst findITerm $output] getNet]]
+        } else {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {buffer} {
+    set inst  [$::block findInst $buffer]
+    set total 0.0
+    set pins  [pins_below [[$inst findITerm X] getNet]]
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+proc balance_branch {buffer target {estimate 1}} {
+    set place [[$::block findInst $buffer] getLocation]
+    set dbu   [$::block getDefUnits]
+    set added 0
+    unset_dont_touch [get_cells $buffer]
+    while {[mean_arrival $buffer] < $target - $::balance_tolerance && $added < $::balance_limit} {
+        set inst [insert_buffer -buffer_cell $::balance_buffer -load_pins [list $buffer/A] \
+                      -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
+                      -buffer_name ${buffer}_delay -net_name ${buffer}_delay_net]
+        set_dont_touch $inst
+        lappend ::trunk_cells $inst
+        incr added
+        if {$estimate} { estimate_parasitics -global_routing }
+    }
+    set_dont_touch [get_cells $buffer]
+    puts [format "branch %-28s %2d buffers, mean arrival %.3f ns for %.3f" \
+              $buffer $added [mean_arrival $buffer] $target]
+}
+
+# A number of delay buffers at a branch's input, each kept from repair
+proc delay_branch {buffer count} {
+    set place [[$::block findInst $buffer] getLocation]
+    set dbu   [$::block getDefUnits]
+    unset_dont_touch [get_cells $buffer]
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [insert_buffer -buffer_cell $::balance_buffer -load_pins [list $buffer/A] \
+                      -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
+                      -buffer_name ${buffer}_delay -net_name ${buffer}_delay_net]
+        set_dont_touch $inst
+    }
+    set_dont_touch [get_cells $buffer]
 }

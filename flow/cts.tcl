@@ -80,15 +80,18 @@ puts [format "street %.1f to %.1f, bank gap %.1f to %.1f, notch from y %.1f" \
 
 # Every load of the clock port's net: flops, clock gates and SRAMs. The
 # SRAMs get a branch of their own below, so they are kept apart here.
+# The street is 1.6 mm long, too long for one tree to stay balanced, so it
+# gets a tap for each half, on either side of the gap between the banks.
 proc region_of {x y} {
     if {$y >= $::notch_low} { return west_arm }
     if {$x <  $::west_edge} { return west_strip }
     if {$x >  $::east_edge} { return southeast }
-    return street
+    if {$x <  $::gap_x}     { return street_west }
+    return street_east
 }
 
 set clock_net [[$block findBTerm clk] getNet]
-set regions   {street west_strip southeast west_arm}
+set regions   {street_west street_east west_strip southeast west_arm}
 foreach region $regions { set sinks($region) {} }
 set line_clock_pins {}
 set dem_clock_pins  {}
@@ -216,8 +219,9 @@ foreach region {west_strip southeast} {
     lappend hub_loads [repeat_along clk_$region $tap_load($region) \
                            [list $hub_place [list [lindex $tap_place($region) 0] $street_y] $tap_place($region)]]
 }
-if {"street" in $regions} {
-    lappend hub_loads [repeat_along clk_street $tap_load(street) [list $hub_place $tap_place(street)]]
+foreach region {street_west street_east} {
+    if {$region ni $regions} continue
+    lappend hub_loads [repeat_along clk_$region $tap_load($region) [list $hub_place $tap_place($region)]]
 }
 
 set hub_load [trunk_buffer clk_hub $hub_loads $hub_place]
@@ -263,54 +267,16 @@ clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $cts_fanout \
 # aim a set advance ahead of the registers. Arrivals are read from global
 # routes, because placement estimates priced the long legs up to 0.5 ns
 # slower than they routed; these routes are only for the estimate.
+#
+# Slew and capacitance repair resizes the buffers of the trees, which moved
+# a branch by up to 0.2 ns after it was balanced, so it comes first.
 load_clocked_constraints
+estimate_parasitics -placement
+repair_design
+
 set_routing_layers -signal $routing_layers -clock $routing_layers
 global_route -allow_congestion
 estimate_parasitics -global_routing
-
-proc pins_below {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set output [dict get {buf X gcp GCLK} [expr {[string match *gcp* $master] ? "gcp" : "buf"}]]
-        if {[string match sg13g2_buf* $master] || [string match *gcp* $master]} {
-            lappend pins {*}[pins_below [[$inst findITerm $output] getNet]]
-        } else {
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $pins
-}
-
-proc mean_arrival {buffer} {
-    set inst  [$::block findInst $buffer]
-    set total 0.0
-    set pins  [pins_below [[$inst findITerm X] getNet]]
-    foreach pin $pins {
-        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    expr {$total / [llength $pins]}
-}
-
-proc balance_branch {buffer target} {
-    set place [[$::block findInst $buffer] getLocation]
-    set added 0
-    unset_dont_touch [get_cells $buffer]
-    while {[mean_arrival $buffer] < $target - $::balance_tolerance && $added < $::balance_limit} {
-        set inst [insert_buffer -buffer_cell $::balance_buffer -load_pins [list $buffer/A] \
-                      -location [list [um [lindex $place 0]] [um [lindex $place 1]]] \
-                      -buffer_name ${buffer}_delay -net_name ${buffer}_delay_net]
-        set_dont_touch $inst
-        lappend ::trunk_cells $inst
-        incr added
-        estimate_parasitics -global_routing
-    }
-    set_dont_touch [get_cells $buffer]
-    puts [format "branch %-28s %2d buffers, mean arrival %.3f ns for %.3f" \
-              $buffer $added [mean_arrival $buffer] $target]
-}
 
 set taps {}
 foreach region $regions {
@@ -336,7 +302,29 @@ load_clocked_constraints
 estimate_parasitics -placement
 report_stage cts before_repair
 
-repair_design
+# Timing repair would resize the trees' buffers as well, which sped the west
+# arm's branch up by 0.2 ns after it was balanced, so every buffer and gate
+# of the trees is held.
+proc tree_cells {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf* $master]} {
+            lappend cells $inst {*}[tree_cells [[$inst findITerm X] getNet]]
+        } elseif {[string match sg13g2_inv* $master]} {
+            lappend cells $inst {*}[tree_cells [[$inst findITerm Y] getNet]]
+        } elseif {[string match *gcp* $master]} {
+            lappend cells $inst {*}[tree_cells [[$inst findITerm GCLK] getNet]]
+        }
+    }
+    return $cells
+}
+set tree_insts [concat [tree_cells [[$block findBTerm clk] getNet]] [tree_cells [[$block findBTerm reg_clk] getNet]]]
+set_dont_touch [lmap inst $tree_insts { get_cells [$inst getName] }]
+puts "clock trees: [llength $tree_insts] buffers and gates held"
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -205,6 +205,53 @@ if {$overflow_total > 0 || $worst_setup < $route_setup_limit} {
 
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 
+# ---------------------------------------------------------------------------
+# Branch balance on extracted wires
+# ---------------------------------------------------------------------------
+
+# The clock tree stage balances the taps on estimates, and the routed west
+# arm came out about 0.2 ns ahead of the street. Each tap and SRAM branch is
+# evened out again on extracted wires, by whole delay buffers at its input,
+# and the buffers are routed in place.
+set branch_report [open $reports/branches.rpt w]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    extract_parasitics -ext_model_file $rcx_rules
+    set taps {}
+    foreach cell [get_cells clk_tap_*] {
+        if {![string match *_delay* [get_full_name $cell]]} { lappend taps [get_full_name $cell] }
+    }
+    set latest 0.0
+    foreach tap $taps {
+        set latest [expr {max($latest, [mean_arrival $tap])}]
+    }
+    set counts {}
+    foreach tap $taps {
+        lappend counts $tap [expr {int(round(($latest - [mean_arrival $tap]) / $balance_step))}]
+    }
+    foreach pattern {clk_sram_line* clk_sram_dem*} {
+        foreach cell [get_cells $pattern] {
+            set branch [get_full_name $cell]
+            if {[string match *_delay* $branch]} continue
+            set early [expr {$latest - $sram_clock_advance - [mean_arrival $branch]}]
+            lappend counts $branch [expr {int(round($early / $balance_step))}]
+        }
+    }
+    foreach {branch count} $counts {
+        puts $branch_report [format "round %d  %-30s mean %.3f ns  latest %.3f ns  %2d buffers" \
+                                 $round $branch [mean_arrival $branch] $latest [expr {max($count, 0)}]]
+    }
+    if {![llength [lmap {branch count} $counts { if {$count > 0} { set branch } else continue }]]} break
+
+    global_route -start_incremental
+    foreach {branch count} $counts {
+        if {$count > 0} { delay_branch $branch $count }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
+}
+close $branch_report
+
 # Hold and setup on extracted wires, routed again where cells change
 repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $rcx_rules]
