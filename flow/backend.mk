@@ -112,6 +112,15 @@ check-handoff-sdc: $(BUILD)/views/$(DESIGN).lef
 	    echo "$$mode $$corner: `grep -h '^CHECK PASS\|^CHECK FAIL: [^ ]*$$' $$log || echo 'CHECK FAIL: no result'`"; \
 	done; done; exit $$failed
 
+# Worst five setup paths of each group at the slow corner and hold paths at
+# the fast one, in each mode
+.PHONY: worst-paths
+worst-paths: $(BUILD)/final/$(DESIGN).odb
+	for mode in func shift; do for corner in slow fast; do \
+	    PATHS_CORNER=$$corner SDC_FILE=constraints/$(DESIGN).$$mode.sdc $(LAYOUT) scripts/worst_paths.tcl \
+	        > $(BUILD)/final/worst_paths_$$mode.$$corner.log 2>&1 || { tail -20 $(BUILD)/final/worst_paths_$$mode.$$corner.log; exit 1; }; \
+	done; done
+
 .PHONY: clock-skew routed-picture
 clock-skew: $(BUILD)/final/$(DESIGN).odb
 	for corner in slow fast; do \
