@@ -138,9 +138,8 @@ routed-picture: $(BUILD)/final/$(DESIGN).odb
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/handoff $(BUILD)/views $(BUILD)/eco
 
-# Congestion map: OpenROAD's own global route of the clocked design, with the
-# route stage's layers and reserve, drawn as its congestion heat map
+# Congestion map of the route stage's own global route, after its repairs:
+# the fullest layer of every gcell against its capacity
 .PHONY: congestion-picture
-congestion-picture: $(BUILD)/cts/$(DESIGN).odb
-	PICTURE_FILE=$(BUILD)/route/congestion.full.png $(PICTURE) flow/congestion_picture.tcl > $(BUILD)/route/congestion_picture.log 2>&1
-	convert $(BUILD)/route/congestion.full.png -resize 800x800 -colors 64 $(BUILD)/route/congestion.png
+congestion-picture: $(BUILD)/route/$(DESIGN).odb
+	$(PYTHON) scripts/congestion_map.py $(BUILD)/route/reports/gcells.csv $(BUILD)/route/congestion.png

@@ -173,6 +173,31 @@ foreach inst [$block getInsts] {
 }
 close $gcell_report
 
+# Usage against capacity of every free gcell, the fullest of its layers, for
+# the congestion map; gcells next to an SRAM or the notch are marked blocked.
+set gcell_map [open $reports/gcells.csv w]
+puts $gcell_map "x_um,y_um,ratio"
+for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
+    set gx  [lindex $grid_x $i]
+    set gx1 [lindex $grid_x [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+        set gy  [lindex $grid_y $j]
+        set gy1 [lindex $grid_y [expr {$j + 1}]]
+        set ratio -1
+        if {![blocked $gx $gy $gx1 $gy1]} {
+            set ratio 0.0
+            foreach layer $gcell_layers {
+                set capacity [$gcells getCapacity $layer $i $j]
+                if {$capacity > 0} {
+                    set ratio [expr {max($ratio, [$gcells getUsage $layer $i $j] / double($capacity))}]
+                }
+            }
+        }
+        puts $gcell_map [format "%.1f,%.1f,%.3f" [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] $ratio]
+    }
+}
+close $gcell_map
+
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 set summary [open $reports/judgement.rpt w]
