@@ -22,6 +22,7 @@ set rcx_rules   $platform_dir/rcx_patterns.rules
 set cts_fanout          8
 set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trunk_buffer        sg13g2_buf_16
+set cts_leaf_buffer     sg13g2_buf_4
 set trunk_spacing       450.0
 set cts_max_skew        0.15
 

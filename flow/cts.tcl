@@ -257,6 +257,31 @@ clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_fanout \
 clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $cts_fanout \
     -buf_list $cts_buffers -max_skew $cts_max_skew
 
+# The tree builder leaves a tap with few sinks unbuffered, which broke the
+# fanout limit at a tap of 16. Such loads are split by place into groups of
+# the fanout limit, each behind a buffer at its centre.
+foreach region $regions {
+    set output [[$block findInst [get_full_name [get_cells clk_tap_$region*]]] findITerm X]
+    set loads  {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [um $x] [um $y] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {[llength $loads] <= $cts_fanout} continue
+    set loads [lsort -real -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($cts_fanout)))}]
+    set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+        insert_buffer -buffer_cell $cts_leaf_buffer -load_pins [lmap load $group { lindex $load 2 }] \
+            -location [list $x $y] -buffer_name clk_split_$region -net_name clk_split_${region}_net
+    }
+    puts "tap $region: [llength $loads] loads split into $groups groups"
+}
+
 # ---------------------------------------------------------------------------
 # Branch balance
 # ---------------------------------------------------------------------------

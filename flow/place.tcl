@@ -141,6 +141,16 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# The port regions serve the placement alone. They are dissolved once the
+# cells are legal, so that buffers of later repairs may stand beside the
+# port registers, which no longer move far.
+foreach group [$block getGroups] {
+    if {![string match port_* [$group getName]]} continue
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
 # ---------------------------------------------------------------------------
 # Save and report
 # ---------------------------------------------------------------------------
