@@ -18,8 +18,9 @@ the model, moderate where a legal sequence gives an outcome that a master or
 testbench cannot predict, and minor otherwise.
 
 A covering run is one of the testbench runs (Monoceros-GC testbench, section
-2), a check of the whole sign-off run of the routed layout (Runs 09, section
-2), or one of the project's own checks of the same build. Every testbench run
+2), a check of the whole sign-off run of the routed layout (Runs 10, section
+4), or one of the project's own checks of the same build, the long run
+included. Every testbench run
 and every one of these checks passed in that build. The tap-fetch latency
 assertion of the RTL is live in every testbench run. A finding that no run
 exercises is marked not covered, with the reason.
@@ -164,13 +165,16 @@ specification.
      - minor
      - line_cycles_max is the interval between output line starts with
        input offered as fast as it is accepted.
-     - workload (line_cycles_max 2,054)
+     - workload (line_cycles_max 2,056 over 257 lines)
    * - M6
      - Line tags and first lines wrap after 65,536 lines.
      - minor
      - Modular comparisons, and ``rst_n`` alone restarts line numbering.
-     - reset_core (line numbering restarted by ``rst_n``). The wrap is not
-       covered, because no run reaches 65,536 lines.
+     - reset_core (line numbering restarted by ``rst_n``), and the long
+       run (Monoceros-GC testbench, section 5) across the wrap: record
+       tags, a tile for line 0x0010 and a COMMIT for line 0x0008 after it,
+       LINE_COUNT and SNAPSHOT_LINE in line order. The long run is part of
+       ``make signoff`` and not of CI.
    * - M7
      - Large gains on a large error push the squared norm past the Q2.30
        range.
@@ -298,9 +302,10 @@ no fix was made.
      - The master repeats a write cut by ``reg_rst_n``, and reads
        ``commit_pending`` and APPLIED_LINE first when it was a COMMIT
        (specification, section 10.3).
-     - reset_reg repeats a cut write of LOOK_X0. A COMMIT cut by
-       ``reg_rst_n`` is not covered, because the sweep of that run reads
-       LOOK_Z0 in its place.
+     - reset_reg (a COMMIT cut by ``reg_rst_n`` in each of 48 core cycles
+       after ``reg_req`` rises, STATUS and APPLIED_LINE read before the
+       repeat, STATUS 0x1 after it). A COMMIT applied before the repeat is
+       not covered, because no snapshot is taken during the sweep.
    * - S6
      - Order within one cycle. A header tagged j accepted in the cycle of the
        snapshot of line j is not late by the rule of section 5.5, yet that
@@ -310,16 +315,22 @@ no fix was made.
      - The snapshot acts first, and a write, COMMIT or header accepted in
        its cycle is treated as arriving after it (specification, section
        2.2).
-     - Not covered. No case places a write or a header in the cycle of a
-       snapshot.
+     - registers (a star header accepted in the cycle of a snapshot, every
+       word and the late count compared, and COMMITs and LOOK_X0 writes swept
+       across a snapshot one clk cycle at a time). The run first failed: a
+       LOOK_X0 write or a COMMIT in the cycle of the snapshot that applies
+       the pending commit was dropped. The register file was fixed at the
+       cause, and the run passes.
    * - S7
      - Late tile header. A tile whose header is accepted after the snapshot
        of its first line is used from the next line without any count.
      - moderate
      - Such a tile becomes active at the next snapshot, and no count is kept
        (specification, section 7.2).
-     - Not covered. The late tile of the tiles run has its header accepted
-       early and only its last words late, so it waits as in R3.
+     - tiles (a tile for line 9 whose header is accepted after the snapshot
+       of line 9 and which is loaded before the next one, used from line 10
+       with WAIT_COUNT unchanged). A tile still loading at that next snapshot
+       is not covered.
    * - S8
      - Pixel framing never realigns. An input line of 511 words shifts every
        later line by one word until ``rst_n``, with two framing errors per
@@ -336,7 +347,9 @@ no fix was made.
      - minor
      - ``lo`` and ``hi`` are formed from the least and greatest line offset
        of the rays (specification, section 8.2).
-     - Not covered, because no run reaches line 65,535.
+     - long run (Monoceros-GC testbench, section 5): edge rays at -32 and
+       +32 at line 65,535, every word compared. It is part of ``make
+       signoff`` and not of CI.
    * - S10
      - Strict order undefined. Only "precedes or equals" is defined, and a
        non-strict reading of the hold-off lets line B + 8 overwrite row B.
@@ -393,5 +406,5 @@ no fix was made.
      - A line completes within 2,500 cycles when adjacent rays' column
        offsets differ by less than 64 pixels and it crosses fewer than 100
        source rows (specification, section 8.3).
-     - workload (longest line 2,054 cycles), and the cycles of every line
+     - workload (longest line 2,056 cycles), and the cycles of every line
        checked against the model in runs without output gaps

@@ -218,6 +218,14 @@ class Case:
     def reg_wait(self, event, n):
         self.reg.append(f"W {event} {n}")
 
+    def timed_write(self, address, value, flag, lead):
+        self.reg.append(f"WT {address:02x} {value & 0xFFFFFFFF:08x} {flag} {lead}")
+        if address == 0x22 and not self.pending:
+            self.pending = True
+
+    def outcome_read(self, address, before, after):
+        self.reg.append(f"RE {address:02x} {before & 0xFFFFFFFF:08x} {after & 0xFFFFFFFF:08x}")
+
     def reg_flag(self, n):
         self.reg.append(f"F {n}")
 
@@ -277,8 +285,8 @@ class Case:
                 line_words = words[line * LINE_WORDS:(line + 1) * LINE_WORDS]
                 expected += [f"D {sol} {block} {data:016x}" for sol, block, data in line_words]
         files["pix_out.txt"] = expected
-        limits = {"pix_in.txt": 32768, "att_in.txt": 4096, "dem_in.txt": 8192,
-                  "reg_ops.txt": 1024, "control.txt": 256, "pix_out.txt": 32768}
+        limits = {"pix_in.txt": 163840, "att_in.txt": 4096, "dem_in.txt": 8192,
+                  "reg_ops.txt": 1024, "control.txt": 256, "pix_out.txt": 163840}
         for name, content in files.items():
             records = sum(1 for line in content if not line.startswith("#"))
             if name in limits and records > limits[name]:
@@ -332,6 +340,26 @@ def drift_plan(j):
         gx = 0.7 * RAD_PER_LINE
     elif 24 <= j < 27:
         gx = -1.3 * RAD_PER_LINE
+    else:
+        gx = 0.15 * RAD_PER_LINE * math.sin(j)
+    gy = 0.4 * RAD_PER_LINE * math.cos(0.3 * j)
+    gz = 2e-5 * math.sin(0.5 * j)
+    return (gx, gy, gz)
+
+
+def sustained_plan(j):
+    # The drift repeats every 32 lines and returns forward, so the source
+    # stays within a few rows of the output line. The window advances by at
+    # most two rows a line, the most that the input keeps up with.
+    k = j % 32
+    if 8 <= k < 12:
+        gx = -1.6 * RAD_PER_LINE
+    elif 12 <= k < 18:
+        gx = 0.7 * RAD_PER_LINE
+    elif 22 <= k < 25:
+        gx = -1.3 * RAD_PER_LINE
+    elif 25 <= k < 32:
+        gx = 0.6 * RAD_PER_LINE
     else:
         gx = 0.15 * RAD_PER_LINE * math.sin(j)
     gy = 0.4 * RAD_PER_LINE * math.cos(0.3 * j)
@@ -419,42 +447,57 @@ def standard_start(case, config, release=1):
 
 
 def case_workload():
-    case = Case("a_workload", "sustained workload, commit and tile switch in traffic", 200000)
+    case = Case("a_sustained", "sustained run of 16 code blocks: tiles, commits and drift in traffic", 900000)
     case.sustained = 1
-    n_input = 28
+    n_input = 244
     scene = TextureScene(11)
     config = base_config()
-    tile0 = relief_tile(101, -1280, -600, 0, 40)
-    tile1 = relief_tile(102, -1300, -560, 22, 60)
-    records = workload_track(n_input + 2, drift_plan)
+    first_lines = (0, 40, 80, 120, 160, 200, 240)
+    tiles = [relief_tile(101 + i, -1280 - 10 * (i % 3), -600 + 15 * i, first, 40 + 5 * i)
+             for i, first in enumerate(first_lines)]
+    records = workload_track(n_input + 16, sustained_plan)
 
+    # The tile for line 120 is streamed from output line 116, the others as
+    # soon as a slot is free.
     standard_start(case, config)
-    case.tile(tile0)
-    case.dem.wait("O", 19)
-    case.tile(tile1)
+    for tile in tiles:
+        if tile.first_line == 120:
+            case.dem.wait("O", 116)
+        case.tile(tile)
     for n in range(n_input):
         case.pixel_line(scene.line(n))
     for record in records:
         case.attitude_record(record)
 
-    # New set in traffic
-    changed = replace(config, nom_x0=config.nom_x0 + 850, pos_x=13 * 256, pos_y=40 * 256,
-                      vel_x=20, gain_att=q30(0.125), gain_bias=q30(0.03), inv_gsd_x=(1 << 24) + 40000)
+    # New look vectors and gains in traffic
+    changed = replace(config, look_x0=config.look_x0 + q30(0.0003), look_dx=config.look_dx - q30(0.000004),
+                      look_y0=q30(0.00002), pos_x=13 * 256, pos_y=100 * 256, vel_x=20,
+                      gain_att=q30(0.125), gain_bias=q30(0.03))
+    second = replace(changed, look_z0=q30(0.9995), nom_x0=config.nom_x0 + 850, inv_gsd_x=(1 << 24) + 40000,
+                     pos_y=200 * 256, gain_att=q30(0.3))
     case.reg_wait("O", 0)
     case.commit_applied()
     case.read(0x31, 0)
-    case.reg_wait("O", 10)
-    case.setup(changed, 16)
-    case.reg_wait("O", 16)
-    case.commit_applied()
-    case.read(0x31, 16)
+    for line, values in ((100, changed), (200, second)):
+        case.reg_wait("O", line - 10)
+        case.setup(values, line)
+        case.reg_wait("O", line)
+        case.commit_applied()
+        case.read(0x31, line)
 
-    commits = [TimedCommit(0, config), TimedCommit(16, changed)]
-    tiles = [TimedTile(0, tile0), TimedTile(22, tile1)]
-    result = model_segment(case.pix.words, case.att.words, case.dem.words, tiles, records, commits)
+    commits = [TimedCommit(0, config), TimedCommit(100, changed), TimedCommit(200, second)]
+    timed_tiles = [TimedTile(tile.first_line, tile) for tile in tiles]
+    result = model_segment(case.pix.words, case.att.words, case.dem.words, timed_tiles, records, commits)
     assert_drift_both_ways(result)
-    if len(result.lines) < 32:
-        raise AssertionError("the workload needs at least 32 output lines")
+    if len(result.lines) < 256:
+        raise AssertionError("the sustained run needs at least 256 output lines")
+    switches = len({program.tile_index for program in result.programs[:len(result.lines)]}) - 1
+    signs = {record.payload[0] > 0 for record in records if record.kind == STAR}
+    if switches < 3 or len(signs) != 2:
+        raise AssertionError(f"the sustained run has {switches} tile switches and star signs {signs}")
+    tops = [program.top for program in result.programs[:len(result.lines)]]
+    if max(line_distance(a, b) for a, b in zip(tops, tops[1:])) > 2:
+        raise AssertionError("the window of the sustained run advances by more than two rows a line")
     case.segment(result)
     case.final_reads(result)
     return case, result
@@ -484,9 +527,37 @@ def case_backpressure():
     return case, result
 
 
+ORDER_LINE = 10
+HEADER_LINE = 12
+HEADER_FLAG = 4
+ORDER_FIRST_STEP = 14
+ORDER_FIRST_FLAG = 5
+ORDER_LEADS = (88, 89, 90, 91, 92, 93, 94, 95, 96)
+
+
+def order_steps():
+    """Line, flag, kind and lead of each timed write around a snapshot."""
+    steps = []
+    for index in range(2 * len(ORDER_LEADS)):
+        kind = ("commit", "write")[index % 2]
+        steps.append((ORDER_FIRST_STEP + 2 * index, ORDER_FIRST_FLAG + index, kind, ORDER_LEADS[index // 2]))
+    return steps
+
+
+def gated_record(case, record, flag):
+    """A record whose last word waits for a flag, so that the snapshot of its tag waits too."""
+    words = attitude_words(record)
+    for start, data in words[:-1]:
+        case.att.word(start, data, 8)
+    case.att.wait("F", flag)
+    case.att.word(*words[-1], 8)
+
+
 def case_registers():
-    case = Case("c_registers", "register map, reads while busy, dropped writes, passed commit", 200000)
-    n_input = 10
+    case = Case("c_registers", "register map, reads while busy, dropped writes, passed commit, "
+                "writes and a header in the cycle of a snapshot", 300000)
+    steps = order_steps()
+    n_input = steps[-1][0] + 6
     scene = TextureScene(13, kind="gradient", flag_rate=0.0)
     config = base_config()
     tile0 = relief_tile(104, -1280, -600, 0, 30)
@@ -555,10 +626,25 @@ def case_registers():
     for start, data in words[1:]:
         case.att.word(start, data, 8)
     records.append(pinned)
+
+    # From ORDER_LINE the snapshots of some lines wait for the last word of
+    # their rate record. A star header follows one such record at once, so
+    # it is accepted in the cycle of that snapshot and is late.
+    gates = {HEADER_LINE: HEADER_FLAG}
+    gates.update({line: flag for line, flag, _, _ in steps})
+    late_index = None
     for t in range(pin_tag + 1, n_input + 2):
-        record = rate(t, -0.2e-4, 0.05e-4 * t, 0)
+        record = rate(t, -0.2e-4, 0.05e-4 * (t % 11), 0)
         records.append(record)
-        case.attitude_record(record)
+        if t in gates:
+            gated_record(case, record, gates[t])
+        else:
+            case.attitude_record(record)
+        if t == HEADER_LINE:
+            late_index = len(records)
+            record = star(t, 0.3e-4, 2e-5, -1e-5, sign=-1)
+            records.append(record)
+            case.attitude_record(record)
 
     case.reg_wait("R", pin_tag - 1)
     case.read(0x37, pin_tag - 1)
@@ -575,15 +661,69 @@ def case_registers():
     case.read(0x31, pin_tag)
     case.read(0x30, 0x6, 0x7)
 
+    # Order set: the position stands still, so a COMMIT of the same set
+    # gives the same words whichever snapshot applies it
+    order = replace(changed, vel_x=0, vel_y=0, pos_x=-3 * 256, pos_y=ORDER_LINE * 256)
+    case.reg_wait("O", pin_tag + 1)
+    case.setup(order, ORDER_LINE)
+    case.reg_wait("O", ORDER_LINE)
+    case.commit_applied()
+    case.read(0x31, ORDER_LINE)
+
+    # Header in the cycle of a snapshot
+    case.reg_wait("E", HEADER_LINE - 2)
+    case.reg_flag(HEADER_FLAG)
+    case.reg_wait("O", HEADER_LINE + 1)
+    case.read(0x35, 1 << 16, 0xFFFF0000)
+
+    # COMMIT and LOOK_X0 writes timed across a snapshot
+    moved_look = order.look_x0 ^ 0x00010000
+    commits = [TimedCommit(0, config), TimedCommit(pin_tag, changed), TimedCommit(ORDER_LINE, order)]
+    for line, flag, kind, lead in steps:
+        case.reg_wait("O", line - 1)
+        if kind == "commit":
+            case.timed_write(0x22, line, flag, lead)
+            case.reg_wait("O", line + 1)
+            case.outcome_read(0x31, line, line + 1)
+        else:
+            case.write(0x22, line)
+            case.timed_write(0x10, moved_look, flag, lead)
+            case.reg_wait("O", line + 1)
+            case.outcome_read(0x10, order.look_x0, moved_look)
+            case.commit_applied()
+            case.write(0x10, order.look_x0)
+        commits.append(TimedCommit(line, order))
+    case.commit_applied()
+
     # The input waits for the reset values to be read, since LINE_COUNT is
     # compared in full there
     case.pix.wait("F", 3)
     for n in range(n_input):
         case.pixel_line(scene.line(n))
 
-    commits = [TimedCommit(0, config), TimedCommit(pin_tag, changed)]
-    result = model_segment(case.pix.words, case.att.words, case.dem.words, [TimedTile(0, tile0)],
-                           records, commits)
+    tiles = [TimedTile(0, tile0)]
+    late_after = {late_index: HEADER_LINE}
+    result = model_segment(case.pix.words, case.att.words, case.dem.words, tiles, records, commits, late_after)
+    if len(result.lines) < steps[-1][0] + 2:
+        raise AssertionError("the order steps need their lines and the next one output")
+
+    # Both outcomes of a COMMIT give the same words, and a LOOK_X0 write that
+    # reached the set applied in its cycle would not
+    later = [c if c.applied_line not in {line for line, _, kind, _ in steps if kind == "commit"}
+             else TimedCommit(c.applied_line + 1, c.config) for c in commits]
+    shifted = model_segment(case.pix.words, case.att.words, case.dem.words, tiles, records, later, late_after)
+    if shifted.lines != result.lines:
+        raise AssertionError("a COMMIT applied one snapshot later changes the words")
+    write_line = next(line for line, _, kind, _ in steps if kind == "write")
+    torn = [c if c.applied_line != write_line else TimedCommit(write_line, replace(order, look_x0=moved_look))
+            for c in commits]
+    torn_result = model_segment(case.pix.words, case.att.words, case.dem.words, tiles, records, torn, late_after)
+    if torn_result.lines[write_line] == result.lines[write_line]:
+        raise AssertionError("a torn set gives the same words")
+    on_time = model_segment(case.pix.words, case.att.words, case.dem.words, tiles, records, commits)
+    if on_time.lines[HEADER_LINE] == result.lines[HEADER_LINE]:
+        raise AssertionError("the header on time gives the same words")
+    case.notes.append(f"header tagged {HEADER_LINE} accepted in the cycle of its snapshot, late")
     case.segment(result)
     case.final_reads(result)
     return case, result
@@ -779,14 +919,17 @@ def case_edges():
 
 
 def case_tiles():
-    case = Case("f_tiles", "late tile, first tile with any first line, held third tile, DEM framing", 200000)
-    n_input = 11
+    case = Case("f_tiles", "late tile, first tile with any first line, held third tile, DEM framing, "
+                "tile header after the snapshot of its first line", 200000)
+    n_input = 16
     scene = TextureScene(41)
     config = base_config()
     tile0 = relief_tile(106, -1280, -600, 0xFFF0, 40)
     tile1 = relief_tile(107, -1250, -620, 5, 70)
     cut = relief_tile(108, -1000, -500, 8, 20)
     tile2 = relief_tile(109, -1320, -580, 8, 90)
+    late_header = 9
+    tile3 = relief_tile(113, -1240, -640, late_header, 120)
     records = [rate(t, 0.2e-4, -0.1e-4, 0) for t in range(1, n_input + 2)]
 
     standard_start(case, config)
@@ -799,13 +942,37 @@ def case_tiles():
     case.tile(tile2)
     for n in range(n_input):
         case.pixel_line(scene.line(n))
+
+    # Tile header after the snapshot of its first line. The payload of the
+    # record tagged late_header + 1 moves only after the snapshot of
+    # late_header, and its last word is held until the tile has loaded, so
+    # the tile is complete at the next snapshot and waits for nothing.
     for record in records:
-        case.attitude_record(record)
+        words = attitude_words(record)
+        if record.tag != late_header + 1:
+            case.attitude_record(record)
+            continue
+        for index, (start, data) in enumerate(words):
+            if index == len(words) - 1:
+                case.att.wait("F", 21)
+                case.att.wait("C", 200)
+            case.att.word(start, data, 8)
+            if index == 1:
+                case.att.flag(20)
+    case.dem.wait("F", 20)
+    case.tile(tile3)
+    case.dem.flag(21)
     case.commit_applied()
 
-    tiles = [TimedTile(0, tile0), TimedTile(5, tile1, waited=True), TimedTile(8, tile2)]
+    tiles = [TimedTile(0, tile0), TimedTile(5, tile1, waited=True), TimedTile(8, tile2),
+             TimedTile(late_header + 1, tile3)]
     result = model_segment(case.pix.words, case.att.words, case.dem.words, tiles, records,
                            [TimedCommit(0, config)])
+    for active_line in (late_header, late_header + 2):
+        other = model_segment(case.pix.words, case.att.words, case.dem.words, tiles[:3] + [TimedTile(active_line, tile3)],
+                              records, [TimedCommit(0, config)])
+        if other.lines[late_header:late_header + 2] == result.lines[late_header:late_header + 2]:
+            raise AssertionError(f"a switch at line {active_line} gives the same words")
     case.segment(result)
     case.final_reads(result)
     return case, result
@@ -991,8 +1158,139 @@ def case_phases():
     return case, result
 
 
+# ---------------------------------------------------------------------------
+# Long run across the line-number wrap
+# ---------------------------------------------------------------------------
+
+LONG_PERIOD = 16
+LONG_STEADY = 16
+LONG_SHIFT = 65488
+LONG_SWITCH = 32
+
+
+class LongRunCase(Case):
+    """Case of the long run, whose output repeats outside the modelled lines.
+
+    Real output line J is model line J below LONG_STEADY + LONG_PERIOD, the
+    steady line of the same phase up to LONG_SHIFT + LONG_SWITCH, and model
+    line J - LONG_SHIFT after that.
+    """
+
+    def __init__(self, name, purpose, cycles_max):
+        super().__init__(name, purpose, cycles_max)
+        self.keys = {}
+
+    def write_files(self):
+        folder = super().write_files()
+        path = folder / "case.txt"
+        text = [line for line in path.read_text().splitlines() if not line.startswith("lines ")]
+        text += [f"{key} {value}" for key, value in self.keys.items()]
+        path.write_text("\n".join(text) + "\n")
+        return folder
+
+
+def zero_rates(count):
+    return [TimedRecord(t, rate(t, 0.0)) for t in range(1, count + 1)]
+
+
+def case_long_run():
+    case = LongRunCase("long_run", "65,601 lines across the line-number wrap, look clamps on every ray",
+                       150_000_000)
+    scene = TextureScene(81)
+    period_lines = [scene.line(row) for row in range(LONG_PERIOD)]
+
+    # Every ray clamps (z of 0.45 is raised to 0.5), and the table stays the
+    # same from line to line, since the attitude and position never change.
+    # In the flat tile the rays' line offsets are -32 and +32 at the edges.
+    config = base_config(look_x0=q30(-0.0512), look_dx=q30(0.0032), look_z0=q30(0.45),
+                         look_y0=54240, look_dy=-3390, vel_y=0, nom_x0=-1024 * 256 + 300)
+    changed = replace(config, gain_att=q30(0.125), gain_bias=q30(0.04))
+    tile_a = relief_tile(121, -1280, -1280, 0, 40)
+    tile_b = Tile(-1280, -1280, wrap16(LONG_SHIFT + LONG_SWITCH), tuple((100,) * 64 for _ in range(64)))
+    tile_c = replace(relief_tile(122, -1280, -1280, 0, 60), first_line=wrap16(LONG_SHIFT + 2 * LONG_SWITCH))
+    commit_line = wrap16(LONG_SHIFT + 56)
+
+    def model(n_input, n_records, tiles, commits):
+        lines = [period_lines[n % LONG_PERIOD] for n in range(n_input)]
+        return run(lines, tiles, zero_rates(n_records), commits)
+
+    # Steady state of the first tile
+    steady = model(51, 53, [TimedTile(0, tile_a)], [TimedCommit(0, config)])
+    cycles = steady.line_cycles()
+    for m in range(LONG_STEADY, LONG_STEADY + LONG_PERIOD):
+        if steady.lines[m] != steady.lines[m + LONG_PERIOD] or cycles[m] != cycles[m + LONG_PERIOD]:
+            raise AssertionError(f"long run: line {m} does not repeat after {LONG_PERIOD} lines")
+
+    # The tile for 0xFFF0 and the commit and tile for lines after the wrap,
+    # modelled LONG_SHIFT lines earlier
+    n_input = 115
+    n_records = 114
+    tiles = [TimedTile(0, tile_a), TimedTile(LONG_SWITCH, replace(tile_b, first_line=LONG_SWITCH)),
+             TimedTile(2 * LONG_SWITCH, replace(tile_c, first_line=2 * LONG_SWITCH))]
+    result = model(n_input, n_records, tiles, [TimedCommit(0, config), TimedCommit(56, changed)])
+    if result.lines[:LONG_SWITCH] != steady.lines[:LONG_SWITCH] or result.held_records:
+        raise AssertionError("long run: the modelled lines differ from the steady state before the switch")
+    if (result.programs[LONG_SWITCH].table.lines[0], result.programs[LONG_SWITCH].table.lines[32]) != (-32, 32):
+        raise AssertionError("long run: the flat tile does not give line offsets of -32 and +32")
+    lines_total = len(result.lines) + LONG_SHIFT
+    if lines_total < 65600:
+        raise AssertionError("long run: fewer than 65,600 lines")
+
+    # Counts that saturate
+    clamped_pixels = 0
+    program = steady.programs[LONG_STEADY]
+    for p in range(2048):
+        c = pixel_coordinate(program.line, program.table.lines, program.table.columns, p)
+        clamped_pixels += c.column - 1 < 0 or c.column + 2 > 2047
+    if clamped_pixels * LONG_SHIFT < 0xFFFF or program.table.look_clamps != 33 or result.counts["post_clamps"]:
+        raise AssertionError("long run: the clamp counts do not saturate as planned")
+    if n_records + LONG_SHIFT < 0xFFFF:
+        raise AssertionError("long run: the record count does not saturate")
+
+    # Stimulus: one period of lines, and three tiles, the second sent once
+    # its first line lies ahead in line order
+    for row in period_lines:
+        case.pixel_line(row)
+    standard_start(case, config)
+    case.tile(tile_a)
+    case.dem.wait("O", 40000)
+    case.tile(tile_b)
+    case.tile(tile_c)
+
+    # Commit for a line after the wrap
+    case.commit_applied()
+    case.read(0x31, 0)
+    case.reg_wait("O", 65400)
+    # Both reads of STATUS find the next tile loaded and waiting
+    case.setup(changed, commit_line)
+    case.read(0x30, 0xD, 0xF)
+    case.reg_wait("O", LONG_SHIFT + 57)
+    case.commit_applied()
+    case.read(0x31, commit_line)
+    case.read(0x30, 0xC, 0xF)
+
+    # Final registers, line numbers moved by LONG_SHIFT and counts saturated
+    case.reg_wait("Q", 4000)
+    registers = result.registers(case.shadow, case.dropped)
+    registers[0x31] = (commit_line, 0xFFFFFFFF)
+    registers[0x32] = (wrap16(n_input + LONG_SHIFT) << 16 | wrap16(lines_total), 0xFFFFFFFF)
+    registers[0x34] = (0xFFFF, 0xFFFFFFFF)
+    registers[0x35] = (0xFFFF, 0xFFFFFFFF)
+    registers[0x36] = (0xFFFF << 16 | result.counts["tile_waits"], 0xFFFFFFFF)
+    registers[0x37] = (wrap16(result.state["snapshot_line"] + LONG_SHIFT), 0xFFFFFFFF)
+    for address in list(range(0x00, 0x02)) + list(range(0x0F, 0x24)) + list(range(0x2F, 0x41)) + [0xFF]:
+        value, mask = registers.get(address, (0, 0xFFFFFFFF))
+        case.read(address, value, mask)
+
+    case.segment(result)
+    case.keys = {"lines": lines_total, "model_lines": len(result.lines), "period": LONG_PERIOD,
+                 "steady": LONG_STEADY, "shift": LONG_SHIFT, "shift_from": LONG_SHIFT + LONG_SWITCH,
+                 "input_lines": n_input + LONG_SHIFT, "records": n_records + LONG_SHIFT}
+    return case, result
+
+
 CASES = [case_workload, case_backpressure, case_registers, case_resets, case_edges, case_tiles,
-         case_attitude, case_flat, case_phases]
+         case_attitude, case_flat, case_phases, case_long_run]
 
 
 def main(argv):
