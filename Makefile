@@ -166,6 +166,28 @@ xcheck-netlist:
 fetch-check:
 	$(SIM_CHECK) $(BUILD)/fetch fetch_latency_tb $(RTL_FILES) tests/fetch/fetch_latency_tb.sv
 
+# Long run across the line-number wrap, about 13 minutes in Verilator.
+# LONG_RUN_MUTANT=tests/mutants/NAME.patch runs it on a patched copy of the RTL.
+LONG_RUN_MUTANT ?=
+LONG_RUN_JOBS   ?= 2
+LONG_RUN_DIR    := $(BUILD)/long_run/$(if $(LONG_RUN_MUTANT),$(basename $(notdir $(LONG_RUN_MUTANT))),rtl)
+LONG_RUN_FILES  := tb/tb_pkg.sv tb/tb_source.sv tb/tb_port_checks.sv tb/clock_gate_cell.sv tb/long_run_tb.sv
+SRAM_MODELS     := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+                       RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_1024x64_c2_bm_bist.v)
+
+.PHONY: long-run
+long-run:
+	rm -rf $(LONG_RUN_DIR)
+	mkdir -p $(LONG_RUN_DIR)
+	cp -r rtl $(LONG_RUN_DIR)/rtl
+	$(if $(LONG_RUN_MUTANT),patch -d $(LONG_RUN_DIR) -p1 < $(LONG_RUN_MUTANT))
+	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -O3 \
+	    --x-assign unique --x-initial unique -j $(LONG_RUN_JOBS) --Mdir $(LONG_RUN_DIR)/obj --top-module long_run_tb -o long_run \
+	    -I$(LONG_RUN_DIR)/rtl $(SRAM_MODELS) $(addprefix $(LONG_RUN_DIR)/,$(RTL_FILES)) $(LONG_RUN_FILES) \
+	    > $(LONG_RUN_DIR)/build.log 2>&1 || (tail -20 $(LONG_RUN_DIR)/build.log; exit 1)
+	stdbuf -oL $(LONG_RUN_DIR)/obj/long_run +case=long_run +period_ns=10 | tee $(LONG_RUN_DIR)/run.log
+	@grep -q "^LONG RUN PASS" $(LONG_RUN_DIR)/run.log
+
 # Every testbench run in the four-state simulator as well
 TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS := workload backpressure registers reset_core reset_reg reset_both edges tiles attitude flat phases
@@ -194,7 +216,7 @@ pin-order: $(BUILD)/final/$(DESIGN).def
 handoff: gds handoff-sdc views pin-order
 
 own-checks: handoff
-	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check clock-skew check-handoff-sdc
+	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check clock-skew check-handoff-sdc worst-paths long-run
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
