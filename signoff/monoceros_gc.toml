@@ -70,3 +70,20 @@ input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+# Hand-off views kept in the repository, each equal to the one just built
+[[rebuilt]]
+committed = "views/monoceros_gc.lef"
+built     = "build/views/monoceros_gc.lef"
+
+[[rebuilt]]
+committed = "views/monoceros_gc_*.lib"
+built     = "build/views/monoceros_gc_*.lib"
+
+[[rebuilt]]
+committed = "views/monoceros_gc.*.sdc"
+built     = "build/views/monoceros_gc.*.sdc"
+
+[[rebuilt]]
+committed = "views/pin_order.txt"
+built     = "build/views/pin_order.txt"

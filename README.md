@@ -94,4 +94,4 @@ of it the DRC deck). `make handoff` builds the hand-off views under
 `build/`: the GDS and the routed DEF, netlist, SPEF and SDC by mode in
 `build/final`, and the LEF abstract (notch left free), the slow and fast
 Liberty views and the pin order of every edge in `build/views`. The pin
-order of the signed-off layout is kept in `doc/pin_order.txt`.
+order of the signed-off layout is kept in `views/pin_order.txt`.
