@@ -16,5 +16,8 @@ PICTURE      = QT_QPA_PLATFORM=offscreen openroad -exit
 SIMULATE     = poppy sim
 EQUIVALENCE  = tools/equiv.sh
 
+# Mutants of the RTL that change no port, proved on their own units
+MUTANT_EQUIVALENCE = tools/mutant_equiv.sh
+
 # Testbench checks of their own (scan shift, reset unknowns, fetch latency)
 SIM_CHECK    = tools/sim_check.sh
