@@ -166,6 +166,11 @@ xcheck-netlist:
 fetch-check:
 	$(SIM_CHECK) $(BUILD)/fetch fetch_latency_tb $(RTL_FILES) tests/fetch/fetch_latency_tb.sv
 
+# Proofs of the surviving mutants that change no port, about 20 minutes
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(MUTANT_EQUIVALENCE) $(BUILD)/mutant_proofs
+
 # Long run across the line-number wrap, about 13 minutes in Verilator.
 # LONG_RUN_MUTANT=tests/mutants/NAME.patch runs it on a patched copy of the RTL.
 LONG_RUN_MUTANT ?=
