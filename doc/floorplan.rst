@@ -88,19 +88,49 @@ east edge of that gap from the notch corner     30 um
 row halo around every SRAM (x, y)               10 um, 4 um
 =============================================== ===============
 
-The two gaps between the banks of a row carry soft placement blockages, so
-that the placer leaves their mouths to the wires that pass. A further soft
-blockage, 40 um wide, runs along the west edge of line bank 0 and 40 um past
-its corners, where the street's wires turn north to the west arm beside a
-TopMetal1 via stack. The placer put the attitude filter and the register
-port in the west strip, beside the register-port pins, rather than in the
-southeast strip, which therefore holds no clock loads.
+The channels between the banks of a row hold no rows, so no cell narrows
+them. A soft blockage, 40 um wide, runs along the west edge of line bank 0
+and 40 um past its corners, where the street's wires turn north to the west
+arm.
+
+The units are placed from the data flow. The line store, tap network and
+resampler run along the street from west to east, with the tap fetch above
+the middle of the street and the output below the notch's inner corner. The
+geometry stands at the foot of the west arm, the source-coordinate unit
+beside it towards the notch, and the DEM store runs from its pins up the
+west strip to its banks. The attitude filter and register port stand above
+their pins, at the west end of the street. The table gives the box that
+holds the middle 80% of each unit's named cells (in x and in y) in the
+placement of the released layout (Runs 10, section 4), as ``make targets``
+reports it.
+
+==================== ================ ================ ========================
+Unit                 x (um)           y (um)           Place
+==================== ================ ================ ========================
+line store           121 to 2,007     484 to 892       street, whole length
+tap fetch            1,478 to 1,857   601 to 805       street, middle
+tap network          1,382 to 2,122   510 to 862       street, east of the gap
+resampler            2,012 to 2,632   601 to 885       street, east end
+output               1,282 to 1,618   1,281 to 1,561   below the notch's corner
+geometry             120 to 685       862 to 1,641     west strip, foot of the
+                                                       west arm
+source coordinates   909 to 1,352     798 to 2,056     west arm, east side
+attitude filter      295 to 931       106 to 544       above its pins
+DEM store            100 to 900       79 to 2,431      from its pins up the west
+                                                       strip to its banks
+register port        317 to 1,042     571 to 862       west end of the street
+==================== ================ ================ ========================
 
 4. Pins
 =======
 
 Pins are placed by interface. Signals use Metal2 on horizontal edges and
-Metal3 on vertical edges, with at least 4.8 um between pins.
+Metal3 on vertical edges, with at least 4.8 um between pins. The DEM,
+attitude and register-port pins share the south edge below the west strip,
+because the DEM store, the attitude filter, the register file and the
+geometry that all three feed stand in the west strip and arm. The register
+port comes last from the west, nearest the source-coordinate and line-store
+logic of the street that the register file also feeds.
 
 ================================ ============================================
 Interface                        Edge
@@ -110,12 +140,29 @@ pixels out, bits 0 to 31, valid, notch's south edge, from its inner corner
 ready, sol, block                eastwards
 pixels out, bits 32 to 63        notch's west edge, from its inner corner
                                  northwards
-DEM stream                       south edge, below the west column
+DEM stream                       south edge, x 40 to 400
+attitude                         south edge, x 400 to 590
+register port, reg_clk,          south edge, x 590 to 1,000
+reg_rst_n
 clk                              south edge at x = S/2 - 20, below the street
 rst_n, test_mode, scan ports     south edge, within 250 um of S/2
-attitude, register port,         south edge, below the southeast strip
-reg_clk, reg_rst_n
 ================================ ============================================
+
+The registers that take each input from its pin, or drive each output pin
+through logic alone, are placed in a strip 150 um deep inside their
+interface's pins and 20 um past the first and last pin. The strips are
+inclusive regions, so other cells may stand there too. They keep the port
+budgets of the specification for the wires outside the block.
+
+Every pin of the pixel, attitude, DEM and register-port interfaces must lie
+within 500 um of the nearest register behind it, measured in x plus y from
+the pin to the register's cell. The bound is the longest strip (the register
+port's 410 um of pins with its margins) plus half the strip's depth. Clocks, resets and scan are left out, because their
+first registers are the clock tree, the reset synchronizers and the chain
+ends. The placement before the strips read 703 um for the pixel inputs and
+2,109 um for the DEM stream, and the earlier layout with the attitude and
+register-port pins below the southeast strip read 2,008 um for the attitude
+stream.
 
 5. Power grid
 =============
@@ -133,7 +180,13 @@ Metal5 (SRAM)    2.0         15.0       5.0        across VDD!, VDDARRAY!, VSS!
 ================ =========== ========== ========== ==========================
 
 The Metal5 straps of the core lie half a row off the rails, so the via
-stacks from the rails to TopMetal1 pass between them.
+stacks from the rails to TopMetal1 pass between them. Each stack has one cut
+of minimum-width metal on Metal2 to Metal4, since a stack as wide as the
+strap would take about ten Metal2 and ten Metal4 tracks beside the strap at
+every row. No stack is placed within 30 um of an SRAM's west or east edge,
+from 30 um below the SRAM to 30 um above it, because wires between the
+street and the arms turn along those edges. The rails there are fed from the
+straps outside the band, which lie at most 75.6 um away.
 
 6. Scan chains
 ==============
@@ -174,4 +227,33 @@ scan chains     seven chains on clk and one on reg_clk by the list and by
                 tracing each flop's clock in the DEF, every flop a scan flop
                 in exactly one chain, counts as listed, and no chain ending
                 on a synchronizer's first stage
+pin registers   every pixel, attitude, DEM and register-port pin within
+                500 um of the nearest register behind it (section 4)
 =============== ==============================================================
+
+The script also prints the region of every unit (section 3) as information.
+
+8. Clock tree
+=============
+
+The clock enters at the south edge below the gap between line banks 2 and
+3. A root buffer at the pin and a repeater carry it up the gap to a hub in
+the street. From the hub, legs with a repeater every 450 um feed five taps,
+each at the centroid of its region's clock loads: the west and east halves
+of the street (split at the gap), the west strip, the southeast strip and
+the west arm. A separate branch from the hub clocks the six SRAMs. The tree
+builder works below each tap with a fanout of 8, building the gated nets
+first, so that each tap's tree sees the delay behind its clock gates. A tap
+with more loads than the fanout limit and no tree of its own gets a buffer
+for each group of eight loads.
+
+The taps are balanced twice. The clock tree stage adds delay buffers ahead of
+each early tap until the mean arrival below it meets the latest one, on
+global-route estimates, and the SRAM branch aims 0.40 ns ahead of the
+registers, which the read cycle gains and the address cycle, with several
+nanoseconds to spare, gives up. Because the trees drifted by up to 0.3 ns
+between that estimate and the routed design, the route stage balances every
+tap and the SRAM branch again on extracted wires after detailed routing, by
+whole delay buffers of about 0.10 ns each, routed in place. The own skew check
+(``make clock-skew``) bounds the spread of register clock arrivals at 0.30 ns
+and that of the port registers at 0.20 ns at each corner.
