@@ -283,13 +283,19 @@ module reg_file
   // Read mux
   // =========================================================================
 
+  // The largest count is registered a cycle after the last one, so a read in
+  // that cycle takes the larger of the two.
+  logic [15:0] geom_cycles_largest;
+
+  assign geom_cycles_largest = (geom_cycles > geom_cycles_max) ? geom_cycles : geom_cycles_max;
+
   always_comb begin
     case (address)
       ADDR_ID:       read_data = ID_VALUE;
       ADDR_STATUS:   read_data = {26'd0, line_active, geometry_busy, tile_pending, tile_active, write_dropped, commit_pending};
       ADDR_APPLIED:  read_data = {16'd0, applied_line};
       ADDR_LINES:    read_data = {lines_in, lines_out};
-      ADDR_GEOM:     read_data = {geom_cycles_max, geom_cycles};
+      ADDR_GEOM:     read_data = {geom_cycles_largest, geom_cycles};
       ADDR_CLAMP:    read_data = {post_clamp_count, pixel_clamp_count};
       ADDR_ATT:      read_data = {late_count, applied_count};
       ADDR_WAIT:     read_data = {look_clamp_count, tile_wait_count};

@@ -44,3 +44,33 @@ before they are selected, and the fetch-latency assertion fired from a
 random start before reset. The column weights are now checked at the cycle
 they are used, and both assertions are disabled in reset. All eleven runs
 pass in both simulators. The RTL was frozen after this change.
+
+3. A write in the cycle of a snapshot
+=====================================
+
+The registers run gained a sweep of COMMITs and LOOK_X0 writes across the
+snapshot that applies a pending commit, one clk cycle at a time. Both kinds
+must turn from before to after the snapshot at the same offset, since the
+snapshot acts first (specification, section 2.2). The run failed::
+
+    ERROR: writes to 10 turn at offset 94, writes to 22 at 93, although
+      both cross the same way
+
+In the register file the drop test and the shadow enable read
+``commit_pending`` before the snapshot's own clear, so a configuration
+write in that cycle was dropped and counted in ``write_dropped``, and a
+COMMIT in it was dropped as well. Both now take a commit applied in the same
+cycle as already gone (commit 40fa1a7), and both kinds turn at offset 93.
+
+4. GEOM_CYCLES read in the cycle after a program
+================================================
+
+With the sweep placed exactly at any clock phase, the registers run failed
+in the four-state simulator at seed 2 on a background read::
+
+    GEOM_CYCLES = 0x00000666: last program 1638, largest 0
+
+The largest count since reset is registered one cycle after the last count,
+so a read in that cycle returned a largest count below the last one. The
+read now takes the larger of the two. The run passes at seeds 1, 2, 3, 5
+and 7, and in Verilator.
