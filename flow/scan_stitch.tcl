@@ -48,11 +48,22 @@ set units   [dict create clk {} reg_clk {}]
 set behind  [dict create]
 dict for {inst clock} $flops {
     if {![is_first_stage [$inst getName]]} continue
+    # The timing-driven placer may put a buffer between the two stages.
     set second ""
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "D" && [dict exists $flops [$iterm getInst]]} {
-            set second [$iterm getInst]
+    set nets   [list [[$inst findITerm Q] getNet]]
+    while {$second eq "" && [llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "D" && [dict exists $flops $load]} {
+                    set second $load
+                } elseif {[string match sg13g2_buf* [[$load getMaster] getName]] && [$iterm isInputSignal]} {
+                    lappend next [[$load findITerm X] getNet]
+                }
+            }
         }
+        set nets $next
     }
     if {$second eq ""} { error "synchronizer stage [$inst getName] has no second stage" }
     dict set behind $second $inst
