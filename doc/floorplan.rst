@@ -72,8 +72,8 @@ line bank 2  south row, west column         590.24, 140.96     MX
 line bank 3  south row, east column         1,449.92, 140.96   MX
 line bank 0  north row, west column         590.24, 900.74     R0
 line bank 1  north row, east column         1,449.92, 900.74   R0
-DEM bank 0   west arm, 90 um above S/2      317.76, 1,509.32   MX
-DEM bank 1   west arm, 44 um below the top  317.76, 2,439.20   R0
+DEM bank 0   west arm, 90 um above S/2      317.60, 1,509.32   MX
+DEM bank 1   west arm, 44 um below the top  317.60, 2,439.20   R0
 ============ ============================== ================== ======
 
 The fixed sizes are listed below.
@@ -101,7 +101,7 @@ beside it towards the notch, and the DEM store runs from its pins up the
 west strip to its banks. The attitude filter and register port stand above
 their pins, at the west end of the street. The table gives the box that
 holds the middle 80% of each unit's named cells (in x and in y) in the
-placement of the released layout (Runs 10, section 4), as ``make targets``
+placement of the released layout (Runs 11, section 4), as ``make targets``
 reports it.
 
 ==================== ================ ================ ========================
