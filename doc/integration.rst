@@ -1,0 +1,466 @@
+.. ===========================================================================
+.. integration.rst -- placing the block in the chip
+.. ===========================================================================
+
+==============================
+Monoceros-GC integration notes
+==============================
+
+1. Design
+=========
+
+Monoceros-GC is handed to the chip as a flat hard block in IHP SG13G2. The
+processor carries four instances, one for each 2,048-pixel swath segment.
+Each instance is an L that leaves the northeast quarter of its bounding square
+to the compressor, which takes the corrected pixels at the notch's inner
+edges. Signals stay on Metal1 to Metal5. The supply grid ends in vertical
+TopMetal1 straps, which are the block's supply pins, and TopMetal2 is left to
+the chip.
+
+Unless a section names another source, the figures in this document come
+from the whole sign-off run of the routed layout of commit f558886 (Runs 11,
+section 4), which passed. They are taken either from the sign-off command's
+report or from the project's own checks on the same build. Corners are named
+as in the timing views: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C).
+
+1.1 Hand-off views
+------------------
+
+``make handoff`` builds every view from one routed database. The abstract,
+the timing models, the constraints and the pin order are kept in the
+repository folder ``views/``, and the sign-off run found each of them equal
+to the view rebuilt from the layout. The layout, the netlists and the
+parasitics stay in the build folder (``build/final``), and the release record
+gives their sizes and checksums. The table lists the views.
+
+=================== ========================================== =============== ==============================
+View                File                                       Folder          Use
+=================== ========================================== =============== ==============================
+layout              ``monoceros_gc.gds``                       ``build/final`` merge into the chip GDS
+abstract            ``monoceros_gc.lef``                       ``views``       placement and routing
+netlist             ``monoceros_gc.netlist.v``                 ``build/final`` timing, fill cells left out
+netlist, supplies   ``monoceros_gc.power.v``                   ``build/final`` LVS
+parasitics          ``monoceros_gc.slow.spef``,                ``build/final`` timing with the netlist
+                    ``monoceros_gc.fast.spef``
+timing models       ``monoceros_gc_slow.lib``,                 ``views``       timing without the netlist
+                    ``monoceros_gc_fast.lib``
+constraints         ``monoceros_gc.func.sdc``,                 ``views``       section 6.2
+                    ``monoceros_gc.shift.sdc``
+pin order           ``pin_order.txt``                          ``views``       section 3.2
+=================== ========================================== =============== ==============================
+
+The kit holds one extraction rule set, which is nominal, so the slow and fast
+parasitics are the same file under two names. The sign-off command scaled
+wire capacitance by 1.12 at the slow corner and by 0.88 at the fast corner,
+and a chip timing run should apply the same scaling. The timing models are
+written from the build's own parasitics. They leave out the block's internal
+crossing bounds and may therefore be slightly tighter than the block itself.
+
+2. Outline and notch
+====================
+
+2.1 Outline
+-----------
+
+The outline is given below in block coordinates, with the origin at the
+southwest corner of the bounding square.
+
+=============================== ================================================
+Quantity                        Value
+=============================== ================================================
+bounding square                 2,840 um by 2,840 um (8.0656 mm2)
+notch                           x and y from 1,420 um to 2,840 um (2.0164 mm2)
+area of the L                   6.0492 mm2
+core                            20 um inside every edge of the L, including
+                                the two edges of the notch
+first row                       at (20.16, 22.68) um, site 0.48 um by 3.78 um
+SRAMs                           six, 784.48 um by 336.46 um, in R0 or MX
+=============================== ================================================
+
+The outline is derived, and the SRAMs are placed, in the floorplan
+description, sections 1 to 3.
+
+2.2 Notch and keep-outs
+-----------------------
+
+The block puts nothing in the notch: no cell, row, supply strap or wire. In
+the block database the notch is covered by a hard placement blockage and
+by an obstruction on every routing and cut layer, to keep the block's flow
+out of it. The abstract drops these, so the chip sees the notch free.
+Over the L the abstract obstructs the layers that the block uses, and each
+obstruction is cut back to leave 0.5 um clear of every pin on its own layer,
+so the chip router can reach the pins. The table gives the layers.
+
+=================== ============================ ================================
+Layer               Block database, notch        Abstract
+=================== ============================ ================================
+placement           hard blockage                notch free
+Cont, Via1 to Via4  obstruction                  no obstruction
+Metal1 to Metal5    obstruction                  notch free, L obstructed,
+                                                 0.5 um clear of the signal
+                                                 pins of section 3
+TopVia1             obstruction                  no obstruction
+TopMetal1           obstruction                  notch free, L obstructed,
+                                                 0.5 um clear of the supply
+                                                 pins, reached from TopVia2
+TopVia2, TopMetal2  obstruction                  no obstruction anywhere
+=================== ============================ ================================
+
+A few shapes of the block lie in its 20 um margin beside the notch. The
+output pins stop 0.25 um short of it, the TopMetal1 straps of the east arm
+end 1.64 um short of it (y = 1,418.36 um), and the VSS strap beside its west
+edge has its east side at x = 1,412.96 um. The compressor's shapes along the
+notch edges must keep the kit's spacing to these, and the merged DRC of the
+chip is the check.
+
+3. Pins
+=======
+
+3.1 Edges
+---------
+
+Signal pins are placed on Metal2 on horizontal edges and on Metal3 on
+vertical edges, at least 4.8 um apart. Edge pins are 0.2 um by 0.72 um, and
+``clk`` and the notch pins are 0.2 um by 1.0 um. The north and east outer
+edges carry no pins. The table gives the pin centres on each edge, with the
+interfaces in their order along it.
+
+=========== ======= ===== ================================ ==========================================
+Edge        Layer   Pins  Pin centres                      Interfaces in order
+=========== ======= ===== ================================ ==========================================
+west        Metal3  67    y from 480.48 um to 813.12 um,   pixel input (``pix_in_*``)
+                          5.04 um pitch
+south       Metal2  67    x from 78.72 um to 395.52 um     DEM stream (``dem_*``)
+south       Metal2  35    x from 400.32 um to 563.52 um    attitude (``att_*``)
+south       Metal2  77    x from 592.32 um to 957.12 um    register port (``reg_*``), with
+                                                           ``reg_clk`` and ``reg_rst_n``
+south       Metal2  11    x from 1,173.12 um to            ``rst_n``, ``test_mode``,
+                          1,307.52 um                      ``scan_in[0]`` to ``[7]``, ``scan_en``
+south       Metal2  1     x = 1,400.00 um                  ``clk``
+south       Metal2  8     x from 1,432.32 um to            ``scan_out``
+                          1,465.92 um
+notch south Metal2  36    x from 1,429.60 um to            ``pix_out_valid``, ``pix_out_ready``,
+                          1,597.60 um, 4.8 um pitch,       ``pix_out_sol``, ``pix_out_block``,
+                          y = 1,419.25 um                  ``pix_out_data[0]`` to ``[31]``
+notch west  Metal3  32    y from 1,429.60 um to            ``pix_out_data[32]`` to ``[63]``
+                          1,578.40 um, 4.8 um pitch,
+                          x = 1,419.25 um
+=========== ======= ===== ================================ ==========================================
+
+The DEM, attitude and register-port pins are placed on the south edge below
+the west strip, in spans of x 40 to 400 um, 400 to 590 um and 590 to
+1,000 um, because the DEM store, the attitude filter, the register file and
+the geometry that they feed stand in the west strip and arm. The output pins are fixed by the floorplan in bit order, starting two
+pitches from the notch's inner corner, so the compressor can rely on their
+places. On the west and south edges the placer orders the pins within their
+span, and data bits are not in bit order.
+
+3.2 Pin-order view
+------------------
+
+The pin-order view (``views/pin_order.txt``) lists every pin by edge and order,
+with its direction, layer and centre in um. ``make pin-order`` writes it from
+the routed DEF into the build's views folder. The copy kept in the repository
+is that of the signed-off layout, and the sign-off run found it equal to the
+rebuilt one. The chip must take the order of the west and south edges from
+the view of the release that it integrates.
+
+4. Power
+========
+
+4.1 Supply pins
+---------------
+
+The supply pins are the vertical TopMetal1 straps of the grid, 4.0 um wide.
+Each net repeats at a pitch of 75.6 um, and neighbouring VSS and VDD straps
+are 37.8 um apart. The first VSS strap is centred 30.0 um east of the core
+edge. The straps west of the notch run the full height of the west arm, and
+those east of it end below the notch. The table gives the straps of the
+routed layout.
+
+===== ========== ================================ ======= =============================
+Net   Layer      Centres (x, um)                  Straps  Extent (y, um)
+===== ========== ================================ ======= =============================
+VSS   TopMetal1  50.16 to 1,410.96                19      22.05 to 2,820.51, or
+                                                          2,820.10 at x = 1,410.96
+VSS   TopMetal1  1,486.56 to 2,771.76             18      22.05 to 1,418.36
+VDD   TopMetal1  87.96 to 1,373.16                18      22.46 to 2,820.10
+VDD   TopMetal1  1,448.76 to 2,809.56             19      22.46 to 1,418.36
+===== ========== ================================ ======= =============================
+
+VDD has four more pin shapes on TopMetal1, each 2.0 um wide and 15.97 um
+long, centred at x = 1,417.34 um in the gap between the line banks. They
+stand across the banks' south and north edges, starting at y = 131.67,
+472.28, 895.23 and 1,228.28 um, and each carries via stacks down to two
+Metal1 rails.
+
+Below TopMetal1 the grid has horizontal Metal5 straps at the same pitch and
+the Metal1 rails, and each SRAM has Metal5 straps across its supply pins.
+VDDARRAY! of the SRAMs is joined to VDD inside the block, so the block has
+one supply and one ground.
+
+4.2 Chip grid
+-------------
+
+The chip's TopMetal2 grid must feed each TopMetal1 strap through TopVia2.
+Its VDD and VSS straps run horizontally across the block, with a via at each
+crossing of a strap of the same net. The straps of the east arm can be
+reached only below y = 1,418.36 um, so at least part of the chip grid must
+cross the block below the notch. The block has no TopMetal2 shapes and the
+abstract carries no TopMetal2 obstruction, so the chip can place its straps
+anywhere over the L.
+
+The block's static drop (section 4.3) holds each TopMetal1 pin shape at the
+ideal supply along its whole length, the four short VDD shapes included. The
+drop along a TopMetal1 strap between two TopMetal2 crossings therefore
+belongs to the chip's analysis, and the chip's strap pitch must be chosen
+with it in the chip's share. A chip grid that does not reach the short VDD
+shapes leaves them fed through the rails alone, and that case was not
+analysed.
+
+The sign-off power of the block at the sustained workload is 54.7 mW at the
+typical corner (about 46 mA at 1.20 V), with activity from a simulation
+without cell delays.
+
+4.3 Static IR drop
+------------------
+
+The specification allows 3% static drop on each rail. The drops of the block
+and of the chip add, so the block keeps what it measured and leaves the rest
+of the 3% to the chip. The sign-off analysis held VDD ideal over its 41
+pin shapes and VSS over its 37, and gave the figures below.
+
+====== ========= ========= ============================== ==============
+Rail   Drop      Drop      Worst point (um)               Left to chip
+====== ========= ========= ============================== ==============
+VDD    0.208%    2.49 mV   36.00, 155.40                  2.79%
+VSS    0.210%    2.52 mV   1,629.48, 726.14               2.79%
+====== ========= ========= ============================== ==============
+
+5. Clocks
+=========
+
+5.1 Insertion delay and skew
+----------------------------
+
+The ``clk`` tree has a tap for each of five regions (``street_west``,
+``street_east``, ``west_strip``, ``southeast`` and ``west_arm``) and one
+branch for the line banks and one for the DEM banks. After detailed routing
+each tap and SRAM branch was balanced again on extracted wires.
+
+Each register's arrival is taken midway between its early and late clock
+edge. The mean arrival is the one that the port budgets count from (section
+6.1) and comes from the sign-off report, as does the largest distance of a
+port register from that mean. The spread over all registers of the clock
+comes from the project's clock skew script. The table lists both clocks at
+the slow and fast corners.
+
+======== ====== ============ ============================ ======== ===============
+Clock    Corner Mean (ns)    Registers min / mean / max   Skew     Port registers
+                             (ns)                         (ns)     off mean (ns)
+======== ====== ============ ============================ ======== ===============
+clk      slow   2.662        2.458 / 2.550 / 2.617        0.159    0.070
+clk      fast   1.156        1.075 / 1.107 / 1.142        0.068    0.037
+reg_clk  slow   0.394        0.374 / 0.377 / 0.380        0.006    0.003
+reg_clk  fast   0.166        0.161 / 0.163 / 0.164        0.003    0.003
+======== ====== ============ ============================ ======== ===============
+
+The two means differ by 0.112 ns at the slow corner and 0.049 ns at the fast
+corner because the sign-off command extracts its own parasitics, while the
+script reads those of the build, which are also the hand-off parasitics and
+the source of the timing models. The six SRAM clock pins are scheduled early
+on purpose, with a mean arrival of 2.228 ns at the slow corner and 0.965 ns
+at the fast corner in the script. The largest clock-pin slew at the typical
+corner is 56 ps. Counts are 9,832 registers on ``clk`` and 84 on
+``reg_clk``, and the sign-off command counted 1,282 port registers on
+``clk`` and 77 on ``reg_clk``.
+
+5.2 Balancing at the chip
+-------------------------
+
+The chip should treat each instance's ``clk`` and ``reg_clk`` pins as sinks
+with the mean arrival of section 5.1 as their insertion delay, taken at each
+corner separately. A chip timing run on the hand-off parasitics or timing
+models will see the script's mean instead, from which the hand-off
+constraints count (section 6.2). The chip registers that talk to the block are then
+clocked at the same time as the block's registers, and the budgets of
+section 6.1 are available to the chip as they stand. Note that the insertion
+delay of ``clk`` changes by 1.51 ns between the slow and fast corners, so a
+chip tree that balances at one corner must be checked at the other. The four
+instances share one layout, and they have the same insertion delay.
+
+The clocks are timed with an sg13g2_buf_4 driving each clock pin, so the chip
+must drive each clock pin with a transition no slower than that cell gives.
+
+6. Port timing
+==============
+
+6.1 Budgets and their reference
+-------------------------------
+
+The budget of each port, its drive and its load are given in the interface
+description, section 2.1. A budget counts from the mean clock arrival of its
+clock over the block's registers (section 5.1), not from the clock pin. In
+function mode the sign-off command holds the port registers within 0.5 ns
+of that mean on ``clk`` and 0.6 ns on ``reg_clk``. For example, at the slow
+corner an input of the pixel port must be stable at its pin 5.0 ns after the
+clock edge reaches the block's registers, which is 7.66 ns after the edge at
+the ``clk`` pin. Minimum external delays are 0 ns, referenced to the same
+arrival. Each ready and acknowledge output comes straight from a flip-flop.
+
+``rst_n`` and ``reg_rst_n`` carry no budget. They are asynchronous and are
+bounded inside the block alone.
+
+6.2 Hand-off constraints
+------------------------
+
+The constraints of the block source a procedure of the sign-off command
+that finds the mean arrival on the routed tree. For the chip, ``make handoff``
+writes each mode again as a stand-alone file, in which each command is
+written as it ran and each budget is a number referred with
+``-reference_pin`` to the clock pin of one register. That register is the
+one of its clock nearest the mean arrival on the build's parasitics, and the
+step fails when it lies more than 5 ps from the mean at either corner. The
+file needs nothing beyond the netlist and the kit's libraries to be read, and
+``make check-handoff-sdc`` read each mode in that way at both corners without
+a fault. The table lists the two modes.
+
+====== ============================ =============== ========================= ==============
+Mode   File                         clk / reg_clk   scan_en, test_mode        Scan ports
+====== ============================ =============== ========================= ==============
+func   ``monoceros_gc.func.sdc``    10 ns / 20 ns   0, 0 by case analysis     static, 4.5 ns
+shift  ``monoceros_gc.shift.sdc``   40 ns / 40 ns   1, 1 by case analysis     10.0 ns
+====== ============================ =============== ========================= ==============
+
+Both modes use the same reference pins, which are listed below with their
+arrival against the mean.
+
+======== =================================================================== ======= ======= ======= =======
+Clock    Reference pin                                                       Slow    Slow    Fast    Fast
+                                                                             mean    pin     mean    pin
+                                                                             (ns)    (ns)    (ns)    (ns)
+======== =================================================================== ======= ======= ======= =======
+clk      ``u_coord_interp.g_half[0].g_entry[20].entry_line[7]$_DFF_P_/CLK``  2.550   2.551   1.107   1.105
+reg_clk  ``u_reg_port.hold_wdata[25]$_DFFE_PP_/CLK``                         0.377   0.377   0.163   0.163
+======== =================================================================== ======= ======= ======= =======
+
+The pin of ``clk`` lies 1.4 ps after the mean at the slow corner and 1.5 ps
+before it at the fast corner, and that of ``reg_clk`` within 0.2 ps. Both
+files also hold the clock uncertainties, 5% early and late derates, the
+reset and crossing bounds with their reasons, the drive and load of the
+ports, and the ``bank_to_tap`` path group.
+
+7. Resets
+=========
+
+Both resets are asserted asynchronously and are released inside the block
+through a two-flop synchronizer in the domain of their clock. Their minimum
+lengths are set by the specification, section 10.3, and are listed below with
+what the chip must provide.
+
+=========== ================= ================ ===========================================
+Reset       Minimum length    At 100 / 50 MHz  Chip provides
+=========== ================= ================ ===========================================
+rst_n       8 ``clk`` cycles  80 ns            ``clk`` and ``reg_clk`` running while low
+reg_rst_n   4 ``reg_clk``     80 ns            ``reg_clk`` running while low
+            cycles
+=========== ================= ================ ===========================================
+
+``rst_n`` must be long enough for the register port to see it through its
+synchronizer, which takes three ``reg_clk`` cycles (60 ns), and the 80 ns
+minimum covers this. The two resets need no order between them. Either can be
+asserted alone, and the outcome of each on a transfer in flight is given in
+the interface description, section 10. After a core reset, software must
+write the configuration again and read ``commit_pending`` before it repeats a
+COMMIT.
+
+In scan test (``test_mode`` high) both reset pins bypass their synchronizers
+and reach the flip-flops directly, so the tester must hold them high while it
+shifts.
+
+8. Scan
+=======
+
+The block is full scan. Every flip-flop is a scan flip-flop, in eight chains
+stitched by place, seven on ``clk`` and one on ``reg_clk``, so that no chain
+crosses between the clocks. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``, and each output is driven by a buffer. The chains of the
+routed layout are listed below.
+
+====== ========= ======== ==========================
+Chain  Clock     Flops    Ports
+====== ========= ======== ==========================
+0      clk       1,404    scan_in[0], scan_out[0]
+1      clk       1,405    scan_in[1], scan_out[1]
+2      clk       1,404    scan_in[2], scan_out[2]
+3      clk       1,405    scan_in[3], scan_out[3]
+4      clk       1,404    scan_in[4], scan_out[4]
+5      clk       1,405    scan_in[5], scan_out[5]
+6      clk       1,405    scan_in[6], scan_out[6]
+7      reg_clk   84       scan_in[7], scan_out[7]
+====== ========= ======== ==========================
+
+Shift needs ``test_mode`` and ``scan_en`` high, both resets high, and both
+clocks at 25 MHz. ``test_mode`` also holds the SRAMs disabled. The scan shift
+simulation of the routed netlist shifted 2,874 cycles at 40 ns through all
+eight chains, with no mismatch and no unknown bit. The shift-mode budget of
+the scan ports is 10.0 ns on each side. In function both pins must be held
+low.
+
+9. Instances and orientation
+============================
+
+The four instances are identical and use the same views. Each has its own
+clocks, resets, register port and eight scan chains, and each leaves its
+notch to the compressor of its segment.
+
+The block was built, extracted and checked in R0 alone. A reflection keeps
+all lengths, so the parasitics, the timing models and the drop of the block
+hold unchanged, and the kit's width, space and enclosure rules map onto
+themselves. The kit's standard-cell site (CoreSite) is symmetric about its
+vertical axis only, so the rows of cells are horizontal and the gates run
+vertically. A reflection or a half turn keeps this, and the SRAMs, whose
+abstract allows reflection, stay in rows with their Metal4 supply pins
+upright. A quarter turn would stand the rows upright and turn all gates,
+which the site's symmetry (Y alone, without R90) does not provide for. It
+would also lay the TopMetal1 supply pins parallel to the chip's TopMetal2
+straps. The table gives what each orientation does.
+
+=============== ============ ============= ================= ==========================
+Orientation     Notch        Pixel input   South-edge pins   Allowed
+=============== ============ ============= ================= ==========================
+R0              northeast    west edge     south             yes, the checked one
+MY              northwest    east edge     south, reversed   yes
+MX              southeast    west edge     north             yes
+R180            southwest    east edge     north, reversed   yes
+R90, R270,      any corner   north or      east or west      no
+MXR90, MYR90                 south edge
+=============== ============ ============= ================= ==========================
+
+The abstract states no SYMMETRY, so the orientation of each instance must be
+set in the chip floorplan. A reflected instance keeps the pin-order view in
+the block's coordinates, and the chip must transform them. The chip DRC and
+LVS of the merged layout are the check of any orientation other than R0.
+
+10. Not checked
+===============
+
+The items below were not checked in the sign-off run, and the chip must
+cover them.
+
+- The kit's extra DRC rules were left out, as they are for a release of more
+  than 10,000 cells, because they take more than an hour on this die. The
+  main deck ran in full (590 rules) with no marker.
+- Density was not checked, and the block holds no metal fill. Fill and the
+  density check over the block are left to the chip.
+- The SRAMs were black boxes in DRC and LVS, and are taken as the kit drew
+  them.
+- The drop is static only, with ideal supplies at every TopMetal1 pin shape
+  (section 4.2).
+- The abstract has not been read into a chip router. Its obstructions stop
+  0.5 um short of each pin on the pin's own layer, and pin access should be
+  confirmed in the first trial route at the chip.
+- Only the function and shift modes are timed. Capture with ``test_mode``
+  high and ``scan_en`` low was not timed as a separate mode.
+- No orientation other than R0 was built or checked (section 9).
