@@ -8,3 +8,10 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 07,final,2840,65015,47.70,1.352,0.000,5.451,0.061,0,0 router; deck partial,1.189,05_back_end.rst
 08,route,2840,64503,47.51,1.026,0.000,5.548,0.096,0,0,1.178,08_corner_keepout.rst
 09,signoff,2840,64503,47.51,1.009,0.000,5.548,0.092,0,0 router; 0 drc; lvs clean,1.178,09_signoff.rst
+11a,global route,2840,-,-,1.191,0.000,-,-,3,not routed,-,11_closure.rst
+11b,global route,2840,-,-,1.198,0.000,-,-,0,not routed,-,11_closure.rst
+11c,global route,2840,-,-,1.208,0.000,-,0.100,0,not routed,-,11_closure.rst
+11d,route,2840,-,-,1.155,0.000,5.792,0.051,0,0,-,11_closure.rst
+11e,own checks (skew 0.341 over 0.30),2840,-,46.22,-,-,-,-,0,-,-,11_closure.rst
+11f,signoff FAIL (placement electrical),2840,-,-,0.714,0.000,-,0.100,0,0 drc; lvs clean,1.195,11_closure.rst
+11g,signoff,2840,64186,46.18,1.190,0.000,5.752,0.072,0,0 router; 0 drc; lvs clean,1.180,11_closure.rst
