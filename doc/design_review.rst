@@ -18,7 +18,7 @@ the model, moderate where a legal sequence gives an outcome that a master or
 testbench cannot predict, and minor otherwise.
 
 A covering run is one of the testbench runs (Monoceros-GC testbench, section
-2), a check of the whole sign-off run of the routed layout (Runs 10, section
+2), a check of the whole sign-off run of the routed layout (Runs 11, section
 4), or one of the project's own checks of the same build, the long run
 included. Every testbench run
 and every one of these checks passed in that build. The tap-fetch latency
