@@ -18,7 +18,7 @@ TopMetal1 straps, which are the block's supply pins, and TopMetal2 is left to
 the chip.
 
 Unless a section names another source, the figures in this document come
-from the whole sign-off run of the routed layout of commit f558886 (Runs 11,
+from the whole sign-off run of the routed layout of commit cb40cb4 (Runs 11,
 section 4), which passed. They are taken either from the sign-off command's
 report or from the project's own checks on the same build. Corners are named
 as in the timing views: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
@@ -32,7 +32,7 @@ the timing models, the constraints and the pin order are kept in the
 repository folder ``views/``, and the sign-off run found each of them equal
 to the view rebuilt from the layout. The layout, the netlists and the
 parasitics stay in the build folder (``build/final``), and the release record
-gives their sizes and checksums. The table lists the views.
+(Runs 12) lists their sizes and checksums. The table lists the views.
 
 =================== ========================================== =============== ==============================
 View                File                                       Folder          Use
@@ -138,8 +138,8 @@ south       Metal2  77    x from 592.32 um to 957.12 um    register port (``reg_
 south       Metal2  11    x from 1,173.12 um to            ``rst_n``, ``test_mode``,
                           1,307.52 um                      ``scan_in[0]`` to ``[7]``, ``scan_en``
 south       Metal2  1     x = 1,400.00 um                  ``clk``
-south       Metal2  8     x from 1,432.32 um to            ``scan_out``
-                          1,465.92 um
+south       Metal2  8     x from 1,437.12 um to            ``scan_out``
+                          1,470.72 um
 notch south Metal2  36    x from 1,429.60 um to            ``pix_out_valid``, ``pix_out_ready``,
                           1,597.60 um, 4.8 um pitch,       ``pix_out_sol``, ``pix_out_block``,
                           y = 1,419.25 um                  ``pix_out_data[0]`` to ``[31]``
@@ -219,8 +219,8 @@ with it in the chip's share. A chip grid that does not reach the short VDD
 shapes leaves them fed through the rails alone, and that case was not
 analysed.
 
-The sign-off power of the block at the sustained workload is 54.7 mW at the
-typical corner (about 46 mA at 1.20 V), with activity from a simulation
+The sign-off power of the block at the sustained workload is 54.3 mW at the
+typical corner (about 45 mA at 1.20 V), with activity from a simulation
 without cell delays.
 
 4.3 Static IR drop
@@ -234,8 +234,8 @@ pin shapes and VSS over its 37, and gave the figures below.
 ====== ========= ========= ============================== ==============
 Rail   Drop      Drop      Worst point (um)               Left to chip
 ====== ========= ========= ============================== ==============
-VDD    0.208%    2.49 mV   36.00, 155.40                  2.79%
-VSS    0.210%    2.52 mV   1,629.48, 726.14               2.79%
+VDD    0.266%    3.20 mV   1,392.72, 1,236.57             2.73%
+VSS    0.260%    3.12 mV   1,392.72, 1,239.45             2.74%
 ====== ========= ========= ============================== ==============
 
 5. Clocks
@@ -260,20 +260,20 @@ the slow and fast corners.
 Clock    Corner Mean (ns)    Registers min / mean / max   Skew     Port registers
                              (ns)                         (ns)     off mean (ns)
 ======== ====== ============ ============================ ======== ===============
-clk      slow   2.662        2.458 / 2.550 / 2.617        0.159    0.070
-clk      fast   1.156        1.075 / 1.107 / 1.142        0.068    0.037
-reg_clk  slow   0.394        0.374 / 0.377 / 0.380        0.006    0.003
-reg_clk  fast   0.166        0.161 / 0.163 / 0.164        0.003    0.003
+clk      slow   2.490        2.242 / 2.380 / 2.522        0.280    0.126
+clk      fast   1.076        0.975 / 1.036 / 1.081        0.106    0.061
+reg_clk  slow   0.410        0.387 / 0.388 / 0.390        0.003    0.004
+reg_clk  fast   0.175        0.166 / 0.168 / 0.169        0.003    0.003
 ======== ====== ============ ============================ ======== ===============
 
-The two means differ by 0.112 ns at the slow corner and 0.049 ns at the fast
+The two means differ by 0.110 ns at the slow corner and 0.040 ns at the fast
 corner because the sign-off command extracts its own parasitics, while the
 script reads those of the build, which are also the hand-off parasitics and
 the source of the timing models. The six SRAM clock pins are scheduled early
-on purpose, with a mean arrival of 2.228 ns at the slow corner and 0.965 ns
+on purpose, with a mean arrival of 2.021 ns at the slow corner and 0.877 ns
 at the fast corner in the script. The largest clock-pin slew at the typical
-corner is 56 ps. Counts are 9,832 registers on ``clk`` and 84 on
-``reg_clk``, and the sign-off command counted 1,282 port registers on
+corner is 52 ps. Counts are 9,832 registers on ``clk`` and 84 on
+``reg_clk``, and the sign-off command counted 1,284 port registers on
 ``clk`` and 77 on ``reg_clk``.
 
 5.2 Balancing at the chip
@@ -286,7 +286,7 @@ models will see the script's mean instead, from which the hand-off
 constraints count (section 6.2). The chip registers that talk to the block are then
 clocked at the same time as the block's registers, and the budgets of
 section 6.1 are available to the chip as they stand. Note that the insertion
-delay of ``clk`` changes by 1.51 ns between the slow and fast corners, so a
+delay of ``clk`` changes by 1.41 ns between the slow and fast corners, so a
 chip tree that balances at one corner must be checked at the other. The four
 instances share one layout, and they have the same insertion delay.
 
@@ -305,7 +305,7 @@ clock over the block's registers (section 5.1), not from the clock pin. In
 function mode the sign-off command holds the port registers within 0.5 ns
 of that mean on ``clk`` and 0.6 ns on ``reg_clk``. For example, at the slow
 corner an input of the pixel port must be stable at its pin 5.0 ns after the
-clock edge reaches the block's registers, which is 7.66 ns after the edge at
+clock edge reaches the block's registers, which is 7.49 ns after the edge at
 the ``clk`` pin. Minimum external delays are 0 ns, referenced to the same
 arrival. Each ready and acknowledge output comes straight from a flip-flop.
 
@@ -336,18 +336,18 @@ shift  ``monoceros_gc.shift.sdc``   40 ns / 40 ns   1, 1 by case analysis     10
 Both modes use the same reference pins, which are listed below with their
 arrival against the mean.
 
-======== =================================================================== ======= ======= ======= =======
-Clock    Reference pin                                                       Slow    Slow    Fast    Fast
-                                                                             mean    pin     mean    pin
-                                                                             (ns)    (ns)    (ns)    (ns)
-======== =================================================================== ======= ======= ======= =======
-clk      ``u_coord_interp.g_half[0].g_entry[20].entry_line[7]$_DFF_P_/CLK``  2.550   2.551   1.107   1.105
-reg_clk  ``u_reg_port.hold_wdata[25]$_DFFE_PP_/CLK``                         0.377   0.377   0.163   0.163
-======== =================================================================== ======= ======= ======= =======
+======== ================================================= ======= ======= ======= =======
+Clock    Reference pin                                     Slow    Slow    Fast    Fast
+                                                           mean    pin     mean    pin
+                                                           (ns)    (ns)    (ns)    (ns)
+======== ================================================= ======= ======= ======= =======
+clk      ``u_geometry.outstanding[1][1]$_DFF_PP0_/CLK``    2.3801  2.3784  1.0357  1.0389
+reg_clk  ``u_reg_port.hold_wdata[8]$_DFFE_PP_/CLK``        0.3884  0.3881  0.1681  0.1685
+======== ================================================= ======= ======= ======= =======
 
-The pin of ``clk`` lies 1.4 ps after the mean at the slow corner and 1.5 ps
-before it at the fast corner, and that of ``reg_clk`` within 0.2 ps. Both
-files also hold the clock uncertainties, 5% early and late derates, the
+The pin of ``clk`` lies 1.69 ps before the mean at the slow corner and
+3.25 ps after it at the fast corner, and that of ``reg_clk`` within 0.4 ps.
+Both files also hold the clock uncertainties, 5% early and late derates, the
 reset and crossing bounds with their reasons, the drive and load of the
 ports, and the ``bank_to_tap`` path group.
 
