@@ -15,3 +15,4 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 11e,own checks (skew 0.341 over 0.30),2840,-,46.22,-,-,-,-,0,-,-,11_closure.rst
 11f,signoff FAIL (placement electrical),2840,-,-,0.714,0.000,-,0.100,0,0 drc; lvs clean,1.195,11_closure.rst
 11g,signoff,2840,64186,46.18,1.190,0.000,5.752,0.072,0,0 router; 0 drc; lvs clean,1.180,11_closure.rst
+12,release signoff,2840,64186,46.18,1.190,0.000,5.752,0.072,0,0 router; 0 drc; lvs clean,1.180,12_release.rst
