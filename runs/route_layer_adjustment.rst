@@ -59,3 +59,10 @@ reserve of zero cleared it. The corner stays the tightest place of the die,
 and a placement change can bring the overflow back; the route stage then
 stops before detailed routing. A wider keep-out at the SRAM corners, or
 fewer stacked vias from TopMetal1 beside the macros, would remove the cause.
+
+4. Later
+========
+
+Runs 11 removed the cause: the rail via stacks are kept out of a band beside
+every SRAM edge and narrowed to one cut, and the platform's reserve of 0.05
+is restored on Metal2 to Metal5 with no overflow on two placements.
