@@ -27,11 +27,14 @@ of 65,601 lines (846 s).
 2. Release run
 ==============
 
-The release run read the same build from a checkout of commit 7c36948::
+The release run read the same build from a checkout of commit faaf0c7, which
+adds the project's own open row of ``signoff/pending`` (the undecided mutant
+proofs) and no source of the layout::
 
-    signoff run signoff/monoceros_gc.toml -j 8 --release --out build/signoff/monoceros_gc.release
+    signoff run signoff/monoceros_gc.toml -j 8 --release --out build/signoff/monoceros_gc.release2
 
-It took 25 min and ended as below (excerpt in
+It took 25 min and ended as below, as did a first release run from commit
+7c36948 before that row was written (excerpt in
 ``runs/signoff/run4_release_excerpt.txt``)::
 
     PASS  rebuilt      6 of 6 items passed, 1 s
