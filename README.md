@@ -66,7 +66,7 @@ Open items, none of which the sign-off command judges:
 - Two surviving mutants (the attitude filter's `record_type` reset and the
   geometry's reciprocal shift) change no port by reading of the RTL, but their
   equivalence proofs end undecided, so `make mutant-proofs` fails
-  (`runs/mutant_proofs.rst`, and an own row of `signoff/pending`). The third
+  (`runs/mutant_proofs.rst`, and an own row of `tb/pending`). The third
   such mutant is proved.
 - Two branches of review findings have no run: a COMMIT applied before its
   repeat after `reg_rst_n` (S5), and a late tile still loading at the next
