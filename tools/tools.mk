@@ -5,6 +5,9 @@
 # Synthesis: gatesyn, with its own Tcl script
 SYNTH        = gatesyn tools/synth.tcl
 
+# Synthesis that keeps the units apart, for the area report alone
+SYNTH_UNITS  = gatesyn tools/synth_units.tcl
+
 # Layout: laypnr, which runs the OpenROAD scripts of flow/, with a hook of
 # its own settings that the back-end stages source after loading a stage
 LAYOUT       = LAYOUT_HOOK=tools/layout_hook.tcl laypnr -exit
