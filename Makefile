@@ -106,6 +106,24 @@ targets: $(BUILD)/place/$(DESIGN).odb
 equiv: $(BUILD)/place/$(DESIGN).odb
 	$(EQUIVALENCE) $(DESIGN) $(BUILD)/synth/rtl.f $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv
 
+# Cells, area and power by unit and class. The layout and power part is
+# reported only where AREA_BUILD holds a routed netlist and its sign-off power.
+AREA_BUILD  ?= $(BUILD)
+AREA_ROUTED := $(wildcard $(AREA_BUILD)/final/$(DESIGN).v)
+AREA_POWER  := $(wildcard $(AREA_BUILD)/signoff/$(DESIGN)/power/instances.tsv)
+AREA_FLAT   := $(wildcard $(AREA_BUILD)/synth/$(DESIGN).v)
+
+.PHONY: area-report
+area-report:
+	@mkdir -p $(BUILD)/synth_units $(BUILD)/area
+	printf '%s\n' $(RTL_FILES) > $(BUILD)/synth_units/rtl.f
+	$(SYNTH_UNITS) $(BUILD)/synth_units/rtl.f constraints/$(DESIGN).func.sdc $(BUILD)/synth_units > $(BUILD)/synth_units/synth.log 2>&1 \
+	    || (tail -20 $(BUILD)/synth_units/synth.log; exit 1)
+	$(PYTHON) scripts/area_breakdown.py $(BUILD)/synth_units/$(DESIGN).units.v --usage $(BUILD)/synth_units/reports/cell_usage.rpt \
+	    $(if $(and $(AREA_ROUTED),$(AREA_POWER)),--routed $(AREA_ROUTED) --power $(AREA_POWER) $(if $(AREA_FLAT),--synth $(AREA_FLAT))) \
+	    --output $(BUILD)/area/breakdown.txt --csv $(BUILD)/area/breakdown.csv > /dev/null
+	@cat $(BUILD)/area/breakdown.txt
+
 # The layout is drawn at 1,000 px, since smaller cells drop out of the
 # drawing, and then scaled down.
 picture: $(BUILD)/place/$(DESIGN).odb
@@ -123,6 +141,22 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/place
 
 include flow/backend.mk
+
+# Endpoints that each timing exception covers on the routed design, one mode
+# a session, and their sum over both modes
+EXCEPTIONS_DIR ?= $(BUILD)/exceptions
+
+.PHONY: exceptions
+exceptions: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(EXCEPTIONS_DIR)
+	@for mode in func shift; do \
+	    BUILD_DIR=$(BUILD) SDC_FILE=constraints/$(DESIGN).$$mode.sdc EXCEPTIONS_FILE=$(EXCEPTIONS_DIR)/$$mode.txt \
+	        $(LAYOUT) scripts/exception_endpoints.tcl > $(EXCEPTIONS_DIR)/$$mode.log 2>&1 \
+	        || { tail -20 $(EXCEPTIONS_DIR)/$$mode.log; exit 1; }; \
+	    grep "^EXCEPTIONS" $(EXCEPTIONS_DIR)/$$mode.log; \
+	done
+	@awk '/^total/ { sum += $$8 } END { print "EXCEPTIONS both modes:", sum, "endpoints by exception" }' \
+	    $(EXCEPTIONS_DIR)/func.txt $(EXCEPTIONS_DIR)/shift.txt
 
 # ---------------------------------------------------------------------------
 # Tests of every landing
@@ -220,8 +254,13 @@ pin-order: $(BUILD)/final/$(DESIGN).def
 
 handoff: gds handoff-sdc views pin-order
 
+# Abstract and pin order against those of release 1.0
+.PHONY: compare-views
+compare-views: views pin-order
+	$(PYTHON) scripts/compare_views.py runs/release_1.0 $(BUILD)/views --design $(DESIGN)
+
 own-checks: handoff
-	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check clock-skew check-handoff-sdc worst-paths long-run
+	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check clock-skew check-handoff-sdc worst-paths long-run compare-views
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
