@@ -247,6 +247,18 @@ first, so that each tap's tree sees the delay behind its clock gates. A tap
 with more loads than the fanout limit and no tree of its own gets a buffer
 for each group of eight loads.
 
+Registers that load under one condition are clocked through a clock gate
+(sg13g2_slgcp_1, 30.8 um2) in place of a hold multiplexer on every bit
+(14.6 um2 a bit on average in release 1.0). The smallest gated group is 8
+bits. Eight loads fill one leaf of the tree, the fanout limit of the cell
+library, so a gate of 8 or more flops stands in for a leaf buffer and adds no
+level to the tree, while it removes about 117 um2 of multiplexers and the
+clock power of every idle flop behind it. A narrower group would add a tree
+sink and an enable path that ends one gate delay early in the cycle, for less
+than half the saving. Groups whose load condition comes from an input port
+keep their multiplexers, since that path already carries the input delay of
+its interface.
+
 The taps are balanced twice. The clock tree stage adds delay buffers ahead of
 each early tap until the mean arrival below it meets the latest one, on
 global-route estimates, and the SRAM branch aims 0.40 ns ahead of the

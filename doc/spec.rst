@@ -698,4 +698,8 @@ scan. Every flip-flop is a scan flip-flop, in eight chains stitched by location,
 seven on ``clk`` and one on ``reg_clk``, so that no chain crosses a clock.
 ``test_mode`` routes the reset pins around the synchronizers and holds the SRAMs
 disabled. Clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
-``scan_en`` on the gate's test input.
+``scan_en`` on the gate's test input. A group of 8 register bits or more that
+loads under one condition is clocked through a gate of its own, enabled by
+that condition, and holds no multiplexer. Narrower groups, and groups whose
+load condition comes from an input port in the same cycle, keep a hold
+multiplexer. The floorplan document derives the width in its section 8.

@@ -476,39 +476,82 @@ module att_filter
   assign digit = {(digit_index == 2'd3) & multiplier[7], multiplier[7:0]};
   assign digit_sum = 42'(partial) + multiplicand * digit;
 
+  logic last_digit;
+  logic issue_clock;
+  logic digit_clock;
+  logic product_clock;
+
+  assign last_digit = multiply_busy & (digit_index == 2'd3);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_busy <= 1'b0;
-      digit_index <= '0;
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= last_digit;
+      if (issue) begin
+        multiply_busy <= 1'b1;
+      end else if (last_digit) begin
+        multiply_busy <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clock)
+  );
+
+  clock_gate u_digit_gate (
+    .clk         (clk),
+    .enable      (issue | multiply_busy | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (digit_clock)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (last_digit | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge issue_clock or negedge rst_n) begin
+    if (!rst_n) begin
       multiplicand <= '0;
+      multiply_tag <= '0;
+    end else begin
+      multiplicand <= micro.a_negate ? negate32(a_operand) : a_operand;
+      multiply_tag <= micro;
+    end
+  end
+
+  // A new issue in the last digit cycle takes priority over the shift
+  always_ff @(posedge digit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      digit_index <= '0;
       multiplier <= '0;
       partial <= '0;
-      multiply_tag <= '0;
-      product_valid <= 1'b0;
+    end else if (issue) begin
+      digit_index <= '0;
+      multiplier <= b_operand;
+      partial <= '0;
+    end else begin
+      digit_index <= digit_index + 2'd1;
+      multiplier <= multiplier >> 8;
+      partial <= 34'(digit_sum >>> 8);
+    end
+  end
+
+  always_ff @(posedge product_clock or negedge rst_n) begin
+    if (!rst_n) begin
       product_value <= '0;
       product_tag <= '0;
     end else begin
-      product_valid <= multiply_busy & (digit_index == 2'd3);
-
-      if (multiply_busy) begin
-        digit_index <= digit_index + 2'd1;
-        partial <= 34'(digit_sum >>> 8);
-        multiplier <= multiplier >> 8;
-        if (digit_index == 2'd3) begin
-          multiply_busy <= 1'b0;
-          product_value <= 36'(digit_sum >>> 6);
-          product_tag <= multiply_tag;
-        end
-      end
-
-      if (issue) begin
-        multiply_busy <= 1'b1;
-        digit_index <= '0;
-        partial <= '0;
-        multiplicand <= micro.a_negate ? negate32(a_operand) : a_operand;
-        multiplier <= b_operand;
-        multiply_tag <= micro;
-      end
+      product_value <= 36'(digit_sum >>> 6);
+      product_tag <= multiply_tag;
     end
   end
 
@@ -532,21 +575,49 @@ module att_filter
     end
   end
 
+  logic group_start;
+  logic accumulator_clock;
+  logic write_tag_clock;
+
+  assign group_start = last_digit & multiply_tag.first;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator <= '0;
       write_valid <= 1'b0;
-      write_tag <= '0;
     end else begin
       write_valid <= product_valid & product_tag.last;
-      if (multiply_busy & (digit_index == 2'd3) & multiply_tag.first) begin
-        accumulator <= accumulate_base;
-      end else if (product_valid) begin
-        accumulator <= product_tag.subtract ? accumulator - 36'(term) : accumulator + 36'(term);
-      end
-      if (product_valid) begin
-        write_tag <= product_tag;
-      end
+    end
+  end
+
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (group_start | product_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clock)
+  );
+
+  clock_gate u_write_tag_gate (
+    .clk         (clk),
+    .enable      (product_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_tag_clock)
+  );
+
+  always_ff @(posedge accumulator_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator <= '0;
+    end else if (group_start) begin
+      accumulator <= accumulate_base;
+    end else begin
+      accumulator <= product_tag.subtract ? accumulator - 36'(term) : accumulator + 36'(term);
+    end
+  end
+
+  always_ff @(posedge write_tag_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_tag <= '0;
+    end else begin
+      write_tag <= product_tag;
     end
   end
 
@@ -585,11 +656,12 @@ module att_filter
 
   assign payload_load = accept & ~att_start & (parse_state == PARSE_PAYLOAD);
 
+  // v keeps the free-running clock because its payload loads follow
+  // att_valid and att_start, whose input delay leaves no time for a gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         v[i] <= '0;
-        d[i] <= '0;
       end
     end else begin
       if (payload_load) begin
@@ -614,15 +686,36 @@ module att_filter
 
       if (write_valid) begin
         case (write_tag.destination)
-          DEST_D0, DEST_SCALE: d[0] <= write_result;
-          DEST_D1: d[1] <= write_result;
-          DEST_D2: d[2] <= write_result;
-          DEST_D3: d[3] <= write_result;
           DEST_V1: v[1] <= write_result;
           DEST_V2: v[2] <= write_result;
           DEST_V3: v[3] <= write_result;
           default: ;
         endcase
+      end
+    end
+  end
+
+  logic [3:0] d_enable;
+  logic [3:0] d_clock;
+
+  assign d_enable[0] = write_valid & ((write_tag.destination == DEST_D0) | (write_tag.destination == DEST_SCALE));
+  assign d_enable[1] = write_valid & (write_tag.destination == DEST_D1);
+  assign d_enable[2] = write_valid & (write_tag.destination == DEST_D2);
+  assign d_enable[3] = write_valid & (write_tag.destination == DEST_D3);
+
+  for (genvar i = 0; i < 4; i++) begin : g_d_word
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (d_enable[i] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (d_clock[i])
+    );
+
+    always_ff @(posedge d_clock[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        d[i] <= '0;
+      end else begin
+        d[i] <= write_result;
       end
     end
   end

@@ -97,8 +97,10 @@ module coord_interp
   logic signed [11:0] reach_high;
   logic signed [11:0] reach_low;
   logic signed [11:0] reach;
-  logic [15:0]        candidate_top [2];
+  logic [1:0][15:0]   candidate_top;
   logic [1:0]         half_loaded;
+  logic               span_write;
+  logic               span_clock;
 
   assign write_row = 11'($signed(rt_line_off) >>> 5);
 
@@ -122,21 +124,50 @@ module coord_interp
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      span_low  <= '0;
-      span_high <= '0;
-      span_any  <= 1'b0;
+      span_any <= 1'b0;
     end else if (rt_done) begin
       span_any <= 1'b0;
     end else if (rt_we) begin
-      span_low  <= span_low_next;
-      span_high <= span_high_next;
-      span_any  <= 1'b1;
+      span_any <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rt_done) begin
-      candidate_top[rt_line[0]] <= rt_line + {{4{reach[11]}}, reach};
+  assign span_write = rt_we && !rt_done;
+
+  // Gates with a reset behind them stay open during reset, so that a reset
+  // from time zero reaches the gated flops in simulation.
+  clock_gate u_span_gate (
+    .clk         (clk),
+    .enable      (span_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (span_clock)
+  );
+
+  always_ff @(posedge span_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      span_low  <= '0;
+      span_high <= '0;
+    end else begin
+      span_low  <= span_low_next;
+      span_high <= span_high_next;
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_candidate
+    logic candidate_write;
+    logic candidate_clock;
+
+    assign candidate_write = rt_done && (rt_line[0] == h[0]);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (candidate_write),
+      .test_enable (scan_en),
+      .gated_clk   (candidate_clock)
+    );
+
+    always_ff @(posedge candidate_clock) begin
+      candidate_top[h] <= rt_line + {{4{reach[11]}}, reach};
     end
   end
 
@@ -157,6 +188,15 @@ module coord_interp
   logic               generate_pixel;
   logic               load_entry;
   logic               first_pending;
+  logic               window_load;
+  logic               line_done;
+  logic               pixel_load;
+  logic               window_clock;
+  logic               line_clock;
+  logic               pixel_clock;
+  logic               step_clock;
+  logic               offset_clock;
+  logic               coord_clock;
 
   logic        [15:0] entry_low_line;
   logic        [15:0] entry_low_column;
@@ -181,15 +221,14 @@ module coord_interp
 
   assign generate_pixel = (line_state == LINE_RUN) && coord_ready;
   assign load_entry     = (line_state == LINE_LOAD_FIRST) || (line_state == LINE_LOAD_SECOND) || (generate_pixel && segment_end && !line_end);
+  assign window_load    = (line_state == LINE_IDLE) && half_loaded[line_half] && !coord_valid;
+  assign line_done      = generate_pixel && line_end;
+  assign pixel_load     = (line_state == LINE_LOAD_SECOND) || generate_pixel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_state    <= LINE_IDLE;
-      line_number   <= '0;
-      window_top    <= 16'd5;
-      window_bottom <= '0;
       read_index    <= '0;
-      pixel         <= '0;
       half_loaded   <= '0;
       rt_half_free  <= 2'b11;
       first_pending <= 1'b0;
@@ -203,10 +242,8 @@ module coord_interp
 
       case (line_state)
         LINE_IDLE: begin
-          if (half_loaded[line_half] && !coord_valid) begin
-            window_top    <= window_top_next;
-            window_bottom <= window_top_next - 16'd5;
-            line_state    <= LINE_WAIT;
+          if (window_load) begin
+            line_state <= LINE_WAIT;
           end
         end
         LINE_WAIT: begin
@@ -220,18 +257,13 @@ module coord_interp
           line_state <= LINE_LOAD_SECOND;
         end
         LINE_LOAD_SECOND: begin
-          pixel      <= '0;
           line_state <= LINE_RUN;
         end
         default: begin
-          if (generate_pixel) begin
-            pixel <= pixel + 11'd1;
-            if (line_end) begin
-              half_loaded[line_half]  <= 1'b0;
-              rt_half_free[line_half] <= 1'b1;
-              line_number             <= line_number + 16'd1;
-              line_state              <= LINE_IDLE;
-            end
+          if (line_done) begin
+            half_loaded[line_half]  <= 1'b0;
+            rt_half_free[line_half] <= 1'b1;
+            line_state              <= LINE_IDLE;
           end
         end
       endcase
@@ -242,6 +274,58 @@ module coord_interp
       if (fetch_valid) begin
         first_pending <= 1'b0;
       end
+    end
+  end
+
+  // Line window
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clock)
+  );
+
+  always_ff @(posedge window_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_top    <= 16'd5;
+      window_bottom <= '0;
+    end else begin
+      window_top    <= window_top_next;
+      window_bottom <= window_top_next - 16'd5;
+    end
+  end
+
+  // Line count
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_done | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      line_number <= '0;
+    end else begin
+      line_number <= line_number + 16'd1;
+    end
+  end
+
+  // Pixel count
+  clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (pixel_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_clock)
+  );
+
+  always_ff @(posedge pixel_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel <= '0;
+    end else if (line_state == LINE_LOAD_SECOND) begin
+      pixel <= '0;
+    end else begin
+      pixel <= pixel + 11'd1;
     end
   end
 
@@ -267,23 +351,37 @@ module coord_interp
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_entry) begin
-      entry_low_line    <= entry_high_line;
-      entry_low_column  <= entry_high_column;
-      entry_high_line   <= read_line;
-      entry_high_column <= read_column;
-    end
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (load_entry),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clock)
+  );
+
+  always_ff @(posedge offset_clock) begin
+    entry_low_line    <= entry_high_line;
+    entry_low_column  <= entry_high_column;
+    entry_high_line   <= read_line;
+    entry_high_column <= read_column;
   end
 
   assign delta_line   = $signed({entry_high_line[15], entry_high_line}) - $signed({entry_low_line[15], entry_low_line});
   assign delta_column = $signed({entry_high_column[15], entry_high_column}) - $signed({entry_low_column[15], entry_low_column});
 
-  always_ff @(posedge clk) begin
-    if (line_state == LINE_LOAD_SECOND || (generate_pixel && segment_end)) begin
+  // The step registers have no reset, so they take a gate of their own
+  // rather than the pixel count's, which opens during reset.
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (pixel_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
+  always_ff @(posedge step_clock) begin
+    if (line_state == LINE_LOAD_SECOND || segment_end) begin
       step_line   <= '0;
       step_column <= '0;
-    end else if (generate_pixel) begin
+    end else begin
       step_line   <= step_line + 23'(delta_line);
       step_column <= step_column + 23'(delta_column);
     end
@@ -301,11 +399,16 @@ module coord_interp
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (generate_pixel) begin
-      coord_line   <= {line_number, 5'd0} + {{5{line_offset[15]}}, line_offset};
-      coord_column <= {1'b0, pixel, 5'd0} + {{2{column_offset[15]}}, column_offset};
-    end
+  clock_gate u_coord_gate (
+    .clk         (clk),
+    .enable      (generate_pixel),
+    .test_enable (scan_en),
+    .gated_clk   (coord_clock)
+  );
+
+  always_ff @(posedge coord_clock) begin
+    coord_line   <= {line_number, 5'd0} + {{5{line_offset[15]}}, line_offset};
+    coord_column <= {1'b0, pixel, 5'd0} + {{2{column_offset[15]}}, column_offset};
   end
 
   // ---------------------------------------------------------------------------
@@ -406,20 +509,40 @@ module coord_interp
       for (int b = 0; b < 4; b++) begin
         newest_valid[b] <= 1'b0;
         older_valid[b]  <= 1'b0;
-        newest_tag[b]   <= '0;
-        older_tag[b]    <= '0;
       end
     end else if (fetch_valid) begin
       for (int b = 0; b < 4; b++) begin
         if (bank_read[b]) begin
-          newest_tag[b]   <= bank_word[b];
           newest_valid[b] <= 1'b1;
-          older_tag[b]    <= newest_tag[b];
           older_valid[b]  <= newest_valid[b] && !first_pending;
         end else if (first_pending) begin
           newest_valid[b] <= 1'b0;
           older_valid[b]  <= 1'b0;
         end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_tag
+    logic tag_write;
+    logic tag_clock;
+
+    assign tag_write = fetch_valid && bank_read[b];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tag_write | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        newest_tag[b] <= '0;
+        older_tag[b]  <= '0;
+      end else begin
+        newest_tag[b] <= bank_word[b];
+        older_tag[b]  <= newest_tag[b];
       end
     end
   end

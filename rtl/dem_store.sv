@@ -184,6 +184,7 @@ module dem_store
   logic [9:0]  write_address;
   logic        write_bank;
   logic        write_last;
+  logic        count_clock;
 
   assign write_slot    = fifo_head[65];
   assign write_first   = fifo_head[64];
@@ -193,10 +194,17 @@ module dem_store
   assign write_address = {write_slot, write_word[9:5], write_word[3:0]};
   assign write_last    = fifo_pop && write_word == LAST_WORD;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= 10'd0;
-    end else if (fifo_pop) begin
+    end else begin
       write_count <= write_word;
     end
   end
@@ -258,6 +266,7 @@ module dem_store
   logic [3:0] read_word;
   logic [4:0] read_pair_0;
   logic [4:0] read_pair_1;
+  logic       request_clock;
 
   // A lookup whose columns straddle two words holds the request for a
   // second read in the next cycle.
@@ -280,13 +289,18 @@ module dem_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_accept) begin
-      request_row      <= lookup_row;
-      request_column   <= lookup_column;
-      request_tag      <= lookup_tag;
-      request_straddle <= (lookup_column[1:0] == 2'd3);
-    end
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (lookup_accept),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request_row      <= lookup_row;
+    request_column   <= lookup_column;
+    request_tag      <= lookup_tag;
+    request_straddle <= (lookup_column[1:0] == 2'd3);
   end
 
   // Row r is in bank r mod 2 at pair r / 2, so bank 0 holds row iv or iv + 1
@@ -349,6 +363,7 @@ module dem_store
   logic [15:0] top_right;
   logic [15:0] bottom_left;
   logic [15:0] bottom_right;
+  logic        held_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -398,11 +413,16 @@ module dem_store
     endcase
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (select_valid && select_straddle && !select_second) begin
-      held_top    <= top_word[63:48];
-      held_bottom <= bottom_word[63:48];
-    end
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (select_valid && select_straddle && !select_second),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_top    <= top_word[63:48];
+    held_bottom <= bottom_word[63:48];
   end
 
   always_comb begin

@@ -228,11 +228,31 @@ module geometry
   assign start_ok  = (phase == PHASE_IDLE) && rt_half_free[next_line[0]] && att_snap_ok;
   assign snap_take = start_ok && dem_tile_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates with a reset stay open during reset so that a reset from time
+  // zero reaches the gated flops in simulation.
+  logic snap_clock;
+
+  clock_gate u_snap_gate (
+    .clk         (clk),
+    .enable      (snap_take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (snap_clock)
+  );
+
+  always_ff @(posedge snap_clock or negedge rst_n) begin
     if (!rst_n) begin
       next_line      <= 16'd0;
       program_line   <= 16'd0;
       commit_applied <= 1'b0;
+    end else begin
+      next_line      <= next_line + 16'd1;
+      program_line   <= next_line;
+      commit_applied <= commit_due;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       setup_position   <= 1'b0;
       setup_position_y <= 1'b0;
       setup_nominal    <= 1'b0;
@@ -244,9 +264,6 @@ module geometry
       setup_nominal    <= setup_position_y;
       tile_wait_inc  <= 1'b0;
       if (snap_take) begin
-        next_line      <= next_line + 16'd1;
-        program_line   <= next_line;
-        commit_applied <= commit_due;
         wait_counted   <= 1'b0;
       end else if (start_ok && (dem_tile_late || !dem_tile_active) && !wait_counted) begin
         wait_counted  <= 1'b1;
@@ -269,17 +286,36 @@ module geometry
 
   // The active set changes at the snapshot edge, so the position is taken
   // from the cycle after it, one axis a cycle on the shared adder.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic position_x_clock;
+  logic position_y_clock;
+
+  clock_gate u_position_x_gate (
+    .clk         (clk),
+    .enable      (setup_position || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (position_x_clock)
+  );
+
+  clock_gate u_position_y_gate (
+    .clk         (clk),
+    .enable      (setup_position_y || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (position_y_clock)
+  );
+
+  always_ff @(posedge position_x_clock or negedge rst_n) begin
     if (!rst_n) begin
       position_x <= 32'd0;
+    end else begin
+      position_x <= commit_applied ? cfg.pos_x : auxiliary_sum;
+    end
+  end
+
+  always_ff @(posedge position_y_clock or negedge rst_n) begin
+    if (!rst_n) begin
       position_y <= 32'd0;
     end else begin
-      if (setup_position) begin
-        position_x <= commit_applied ? cfg.pos_x : auxiliary_sum;
-      end
-      if (setup_position_y) begin
-        position_y <= commit_applied ? cfg.pos_y : auxiliary_sum;
-      end
+      position_y <= commit_applied ? cfg.pos_y : auxiliary_sum;
     end
   end
 
@@ -706,10 +742,17 @@ module geometry
   assign sum   = subtract ? addend - term : addend + term;
   assign value = saturate32(sum);
 
-  always_ff @(posedge clk) begin
-    if (wb_rotate || (result_valid && result_tag.writeback == WB_MATRIX)) begin
-      accumulator <= sum;
-    end
+  logic accumulator_clock;
+
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (wb_rotate || (result_valid && result_tag.writeback == WB_MATRIX)),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clock)
+  );
+
+  always_ff @(posedge accumulator_clock) begin
+    accumulator <= sum;
   end
 
   // z = max(u2, 2^29)
@@ -891,18 +934,33 @@ module geometry
   // -------------------------------------------------------------------------
 
   logic line_write;
+  logic column_clock;
+  logic line_clock;
 
   assign line_write = result_valid && result_tag.writeback == WB_LINE;
 
-  always_ff @(posedge clk) begin
-    if (result_valid && result_tag.writeback == WB_COL) begin
-      column_offset <= saturate16(value);
-    end
-    if (line_write) begin
-      rt_index    <= result_tag.ray;
-      rt_line_off <= saturate16(value);
-      rt_col_off  <= column_offset;
-    end
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (result_valid && result_tag.writeback == WB_COL),
+    .test_enable (scan_en),
+    .gated_clk   (column_clock)
+  );
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_write),
+    .test_enable (scan_en),
+    .gated_clk   (line_clock)
+  );
+
+  always_ff @(posedge column_clock) begin
+    column_offset <= saturate16(value);
+  end
+
+  always_ff @(posedge line_clock) begin
+    rt_index    <= result_tag.ray;
+    rt_line_off <= saturate16(value);
+    rt_col_off  <= column_offset;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -912,8 +970,6 @@ module geometry
       post_clamp_inc <= 1'b0;
       look_clamp_inc <= 1'b0;
       geometry_busy  <= 1'b0;
-      geom_cycles    <= 16'd0;
-      cycle_count    <= 16'd0;
     end else begin
       rt_we          <= line_write;
       rt_done        <= rt_we && rt_index == LAST_RAY;
@@ -921,16 +977,48 @@ module geometry
       look_clamp_inc <= wb_rotate && wb_row == 2'd2 && wb_column == 2'd2 && look_clamped;
       if (snap_take) begin
         geometry_busy <= 1'b1;
-        cycle_count   <= 16'd1;
-      end else begin
-        if (cycle_count != 16'hFFFF) begin
-          cycle_count <= cycle_count + 16'd1;
-        end
-        if (rt_we && rt_index == LAST_RAY) begin
-          geometry_busy <= 1'b0;
-          geom_cycles   <= cycle_count;
-        end
+      end else if (rt_we && rt_index == LAST_RAY) begin
+        geometry_busy <= 1'b0;
       end
+    end
+  end
+
+  // Cycle counter and the count of the last line
+  logic count_clock;
+  logic cycles_clock;
+  logic line_finished;
+
+  assign line_finished = !snap_take && rt_we && rt_index == LAST_RAY;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (snap_take || cycle_count != 16'hFFFF || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (line_finished || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cycles_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= 16'd0;
+    end else if (snap_take) begin
+      cycle_count <= 16'd1;
+    end else begin
+      cycle_count <= cycle_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge cycles_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      geom_cycles <= 16'd0;
+    end else begin
+      geom_cycles <= cycle_count;
     end
   end
 

@@ -143,19 +143,44 @@ module geometry_multiplier #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      operand_tag   <= tag;
-      operand_shift <= shift;
-    end
-    if (operand_valid) begin
-      partial_tag   <= operand_tag;
-      partial_shift <= operand_shift;
-    end
-    if (partial_valid) begin
-      product_tag   <= partial_tag;
-      product_shift <= partial_shift;
-    end
+  logic operand_clock;
+  logic partial_clock;
+  logic product_clock;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clock)
+  );
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clock)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    operand_tag   <= tag;
+    operand_shift <= shift;
+  end
+
+  always_ff @(posedge partial_clock) begin
+    partial_tag   <= operand_tag;
+    partial_shift <= operand_shift;
+  end
+
+  always_ff @(posedge product_clock) begin
+    product_tag   <= partial_tag;
+    product_shift <= partial_shift;
   end
 
   assign result_valid = product_valid;

@@ -8,6 +8,7 @@ module line_store
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   // Input port
   input  logic         pix_in_valid,
@@ -85,6 +86,8 @@ module line_store
   logic [15:0]             write_line;
   logic [8:0]              write_word;
   logic [1:0]              write_bank;
+  logic                    pop_clock;
+  logic                    line_clock;
 
   assign write_bank = write_line[1:0];
   assign fifo_pop   = (fifo_count != '0) && !read_enable[write_bank];
@@ -104,25 +107,48 @@ module line_store
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write   <= '0;
-      fifo_read    <= '0;
       fifo_count   <= '0;
-      write_line   <= '0;
-      write_word   <= '0;
       pix_in_ready <= 1'b0;
     end else begin
       if (store) begin
         fifo_write <= fifo_write + 1'b1;
       end
-      if (fifo_pop) begin
-        fifo_read  <= fifo_read + 1'b1;
-        write_word <= write_word + 9'd1;
-        if (write_word == 9'd511) begin
-          write_line <= write_line + 16'd1;
-        end
-      end
       fifo_count <= count_next;
 
       pix_in_ready <= store ? ready_if_store : ready_if_idle;
+    end
+  end
+
+  // Bank write position
+  clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (scan_en),
+    .gated_clk   (pop_clock)
+  );
+
+  always_ff @(posedge pop_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_read  <= '0;
+      write_word <= '0;
+    end else begin
+      fifo_read  <= fifo_read + 1'b1;
+      write_word <= write_word + 9'd1;
+    end
+  end
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (fifo_pop && (write_word == 9'd511)),
+    .test_enable (scan_en),
+    .gated_clk   (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_line <= '0;
+    end else begin
+      write_line <= write_line + 16'd1;
     end
   end
 

@@ -323,6 +323,7 @@ module monoceros_gc
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .pix_in_valid    (pix_in_valid),
     .pix_in_ready    (pix_in_ready),
     .pix_in_data     (pix_in_data),
@@ -368,6 +369,7 @@ module monoceros_gc
   tap_fetch u_tap_fetch (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .fetch_valid         (fetch_valid),
     .fetch_empty         (fetch_empty),
     .fetch_first         (fetch_first),
@@ -425,6 +427,7 @@ module monoceros_gc
   pix_out u_pix_out (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .pixel_valid   (pixel_valid),
     .pixel_value   (pixel_value),
     .pixel_flags   (pixel_flags),

@@ -7,6 +7,7 @@ module pix_out #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Resampled pixels
   input  logic        pixel_valid,
@@ -37,6 +38,8 @@ module pix_out #(
   logic [3:0]  line_index;
   logic        word_push;
   logic [65:0] word_entry;
+  logic        word_clock;
+  logic [2:0]  slot_clock;
 
   assign word_push  = pixel_valid && (pack_count == 2'd3);
   assign word_entry = {(word_index == 9'd0) && (line_index == 4'd0), word_index == 9'd0, pixel_flags, pixel_value, pack_pixels};
@@ -44,26 +47,42 @@ module pix_out #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_count <= '0;
-      word_index <= '0;
       line_index <= '0;
     end else if (pixel_valid) begin
       pack_count <= pack_count + 2'd1;
-      if (word_push) begin
-        word_index <= word_index + 9'd1;
-        if (word_index == 9'd511) begin
-          line_index <= line_index + 4'd1;
-        end
+      if (word_push && (word_index == 9'd511)) begin
+        line_index <= line_index + 4'd1;
       end
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_push),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index <= '0;
+    end else begin
+      word_index <= word_index + 9'd1;
     end
   end
 
   // Constant slices, since one reader of the RTL took the variable part
   // select at the width of the count and dropped pixels 1 and 2
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 3; slot++) begin
-      if (pixel_valid && (pack_count == 2'(slot))) begin
-        pack_pixels[16*slot +: 16] <= {pixel_flags, pixel_value};
-      end
+  for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pixel_valid && (pack_count == 2'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock[slot])
+    );
+
+    always_ff @(posedge slot_clock[slot]) begin
+      pack_pixels[16*slot +: 16] <= {pixel_flags, pixel_value};
     end
   end
 
@@ -71,20 +90,28 @@ module pix_out #(
   // Word buffer
   // ---------------------------------------------------------------------------
 
-  logic [65:0]             buffer [BUFFER_WORDS];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0]   word_count;
-  logic [COUNT_BITS-1:0]   count_kept;
-  logic                    word_pop;
-  logic [65:0]             head;
+  logic [BUFFER_WORDS-1:0][65:0] buffer;
+  logic [POINTER_BITS-1:0]       write_pointer;
+  logic [POINTER_BITS-1:0]       read_pointer;
+  logic [COUNT_BITS-1:0]         word_count;
+  logic [COUNT_BITS-1:0]         count_kept;
+  logic                          word_pop;
+  logic [65:0]                   head;
+  logic [BUFFER_WORDS-1:0]       buffer_clock;
 
   assign word_pop   = pix_out_valid && pix_out_ready;
   assign count_kept = word_count + {{(COUNT_BITS-1){1'b0}}, word_push};
 
-  always_ff @(posedge clk) begin
-    if (word_push) begin
-      buffer[write_pointer] <= word_entry;
+  for (genvar w = 0; w < BUFFER_WORDS; w++) begin : g_buffer
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_push && (write_pointer == POINTER_BITS'(w))),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clock[w])
+    );
+
+    always_ff @(posedge buffer_clock[w]) begin
+      buffer[w] <= word_entry;
     end
   end
 

@@ -87,12 +87,16 @@ module reg_file
   assign commit_due = commit_pending & precedes_or_equals(commit_line, next_line);
   assign apply = snap_take & commit_due;
 
+  logic        commit_write;
+  logic        commit_clock;
+  logic        applied_clock;
+
+  assign commit_write = write_strobe & (address == ADDR_COMMIT) & (~commit_pending | apply);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
-      commit_line <= '0;
       write_dropped <= 1'b0;
-      applied_line <= '0;
     end else begin
       // A snapshot acts first, so a write in the cycle that applies the
       // pending commit already finds it applied.
@@ -100,16 +104,43 @@ module reg_file
         write_dropped <= 1'b1;
       end
 
-      if (apply) begin
-        applied_line <= next_line;
-      end
-
-      if (write_strobe & (address == ADDR_COMMIT) & (~commit_pending | apply)) begin
+      if (commit_write) begin
         commit_pending <= 1'b1;
-        commit_line <= write_data[15:0];
       end else if (apply) begin
         commit_pending <= 1'b0;
       end
+    end
+  end
+
+  // Gates stay open during reset so that a reset from time zero reaches
+  // the gated flops in simulation.
+  clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clock)
+  );
+
+  clock_gate u_applied_gate (
+    .clk         (clk),
+    .enable      (apply | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (applied_clock)
+  );
+
+  always_ff @(posedge commit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_line <= '0;
+    end else begin
+      commit_line <= write_data[15:0];
+    end
+  end
+
+  always_ff @(posedge applied_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      applied_line <= '0;
+    end else begin
+      applied_line <= next_line;
     end
   end
 
@@ -117,8 +148,6 @@ module reg_file
   // Shadow and active configuration sets
   // =========================================================================
 
-  // Gates stay open during reset so that a reset from time zero reaches
-  // the gated flops in simulation.
   logic [31:0] shadow [CONFIG_WORDS];
   logic [31:0] active [CONFIG_WORDS];
   logic [CONFIG_WORDS-1:0] shadow_clock;
@@ -190,14 +219,30 @@ module reg_file
   logic [15:0] snapshot_line;
   logic [31:0] snapshot_q [4];
   logic [31:0] bias_applied [3];
+  logic        snapshot_clock;
+  logic        bias_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snap_take | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clock)
+  );
+
+  clock_gate u_bias_gate (
+    .clk         (clk),
+    .enable      (att_applied_inc | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bias_clock)
+  );
+
+  always_ff @(posedge snapshot_clock or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_line <= 16'hFFFF;
       for (int i = 0; i < 4; i++) begin
         snapshot_q[i] <= '0;
       end
-    end else if (snap_take) begin
+    end else begin
       snapshot_line <= next_line;
       snapshot_q[0] <= att_q_w;
       snapshot_q[1] <= att_q_x;
@@ -206,12 +251,12 @@ module reg_file
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bias_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
         bias_applied[i] <= '0;
       end
-    end else if (att_applied_inc) begin
+    end else begin
       bias_applied[0] <= bias_x;
       bias_applied[1] <= bias_y;
       bias_applied[2] <= bias_z;
@@ -233,49 +278,106 @@ module reg_file
   logic [7:0]  dem_framing_count;
   logic [15:0] geom_cycles_max;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [9:0] count_enable;
+  logic [9:0] count_clock;
+
+  assign count_enable[0] = pixel_clamp_inc & ~&pixel_clamp_count;
+  assign count_enable[1] = post_clamp_inc & ~&post_clamp_count;
+  assign count_enable[2] = look_clamp_inc & ~&look_clamp_count;
+  assign count_enable[3] = tile_wait_inc & ~&tile_wait_count;
+  assign count_enable[4] = att_applied_inc & ~&applied_count;
+  assign count_enable[5] = att_late_inc & ~&late_count;
+  assign count_enable[6] = pix_framing_inc & ~&pix_framing_count;
+  assign count_enable[7] = att_framing_inc & ~&att_framing_count;
+  assign count_enable[8] = dem_framing_inc & ~&dem_framing_count;
+  assign count_enable[9] = geom_cycles > geom_cycles_max;
+
+  for (genvar i = 0; i < 10; i++) begin : g_count_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (count_enable[i] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (count_clock[i])
+    );
+  end
+
+  always_ff @(posedge count_clock[0] or negedge rst_n) begin
     if (!rst_n) begin
       pixel_clamp_count <= '0;
+    end else begin
+      pixel_clamp_count <= pixel_clamp_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[1] or negedge rst_n) begin
+    if (!rst_n) begin
       post_clamp_count <= '0;
+    end else begin
+      post_clamp_count <= post_clamp_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[2] or negedge rst_n) begin
+    if (!rst_n) begin
       look_clamp_count <= '0;
+    end else begin
+      look_clamp_count <= look_clamp_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[3] or negedge rst_n) begin
+    if (!rst_n) begin
       tile_wait_count <= '0;
+    end else begin
+      tile_wait_count <= tile_wait_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[4] or negedge rst_n) begin
+    if (!rst_n) begin
       applied_count <= '0;
+    end else begin
+      applied_count <= applied_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[5] or negedge rst_n) begin
+    if (!rst_n) begin
       late_count <= '0;
+    end else begin
+      late_count <= late_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[6] or negedge rst_n) begin
+    if (!rst_n) begin
       pix_framing_count <= '0;
+    end else begin
+      pix_framing_count <= pix_framing_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[7] or negedge rst_n) begin
+    if (!rst_n) begin
       att_framing_count <= '0;
+    end else begin
+      att_framing_count <= att_framing_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[8] or negedge rst_n) begin
+    if (!rst_n) begin
       dem_framing_count <= '0;
+    end else begin
+      dem_framing_count <= dem_framing_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[9] or negedge rst_n) begin
+    if (!rst_n) begin
       geom_cycles_max <= '0;
     end else begin
-      if (pixel_clamp_inc & ~&pixel_clamp_count) begin
-        pixel_clamp_count <= pixel_clamp_count + 16'd1;
-      end
-      if (post_clamp_inc & ~&post_clamp_count) begin
-        post_clamp_count <= post_clamp_count + 16'd1;
-      end
-      if (look_clamp_inc & ~&look_clamp_count) begin
-        look_clamp_count <= look_clamp_count + 16'd1;
-      end
-      if (tile_wait_inc & ~&tile_wait_count) begin
-        tile_wait_count <= tile_wait_count + 16'd1;
-      end
-      if (att_applied_inc & ~&applied_count) begin
-        applied_count <= applied_count + 16'd1;
-      end
-      if (att_late_inc & ~&late_count) begin
-        late_count <= late_count + 16'd1;
-      end
-      if (pix_framing_inc & ~&pix_framing_count) begin
-        pix_framing_count <= pix_framing_count + 8'd1;
-      end
-      if (att_framing_inc & ~&att_framing_count) begin
-        att_framing_count <= att_framing_count + 8'd1;
-      end
-      if (dem_framing_inc & ~&dem_framing_count) begin
-        dem_framing_count <= dem_framing_count + 8'd1;
-      end
-      if (geom_cycles > geom_cycles_max) begin
-        geom_cycles_max <= geom_cycles;
-      end
+      geom_cycles_max <= geom_cycles;
     end
   end
 

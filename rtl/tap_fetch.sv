@@ -5,6 +5,7 @@
 module tap_fetch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Coordinates entering F1
   input  logic        fetch_valid,
@@ -173,20 +174,42 @@ module tap_fetch (
       for (int b = 0; b < 4; b++) begin
         newest_valid[b] <= 1'b0;
         older_valid[b]  <= 1'b0;
-        newest_tag[b]   <= '0;
-        older_tag[b]    <= '0;
       end
     end else if (f1_valid) begin
       for (int b = 0; b < 4; b++) begin
         if (bank_read[b]) begin
-          newest_tag[b]   <= read_high[b] ? high_address[b] : low_address[b];
           newest_valid[b] <= 1'b1;
-          older_tag[b]    <= newest_tag[b];
           older_valid[b]  <= newest_valid[b] && !f1_first;
         end else if (f1_first) begin
           newest_valid[b] <= 1'b0;
           older_valid[b]  <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Gates with a reset behind them stay open during reset, so that a reset
+  // from time zero reaches the gated flops in simulation.
+  for (genvar b = 0; b < 4; b++) begin : g_tag
+    logic tag_write;
+    logic tag_clock;
+
+    assign tag_write = f1_valid && bank_read[b];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tag_write | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        newest_tag[b] <= '0;
+        older_tag[b]  <= '0;
+      end else begin
+        newest_tag[b] <= read_high[b] ? high_address[b] : low_address[b];
+        older_tag[b]  <= newest_tag[b];
       end
     end
   end
@@ -234,10 +257,22 @@ module tap_fetch (
   // Bottom of the rows still to be read. It follows the window only while no
   // read is waiting in F1 or F2, so the next line's bottom applies as soon as
   // the last read of the previous line has reached its bank.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic bottom_load;
+  logic bottom_clock;
+
+  assign bottom_load = !fetch_valid && !f1_valid && (f2_read == 4'd0);
+
+  clock_gate u_bottom_gate (
+    .clk         (clk),
+    .enable      (bottom_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bottom_clock)
+  );
+
+  always_ff @(posedge bottom_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_bottom <= '0;
-    end else if (!fetch_valid && !f1_valid && (f2_read == 4'd0)) begin
+    end else begin
       read_bottom <= window_bottom;
     end
   end

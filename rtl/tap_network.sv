@@ -31,8 +31,9 @@ module tap_network (
   // The capture registers load every cycle with no enable, to keep the F4
   // path free of logic. This is correct because the bank holds its read data
   // until the next read.
-  logic [63:0] capture      [4];
-  logic [63:0] window_word  [4];
+  logic [63:0]      capture [4];
+  logic [3:0][63:0] window_word;
+  logic [3:0]       window_clock;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
@@ -40,11 +41,16 @@ module tap_network (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (capture_shift[b]) begin
-        window_word[b] <= capture[b];
-      end
+  for (genvar b = 0; b < 4; b++) begin : g_window
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_shift[b]),
+      .test_enable (scan_en),
+      .gated_clk   (window_clock[b])
+    );
+
+    always_ff @(posedge window_clock[b]) begin
+      window_word[b] <= capture[b];
     end
   end
 

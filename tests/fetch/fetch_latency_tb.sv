@@ -76,6 +76,7 @@ module fetch_latency_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .test_mode       (1'b0),
+    .scan_en         (1'b0),
     .pix_in_valid    (pix_in_valid),
     .pix_in_ready    (pix_in_ready),
     .pix_in_data     (pix_in_data),
@@ -121,6 +122,7 @@ module fetch_latency_tb;
   tap_fetch u_tap_fetch (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .fetch_valid         (fetch_valid),
     .fetch_empty         (fetch_empty),
     .fetch_first         (fetch_first),
