@@ -257,7 +257,10 @@ clock power of every idle flop behind it. A narrower group would add a tree
 sink and an enable path that ends one gate delay early in the cycle, for less
 than half the saving. Groups whose load condition comes from an input port
 keep their multiplexers, since that path already carries the input delay of
-its interface.
+its interface. The 84 registers on ``reg_clk`` hang on one short net without
+taps, and a gate there put the read-data port registers 0.59 ns behind the
+others at the slow corner, against the 0.20 ns bound of the port registers,
+so that clock has no gates.
 
 The taps are balanced twice. The clock tree stage adds delay buffers ahead of
 each early tap until the mean arrival below it meets the latest one, on

@@ -700,6 +700,6 @@ seven on ``clk`` and one on ``reg_clk``, so that no chain crosses a clock.
 disabled. Clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
 ``scan_en`` on the gate's test input. A group of 8 register bits or more that
 loads under one condition is clocked through a gate of its own, enabled by
-that condition, and holds no multiplexer. Narrower groups, and groups whose
-load condition comes from an input port in the same cycle, keep a hold
-multiplexer. The floorplan document derives the width in its section 8.
+that condition, and holds no multiplexer. Narrower groups, groups whose
+load condition comes from an input port in the same cycle, and the registers
+on ``reg_clk`` keep a hold multiplexer. The floorplan document derives the width in its section 8.

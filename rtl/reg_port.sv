@@ -97,33 +97,12 @@ module reg_port
     end
   end
 
-  // The gate stays open during reset so that a reset from time zero reaches
-  // reg_rdata in simulation.
-  logic read_done;
-  logic rdata_clock;
-
-  assign read_done = (port_state == PORT_REQUEST) & ack_seen;
-
-  clock_gate u_rdata_gate (
-    .clk         (reg_clk),
-    .enable      (read_done | ~reg_rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (rdata_clock)
-  );
-
-  always_ff @(posedge rdata_clock or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      reg_rdata <= '0;
-    end else begin
-      reg_rdata <= read_hold;
-    end
-  end
-
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       port_state <= PORT_IDLE;
       request_level <= 1'b0;
       reg_ack <= 1'b0;
+      reg_rdata <= '0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
@@ -135,6 +114,7 @@ module reg_port
 
         PORT_REQUEST: begin
           if (ack_seen) begin
+            reg_rdata <= read_hold;
             request_level <= 1'b0;
             port_state <= PORT_RELEASE;
           end
