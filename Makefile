@@ -227,9 +227,35 @@ long-run:
 	stdbuf -oL $(LONG_RUN_DIR)/obj/long_run +case=long_run +period_ns=10 | tee $(LONG_RUN_DIR)/run.log
 	@grep -q "^LONG RUN PASS" $(LONG_RUN_DIR)/run.log
 
+# Case j_line_end, in which the last issue of every line waits for an empty
+# slot, under half a minute in Verilator. LINE_END_MUTANT=tests/mutants/NAME.patch
+# runs it on a patched copy of the RTL.
+LINE_END_MUTANT ?=
+LINE_END_DIR    := $(BUILD)/line_end/$(if $(LINE_END_MUTANT),$(basename $(notdir $(LINE_END_MUTANT))),rtl)
+
+.PHONY: line-end line-end-case
+line-end:
+	rm -rf $(LINE_END_DIR)
+	mkdir -p $(LINE_END_DIR)
+	cp -r rtl $(LINE_END_DIR)/rtl
+	$(if $(LINE_END_MUTANT),patch -d $(LINE_END_DIR) -p1 < $(LINE_END_MUTANT))
+	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	    --x-assign unique --x-initial unique -j $(LONG_RUN_JOBS) --Mdir $(LINE_END_DIR)/obj --top-module monoceros_gc_tb -o bench \
+	    -I$(LINE_END_DIR)/rtl $(SRAM_MODELS) $(addprefix $(LINE_END_DIR)/,$(RTL_FILES)) tb/clock_gate_cell.sv $(TB_FILES) \
+	    > $(LINE_END_DIR)/build.log 2>&1 || (tail -20 $(LINE_END_DIR)/build.log; exit 1)
+	timeout 300 $(LINE_END_DIR)/obj/bench +test=j_line_end +seed=1 +period_ns=10 > $(LINE_END_DIR)/run.log 2>&1; \
+	    status=$$?; grep -v "^- " $(LINE_END_DIR)/run.log | tail -5; \
+	    if [ $$status -ne 0 ] || grep -q "BENCH FAIL\|%Error" $(LINE_END_DIR)/run.log || [ "$$(grep -v "^- " $(LINE_END_DIR)/run.log | tail -1)" != "BENCH PASS" ]; then \
+	        echo "LINE END FAIL"; exit 1; fi; \
+	    echo "LINE END PASS"
+
+# The case is written by its own generator with the reference model
+line-end-case:
+	$(PYTHON) tests/line_end/gen_line_end.py
+
 # Every testbench run in the four-state simulator as well
 TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_RUNS := workload backpressure registers reset_core reset_reg reset_both edges tiles attitude flat phases
+BENCH_RUNS := workload backpressure registers reset_core reset_reg reset_both edges tiles attitude flat phases j_line_end
 
 .PHONY: bench-sim
 bench-sim:

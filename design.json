@@ -75,7 +75,8 @@
       "+test=tiles",
       "+test=attitude",
       "+test=flat",
-      "+test=phases"
+      "+test=phases",
+      "+test=j_line_end"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. mutant_proofs.rst -- proofs of three mutants that change no port
+.. mutant_proofs.rst -- proofs and tests of surviving mutants
 .. ===========================================================================
 
 =====================================
-Mutants that change no port: proofs
+Surviving mutants: proofs and tests
 =====================================
 
 1. Survivors
@@ -123,7 +123,103 @@ clocks of the gate as steps, ran under SymbiYosys with ``abc pdr``. It
 reached frame 29 with no proof and no counterexample when it was stopped at
 600 s. That miter is not kept in the repository.
 
-5. Open
+5. Survivors after clock gating
+===============================
+
+Once the load-enabled register groups of 8 bits or more were clocked through
+clock gates, the mutant check of ``make bench`` caught 18 of 20 control
+mutants. The two survivors are listed below with their answer.
+
+==== ================================================ ==========================
+No.  Mutant                                           Answer
+==== ================================================ ==========================
+90   ``coord_interp``, line 225: ``generate_pixel``   Caught by the new case
+     stuck at 1 in ``generate_pixel && line_end``     ``j_line_end``
+96   ``att_filter``, line 532: ``digit_index`` is     Proved equivalent by the
+     never reset                                      mutant check itself
+==== ================================================ ==========================
+
+5.1 Mutant 90
+-------------
+
+With the mutant, a line ends as soon as the pixel count reaches 2047, also in
+a cycle in which the issue stage holds. The coordinate of pixel 2047 is then
+never generated. The line state returns to idle and the line count advances
+in every cycle until the next line clears the pixel count, so every later
+word is wrong. The mutant therefore shows only if the issue stage holds while
+the coordinate of pixel 2046 waits, and two of the three causes of a hold
+cannot do that:
+
+- The pace holds the issue only with two kernel columns, and the block is
+  built with four.
+- The credits start at 24 and come back four at a time, and a line has 2,048
+  pixels. They run out only after a multiple of four pixels of a line has
+  issued, never after 2,046.
+
+That leaves an empty slot, which pixel 2046 needs when the bank that takes a
+new kernel row holds neither of its two words. The reference model marks such
+a slot in its tap reads. A scan of the model's results for cases
+``a_sustained`` to ``i_phases`` found no slot at pixel 2046 in any of their
+391 output lines, and at most one slot in the last 64 pixels of any case. The
+long run was not scanned.
+
+The new case ``j_line_end`` is written by ``tests/line_end/gen_line_end.py``
+with the reference model. A yaw of 12 mrad lets the source row fall by 25/32
+of a row a ray, and a roll of 1.2275 mrad puts the step between two rows
+exactly between pixels 2045 and 2046. The columns are shifted by 6 pixels, so
+the kernel of pixel 2046 spans two words. Output lines 2 to 6 of its 7 lines
+need the empty slot at pixel 2046. The generator fails when fewer lines do,
+which was seen with a roll of 1.23 mrad (no line). The run is ``+test=j_line_end``
+of the unchanged testbench, listed as the twelfth run of the testbench in
+the design description, so that the bench, coverage and mutant checks count
+it at a release too. ``make line-end`` runs it alone, and ``LINE_END_MUTANT`` runs it on a patched
+copy of the RTL.
+
+The table lists the runs of the case.
+
+================================================ ===========================================
+Run                                              Outcome
+================================================ ===========================================
+``make line-end``                                BENCH PASS, 22,475 cycles, 9 s with the build
+``make line-end`` with                           BENCH FAIL, 65 errors
+``coord_interp_line_done.patch``
+Instrumented mutant bench, no mutant             BENCH PASS
+Instrumented mutant bench, mutant 90             BENCH FAIL, 65 errors
+Instrumented mutant bench, mutant 96             BENCH PASS
+Mutant check with the case as an extra bench     19 of 20 control mutants caught, 283 s
+================================================ ===========================================
+
+The patched run fails at the end of line 2, the first line with the slot::
+
+    MISMATCH: segment 0 word 1535 (line 2 word 511): expected sol 0 block 0
+      data 056006a005fc0530, got sol 0 block 0 data 00a706a005fc0530
+      pixel 2047: expected value 1376 flags 0, got value 167 flags 0
+    ERROR: segment 0 line 2: 2053 cycles from word 0 to word 511, expected
+      2047 (3 empty slots)
+    BENCH FAIL 65 errors: error limit
+
+With the case as the twelfth run, ``make bench`` catches 20 of 20 control
+mutants and 27 of 30 of the whole draw, one of each proved equivalent by the
+mutant check.
+
+5.2 Mutant 96
+-------------
+
+``digit_index`` counts the four digit cycles of the attitude filter's
+multiplier. It is read in the issue condition, in the sign of the last digit
+and in ``last_digit``, and each of these reads is qualified by
+``multiply_busy`` or only reaches a register while ``multiply_busy`` is set.
+``multiply_busy`` is reset, and it is set only by an issue, which also loads
+``digit_index`` with 0. While ``multiply_busy`` is clear the digit clock is
+gated off unless an issue is made, so the unreset value is never read.
+
+An own proof of a patch with the same change, in the sequential form used
+for mutants 24 and 26, ended undecided after 540 s (no relation between the
+registers was found). Once the case ``j_line_end`` had joined the bench, the
+mutant check of the sign-off command proved mutant 96 equivalent itself, so
+the own job was not kept.
+
+6. Open
 =======
 
 Mutants 24 and 26 remain without a decided proof, and they remain survivors
