@@ -68,8 +68,18 @@ dict for {inst clock} $flops {
     if {$second eq ""} { error "synchronizer stage [$inst getName] has no second stage" }
     dict set behind $second $inst
 }
+# The flops behind one clock gate form one unit, so that the chain enters
+# and leaves each gated branch once. Neighbours in a chain on different
+# branches needed hold buffers wherever the branches' arrivals differed.
+set gated [dict create]
 dict for {inst clock} $flops {
     if {[dict exists $behind $inst]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver    [$clock_net getFirstOutput]
+    if {$driver ne "NULL" && [string match *gcp_* [[[$driver getInst] getMaster] getName]]} {
+        dict lappend gated [list $clock [$clock_net getName]] $inst
+        continue
+    }
     set members [list $inst]
     if {[is_first_stage [$inst getName]]} {
         dict for {second first} $behind {
@@ -87,28 +97,45 @@ dict for {inst clock} $flops {
 # so sorting by stripe keeps the x order inside each.
 set stripe [expr {round($scan_stripe_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 
+# A unit of several flops stands at their centroid.
 proc serpentine {units} {
     set keyed {}
     foreach unit $units {
-        lassign [[lindex $unit 0] getLocation] x y
-        set row [expr {$y / $::stripe}]
+        set x 0
+        set y 0
+        foreach inst $unit {
+            lassign [$inst getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        set x   [expr {$x / [llength $unit]}]
+        set row [expr {$y / [llength $unit] / $::stripe}]
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
     }
     set by_x [lsort -integer -index 1 $keyed]
     lmap entry [lsort -integer -index 0 $by_x] { lindex $entry 2 }
 }
 
-# The clk flops are cut into seven chains of about equal length; the reg_clk
-# flops form the eighth.
+# Each gated group in location order inside, as one unit
+dict for {key members} $gated {
+    lassign $key clock net
+    set single [lmap inst $members { list $inst }]
+    dict lappend units $clock [concat {*}[serpentine $single]]
+}
+
+# The clk flops are cut into seven chains of equal length, inside a gated
+# group where the cut falls, but never behind a synchronizer's first stage.
+# The reg_clk flops form the eighth.
 set ordered  [serpentine [dict get $units clk]]
 set total    0
 foreach unit $ordered { incr total [llength $unit] }
 set chains   {}
 set chain    {}
 set filled   0
-foreach unit $ordered {
-    lappend chain {*}$unit
-    incr filled [llength $unit]
+foreach inst [concat {*}$ordered] {
+    lappend chain $inst
+    incr filled
+    if {[is_first_stage [$inst getName]]} continue
     if {[llength $chains] < $scan_chains_clk - 1 && $filled >= $total * ([llength $chains] + 1) / $scan_chains_clk} {
         lappend chains $chain
         set chain {}
