@@ -24,7 +24,10 @@ set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trunk_buffer        sg13g2_buf_16
 set cts_leaf_buffer     sg13g2_buf_4
 set trunk_spacing       450.0
-set cts_max_skew        0.15
+# Each tap's tree is held to 0.10 ns, so that with the taps' residue after
+# balance and what routing adds the registers stay inside 0.30 ns. At 0.15
+# the 227 gated branches spread them over 0.307 ns at the slow corner.
+set cts_max_skew        0.10
 
 # Branches are evened out at the taps by buffers, to within the tolerance.
 # The SRAMs are clocked early by the advance, which the read cycle gains
