@@ -39,7 +39,7 @@ $(BUILD)/$(1)/inputs.sha256: $(2) FORCE
 endef
 
 SYNTH_INPUTS     := $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
-FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON)
+FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl runs/release_1.0/pin_order.txt $(FLOW_COMMON)
 SCAN_INPUTS      := $(BUILD)/floorplan/$(DESIGN).odb flow/scan_swap.tcl $(FLOW_COMMON)
 GRID_INPUTS      := $(BUILD)/scan/$(DESIGN).odb flow/pdn.tcl $(FLOW_COMMON)
 PLACE_INPUTS     := $(BUILD)/grid/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)

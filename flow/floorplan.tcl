@@ -151,36 +151,24 @@ $corner setSoft
 
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
-proc port_names {patterns} {
-    set names {}
-    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
-    return $names
+# Pixels in, DEM stream, attitude, register port, resets and test stay
+# where release 1.0 handed them to chip integration, so they are placed from
+# its pin order. The pixel pins sit on the west edge at street level, and the
+# streams and the register port on the south edge below the west strip,
+# since the DEM store, the attitude filter, the register file and the
+# geometry that they feed stand in the west strip and arm.
+set table [open $pin_table r]
+set placed 0
+foreach line [split [read $table] "\n"] {
+    if {[regexp {^(south|west)\s+\d+\s+(\S+)\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> edge name layer x y]} {
+        set size [expr {$edge eq "south" ? [list 0.2 $edge_pin_depth] : [list $edge_pin_depth 0.2]}]
+        if {$name eq "clk"} continue
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+        incr placed
+    }
 }
-
-# Pixels in: west edge at street level
-set street_low  [expr {$south_row_y + $sram_height}]
-set street_high $north_row_y
-set_io_pin_constraint -region left:$street_low-$street_high \
-    -pin_names [port_names {pix_in_valid pix_in_ready pix_in_data[*] pix_in_sol}]
-
-# DEM stream, attitude and register port: south edge below the west strip,
-# west to east, since the DEM store, the attitude filter, the register file
-# and the geometry that they all feed stand in the west strip and arm. The
-# register port comes last, nearest the street's source-coordinate unit.
-set south_west_low  [expr {$core_low + 20}]
-set dem_high        [expr {$south_west_low + $dem_pin_span}]
-set attitude_high   [expr {$dem_high + $attitude_pin_span}]
-set register_high   [expr {$attitude_high + $register_pin_span}]
-set_io_pin_constraint -region bottom:$south_west_low-$dem_high \
-    -pin_names [port_names {dem_valid dem_ready dem_data[*] dem_start}]
-set_io_pin_constraint -region bottom:$dem_high-$attitude_high \
-    -pin_names [port_names {att_valid att_ready att_data[*] att_start}]
-set_io_pin_constraint -region bottom:$attitude_high-$register_high \
-    -pin_names [port_names {reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr[*] reg_wdata[*] reg_rdata[*]}]
-
-# Resets and test: south edge, either side of the clock
-set_io_pin_constraint -region bottom:[expr {$half - 250}]-[expr {$half + 250}] \
-    -pin_names [port_names {rst_n test_mode scan_en scan_in[*] scan_out[*]}]
+close $table
+puts "pins from the pin order: $placed"
 
 # The core clock enters below the tap core.
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$half - 20}] 0.5] -pin_size {0.2 1.0}
@@ -206,8 +194,11 @@ foreach name $west_face {
     set offset [expr {$offset + $pin_spacing}]
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance $pin_spacing
+# Every pin must have its place by now
+foreach port [get_ports *] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "pin [get_full_name $port] has no place" }
+}
 
 # ---------------------------------------------------------------------------
 # Save

@@ -64,11 +64,10 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical   Metal2
 set pin_spacing          4.8
 
-# South-edge spans below the west strip: 67 DEM, 35 attitude and 77
-# register-port pins at the pin spacing, with about a tenth to spare
-set dem_pin_span         360.0
-set attitude_pin_span    190.0
-set register_pin_span    410.0
+# Pin order of release 1.0, which fixes every edge pin but the clock and
+# the pixel outputs, and the depth of those pins into the die
+set pin_table            runs/release_1.0/pin_order.txt
+set edge_pin_depth       0.72
 
 # Largest distance from a signal pin to the nearest register behind it
 set pin_register_bound   500.0
