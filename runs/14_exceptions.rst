@@ -68,7 +68,7 @@ groups override.
 The table lists every exception with its source line in
 ``monoceros_gc.common.sdc``, the endpoints that it covers in release 1.0,
 the reason written above it, and what supports it. The counts of release
-1.1 are to be filled from the same target on the 1.1 database. Section 4
+1.1 come from the same target on the routed database of commit 47d637f. Section 4
 gives the timing argument of the crossing, and section 6 the gaps.
 
 .. list-table::
@@ -98,8 +98,8 @@ gives the timing argument of the crossing, and section 6 the gaps.
        (section 6).
      - 3
      - 2,937
-     -
-     -
+     - 3
+     - 2,978
    * - 2
      - 112: ``set_max_delay 20.0 -ignore_clock_latency -from [get_ports reg_rst_n]``
      - func: ``u_port_reset.stages[*]/RESET_B`` 2, bypass mux A1 1. shift:
@@ -112,8 +112,8 @@ gives the timing argument of the crossing, and section 6 the gaps.
        none (section 6).
      - 3
      - 43
-     -
-     -
+     - 3
+     - 43
    * - 3
      - 114: ``set_false_path -hold -from [get_ports {rst_n reg_rst_n}]``
      - the endpoints of No. 1 and No. 2. No hold or removal check exists
@@ -123,8 +123,8 @@ gives the timing argument of the crossing, and section 6 the gaps.
        shift: none (section 6).
      - 6
      - 2,980
-     -
-     -
+     - 6
+     - 3,021
    * - 4
      - 123: ``set_max_delay 10.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]``
      - ``u_reg_file.shadow[*][*]/D`` 576, ``u_reg_file.g_shadow[*]`` clock
@@ -144,8 +144,8 @@ gives the timing argument of the crossing, and section 6 the gaps.
        of held-data stability (section 6).
      - 645
      - 645
-     -
-     -
+     - 646
+     - 646
    * - 5
      - 124: ``set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]``
      - ``reg_rdata[*]/D`` 32, ``u_ack_sync.metastable``,
@@ -155,8 +155,8 @@ gives the timing argument of the crossing, and section 6 the gaps.
        high" of ``tb/tb_port_checks.sv``
      - 34
      - 34
-     -
-     -
+     - 34
+     - 34
    * - 6
      - 127: ``set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]``
      - the 645 endpoints of No. 4
@@ -166,8 +166,8 @@ gives the timing argument of the crossing, and section 6 the gaps.
        assertion of held-data stability (section 6).
      - 645
      - 645
-     -
-     -
+     - 646
+     - 646
    * - 7
      - 128: ``set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]``
      - the 34 endpoints of No. 5
@@ -175,8 +175,8 @@ gives the timing argument of the crossing, and section 6 the gaps.
      - as No. 6
      - 34
      - 34
-     -
-     -
+     - 34
+     - 34
    * - 8
      - 29: ``set_case_analysis $test_level [get_ports scan_en]``
      - none, mode setting
@@ -185,8 +185,8 @@ gives the timing argument of the crossing, and section 6 the gaps.
        ("SCAN FAIL") in shift.
      - 0
      - 0
-     -
-     -
+     - 0
+     - 0
    * - 9
      - 30: ``set_case_analysis $test_level [get_ports test_mode]``
      - none, mode setting
@@ -194,8 +194,8 @@ gives the timing argument of the crossing, and section 6 the gaps.
      - as No. 8
      - 0
      - 0
-     -
-     -
+     - 0
+     - 0
    * -
      - Total
      -
@@ -203,8 +203,16 @@ gives the timing argument of the crossing, and section 6 the gaps.
      -
      - 1,370
      - 7,318
-     -
-     -
+     - 1,372
+     - 7,402
+
+In release 1.1 exception 1 covers 41 more endpoints in ``shift``, the GATE
+pins of the new clock gates whose enable holds the gate open during the core
+reset. Exception 4 and its hold counterpart cover one more, the GATE pin of
+the register file's commit-line gate, whose enable is the same qualified
+COMMIT write that loaded ``commit_line`` through its multiplexer in 1.0.
+The sign-off run on that layout counts 8,774 excepted endpoints, the sum of
+the two totals.
 
 4. Timing argument of the crossing
 ==================================

@@ -48,10 +48,11 @@ ends the script with exit code 2, a difference with exit code 1.
 The release 1.0 views in the release build were compared with the reference
 and passed, as did the committed ``views/``::
 
-    $ python3 scripts/compare_views.py runs/release_1.0 /var/cache/monoceros/release_build/views
+    $ python3 scripts/compare_views.py runs/release_1.0 RELEASE_1_0_BUILD/views
     not compared: obstructions inside the L outside the notch (20583 rectangles in the reference, 20583 in the new view) and the pins' antenna figures
     VIEWS PASS: 336 pins (2 supply) with 412 shapes (78 supply), 68 pins on the notch's inner edges, 0 obstructions over the notch, 334 pin-order rows compared with runs/release_1.0
 
+``RELEASE_1_0_BUILD`` stands for the build folder of the release 1.0 run.
 Bad inputs were made from copies of the release views in
 ``build/h_views``, each with one change, and compared with
 ``python3 scripts/compare_views.py runs/release_1.0 build/h_views/NAME``.
@@ -153,3 +154,21 @@ only a synthesized area is known, it can be scaled by 1.229 as in release
 The formula holds for S of at least 2,523 um. Below that, the north row of
 line banks (top at 1,237.2 um, with its 4 um halo) no longer fits under the
 core edge of the notch at S/2 - 20.
+
+4. Release 1.1
+==============
+
+On the layout of commit 47d637f, whose edge pins are placed from the pin
+order of release 1.0, ``make compare-views`` passed::
+
+    VIEWS PASS: 336 pins (2 supply) with 412 shapes (78 supply), 68 pins on the notch's inner edges, 0 obstructions over the notch, 334 pin-order rows compared with runs/release_1.0
+
+The first layout with the clock gates, whose pins the placer had still set
+inside their edge regions, had failed with 202 differences (Runs 16,
+section 5).
+
+The placed design of release 1.1 holds 57,767 standard cells of 1,074,297
+um2, 26,625 um2 less than release 1.0, and fills 45.72% of the rows at the
+fixed outline of 2,840 um. The formula of section 3 gives A = 5,778,204 um2
+and S = 2,831.7 um, so an outline of 2,832 um would start a derivative of
+this netlist at 46%.
