@@ -13,70 +13,78 @@ quarter of its bounding square.
 
 ## Status
 
-Release 1.0 is the routed layout of commit cb40cb4, and its figures come
+Release 1.1 is the routed layout of commit 5df8be8, and its figures come
 from that layout. `make signoff SIGNOFF_FLAGS=--record` from an empty build
-folder ran every stage to GDS and the hand-off views, passed the project's
-own checks and ended `SIGNOFF PASS monoceros_gc: 30 passed`, with the
-outline goal met (Runs 11 in `runs/11_closure.rst`). The release run,
-`signoff run signoff/monoceros_gc.toml --release` on that build with its
-record committed, ended `SIGNOFF PASS` with nothing open (`runs/12_release.rst`).
-The hand-off views are kept in `views/` and are shown equal to the build by
-the sign-off command. The table gives the targets of the specification
-against what that layout measured.
+folder ended `SIGNOFF PASS monoceros_gc: 30 passed`, and the release run,
+`signoff run signoff/monoceros_gc.toml --release` on that build from commit
+31f6663, ended `SIGNOFF PASS monoceros_gc: 31 passed` with nothing open
+(`runs/17_release_1_1.rst`). The outline, notch, pin order, pin layers and
+supply pins equal those of release 1.0, shown by `make compare-views`
+against the 1.0 abstract in `runs/release_1.0`. The table gives the targets
+of the specification against what the 1.1 layout measured.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 10 ns, WNS >= 0 | setup slack +1.190 ns (func), +1.549 ns (shift) | sign-off slack |
-| Hold, every corner and mode | >= 0 | +0.072 ns (fast corner) | sign-off slack |
+| Clock, slow corner (1.08 V, 125 C) | 10 ns, WNS >= 0 | setup slack +1.096 ns (func), +2.004 ns (shift) | sign-off slack |
+| Hold, every corner and mode | >= 0 | +0.096 ns (fast corner) | sign-off slack |
 | Setup / hold uncertainty | 0.30 / 0.05 ns core, 0.60 ns port | as the limits, in the SDC | sign-off sdc |
 | Port budgets by interface | as the limits | all met, from the mean clock arrival | sign-off sdc, slack |
-| Outline | at most 8,065,600 um2 | 2,840 um square, 8,065,600 um2 | sign-off goals |
+| Outline | at most 8,065,600 um2 | 2,840 um square, 8,065,600 um2, pins as in 1.0 | sign-off goals, `make compare-views` |
 | Line time, sustained run | <= 2,500 cycles | 2,056 cycles over 257 lines, 2,054 over 65,601 | testbench `workload`, `make long-run` |
 | Geometry program per line | <= 2,000 cycles | 1,643 cycles | testbench, GEOM_CYCLES |
 | Tap fetch | <= 5 cycles | 5 cycles for all 28,672 coordinates | `make fetch-check` |
-| Bit-exact to the model | every word | 11 runs in both simulators, and the long run | sign-off bench, `make bench-sim`, `make long-run` |
-| Starting utilization over the L | 46% | 46.18% placed | `make targets` |
-| Global-route overflow between the banks | 0 | 0 (0 on the whole die), platform reserve of 0.05 | route judgement |
-| Static IR drop per rail | <= 3% | 0.27% | sign-off ir |
-| Clock skew / port registers off mean | | 0.280 ns / 0.127 ns (slow) | `make clock-skew` |
+| Bit-exact to the model | every word | 12 runs in both simulators, and the long run | sign-off bench, `make bench-sim`, `make long-run` |
+| Starting utilization over the L | 46% | 45.72% placed at the fixed outline (2,832 um would give 46%) | `make targets`, `runs/15_views_check.rst` |
+| Global-route overflow between the banks | 0 | 0 (0 on the whole die) | route judgement |
+| Static IR drop per rail | <= 3% | 0.24% | sign-off ir |
+| Clock skew / port registers off mean | | 0.284 ns / 0.126 ns (slow) | `make clock-skew`, sign-off |
 | DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antennas | sign-off drc, lvs, antenna |
-| Coverage | 90% lines and branches | 99.2% / 98.9% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
-| Scan | full scan, 8 chains | 9,916 flops in 7 + 1 chains, shift simulated | `make scan-sim` |
-| Size | about 32,000 cells | 53,275 after synthesis, 64,186 placed | sign-off size, `runs/kernel_columns.rst` |
+| Coverage | 90% lines and branches | 99.3% / 99.0% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
+| Scan | full scan, 8 chains | 9,916 flops in 7 + 1 chains of equal length, shift simulated | `make scan-sim` |
+| Power at the workload | | 46.5 mW typical (54.3 mW in 1.0) | sign-off power |
+| Size | about 32,000 cells | 49,504 after synthesis, 61,431 placed | sign-off size |
 
-Closed in this release: the routing reserve is back at the platform's 0.05
-with the rail via stacks kept out of the channels beside the SRAMs; the
-attitude and register-port pins stand below the west strip beside the DEM
-pins, with every port register within 500 um of its pin; the clock branches
-are balanced again on routed wires; the sustained run of 257 lines, the long
-run across the line-number wrap and the four open review cases have runs;
-two register-file faults that those runs found are fixed; the hand-off SDC
-stands alone and the abstract leaves the pins free.
+Changed from release 1.0 (`runs/13_area_baseline.rst` to
+`runs/17_release_1_1.rst`): every register group of 8 bits or more that
+loads under one condition is clocked through a clock gate instead of hold
+multiplexers, which took the cells after synthesis from 53,275 to 49,504,
+the load-enabled flops with a multiplexer from 3,306 to 1,028, the flops
+behind clock gates from 6,056 to 8,334 and the power at the workload from
+54.3 to 46.5 mW; the scan chains take each gated group in one run and are
+cut at equal lengths; each tap's tree is held to 0.10 ns of skew; the edge
+pins are placed from the 1.0 pin order; a case whose last issue of each line
+waits for an empty slot joined the testbench runs and catches the last
+control mutant. The testbench is held equal to its locked copy.
 
 Open items, none of which the sign-off command judges:
 
-- Size: the block is 66% over the planned 32,000 cells at `KERNEL_COLUMNS = 4`.
-  Two columns save only 241 cells and halve the pixel rate, so four are kept
-  (`runs/kernel_columns.rst`). The locked limits allow 64,000 cells, looser
-  than the requirement's 32,000; the limit is noted, not changed.
-- The kit's extra DRC rules were left out, as a release of over 10,000 cells
-  does, and density was not checked; both belong to the chip's fill and
-  final checks (`doc/integration.rst`, section 10).
+- Size: the block is 55% over the planned 32,000 cells at `KERNEL_COLUMNS = 4`.
+  Flops take 56% of the standard-cell area and arithmetic another 19%, and
+  both follow from the specification's structure (`runs/16_area_recovery.rst`,
+  section 6). The locked limits allow 64,000 cells, looser than the
+  requirement's 32,000; the limit is noted, not changed.
+- The kit's extra DRC rules: they passed on the release 1.0 layout (862
+  rules, 0 markers, 413 min on one core), but the run on the 1.1 layout had
+  not ended at this landing (`runs/17_release_1_1.rst`, section 4). Density
+  was not checked; it belongs to the chip's fill.
 - Two surviving mutants (the attitude filter's `record_type` reset and the
   geometry's reciprocal shift) change no port by reading of the RTL, but their
   equivalence proofs end undecided, so `make mutant-proofs` fails
-  (`runs/mutant_proofs.rst`, and an own row of `tb/pending`). The third
-  such mutant is proved.
+  (`runs/mutant_proofs.rst`, and an own row of `tb/pending`).
+- The stability of the held register-port data across the clock crossing
+  rests on a timing argument, with no assertion or proof, and the resets in
+  shift mode reach the flops without a removal check (`runs/14_exceptions.rst`,
+  section 6).
 - Two branches of review findings have no run: a COMMIT applied before its
   repeat after `reg_rst_n` (S5), and a late tile still loading at the next
   snapshot (S7) (`doc/design_review.rst`).
-- The RTL equivalence in the sign-off run rests on random cycles for 374 of
+- The RTL equivalence in the sign-off run rests on random cycles for 368 of
   31,534 compare points in the attitude filter.
 - The SRAM models are the kit's, so figures that rest on them (the read
   cycle, power) carry the kit's characterization.
-- The netlist, SPEF and GDS stay in the build, as the repository keeps no
-  netlists or layout; their sizes and checksums are in the release record.
+- The netlist, SPEF and GDS stay in the build; their sizes and checksums are
+  in `runs/signoff/run5_release_excerpt.txt`.
 
 ## Layout of the repository
 
@@ -119,8 +127,9 @@ in a fresh clone.
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 project's own checks (placed-design checks, targets, equivalence, scan
 shift, reset unknowns, fetch latency, clock skew, the hand-off SDC check,
-the worst-path report and the 13-minute long run) and then the whole
-sign-off; it took 42 minutes from an empty build folder. `make handoff`
+the worst-path report, the 17-minute long run and the views comparison
+with release 1.0) and then the whole sign-off; it took 45 minutes from an
+empty build folder. `make handoff`
 builds the hand-off views alone: the GDS, routed DEF, netlists and SPEF in
 `build/final`, and in `build/views` the LEF abstract (notch left free, pins
 clear), the slow and fast Liberty views, the stand-alone SDC of each mode and
