@@ -174,7 +174,7 @@ bench:
 early-check: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
-test: model-check bench bench-sim xcheck-rtl fetch-check place check-place targets equiv early-check
+test: model-check bench bench-sim xcheck-rtl fetch-check crossing-check place check-place targets equiv early-check
 
 # ---------------------------------------------------------------------------
 # Scan shift, reset unknowns and fetch latency
@@ -253,6 +253,22 @@ line-end:
 line-end-case:
 	$(PYTHON) tests/line_end/gen_line_end.py
 
+# Held register-port data across the clock crossing, in the four-state
+# simulator in under a second. CROSSING_MUTANT=tests/mutants/NAME.patch runs
+# it on a patched copy of the RTL, and CROSSING_ARGS passes plusargs such as
+# +seed=N to the bench.
+CROSSING_MUTANT ?=
+CROSSING_ARGS   ?=
+CROSSING_DIR    := $(BUILD)/crossing/$(if $(CROSSING_MUTANT),$(basename $(notdir $(CROSSING_MUTANT))),rtl)
+
+.PHONY: crossing-check
+crossing-check:
+	rm -rf $(CROSSING_DIR)
+	mkdir -p $(CROSSING_DIR)
+	cp -r rtl $(CROSSING_DIR)/rtl
+	$(if $(CROSSING_MUTANT),patch -d $(CROSSING_DIR) -p1 < $(CROSSING_MUTANT))
+	$(SIM_CHECK) $(CROSSING_DIR)/sim crossing_hold_tb $(addprefix $(CROSSING_DIR)/,$(RTL_FILES)) tests/crossing/crossing_hold_tb.sv $(CROSSING_ARGS)
+
 # Every testbench run in the four-state simulator as well
 TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS := workload backpressure registers reset_core reset_reg reset_both edges tiles attitude flat phases j_line_end
@@ -286,7 +302,7 @@ compare-views: views pin-order
 	$(PYTHON) scripts/compare_views.py runs/release_1.0 $(BUILD)/views --design $(DESIGN)
 
 own-checks: handoff
-	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check clock-skew check-handoff-sdc worst-paths long-run compare-views
+	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check clock-skew check-handoff-sdc worst-paths long-run compare-views
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)

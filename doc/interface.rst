@@ -540,6 +540,12 @@ commit is pending, and is scheduled again if the first copy has already been
 applied. The core ports, the line numbering and every register are not
 affected.
 
+The core can need 3 ``clk`` cycles to lower the acknowledge of a cut access,
+and the port requests again no earlier than 6 ``reg_clk`` cycles after
+``reg_rst_n`` falls. The minimum length of 4 ``reg_clk`` cycles therefore
+holds for a ``reg_clk`` period of 5 ns or more, which the specified 20 ns
+meets. A faster ``reg_clk`` needs a longer reset.
+
 10.4 Access after a reset
 -------------------------
 

@@ -274,7 +274,8 @@ reached both from ``rst_n`` and from ``reg_clk``.
 6. Gaps and what was not checked
 ================================
 
-Two gaps remain, and neither has a proof or an assertion.
+Two gaps remain, and neither has a proof. The first has assertions in
+simulation since this record was first written (Runs 18).
 
 * The stability of the held data while their qualifying level is high
   (``hold_write``, ``hold_address`` and ``hold_wdata`` while the request
@@ -284,7 +285,10 @@ Two gaps remain, and neither has a proof or an assertion.
   sees only the ports, and its readback checks run without delays, so they
   show that the protocol moves the right values but not that the held data
   are stable at the crossing. Exceptions 4 to 7 rest on the argument of
-  section 4 for this.
+  section 4 for this. The crossing bench of Runs 18 now asserts it at zero
+  delay on the register port with asynchronous clocks and resets in flight,
+  and fails on four patched copies of the crossing. It is not a proof, and
+  it does not model a synchronizer that resolves a cycle late.
 * In ``shift`` the reset pins bypass their synchronizers and reach 2,911
   reset pins of ``clk`` flip-flops and 43 of ``reg_clk`` flip-flops. The
   10 ns and 20 ns bounds are the only checks there, and exception 3 leaves

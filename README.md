@@ -72,10 +72,15 @@ Open items, none of which the sign-off command judges:
   geometry's reciprocal shift) change no port by reading of the RTL, but their
   equivalence proofs end undecided, so `make mutant-proofs` fails
   (`runs/mutant_proofs.rst`, and an own row of `tb/pending`).
-- The stability of the held register-port data across the clock crossing
-  rests on a timing argument, with no assertion or proof, and the resets in
-  shift mode reach the flops without a removal check (`runs/14_exceptions.rst`,
-  section 6).
+- The stability of the held register-port data across the clock crossing is
+  asserted in simulation by `make crossing-check` (3,200 accesses at four
+  `reg_clk` periods with resets in flight, 82,400 checks, and failing on four
+  patched copies of the crossing, `runs/18_crossing_hold.rst`), but not
+  proved, and the zero-delay run does not model a late-resolving
+  synchronizer. The same bench shows that a minimum-length `reg_rst_n`
+  breaks the handshake at a `reg_clk` period under 5 ns, a quarter of the
+  specified 20 ns. The resets in shift mode reach the flops without a removal
+  check (`runs/14_exceptions.rst`, section 6).
 - Two branches of review findings have no run: a COMMIT applied before its
   repeat after `reg_rst_n` (S5), and a late tile still loading at the next
   snapshot (S7) (`doc/design_review.rst`).
@@ -118,7 +123,7 @@ read in place from `$PDK_ROOT`.
 
 `make test` runs what every landing runs, and what `.ci/run` calls: the
 model check, the testbench with coverage and mutants, the four-state
-simulator runs, the reset and fetch benches, synthesis to the placed and
+simulator runs, the reset, fetch and clock-crossing benches, synthesis to the placed and
 stitched design with its checks (constraints in both modes, macros,
 supplies, floorplan and scan targets), equivalence of the placed netlist
 with the RTL, and the early sign-off of the placed design. It took 5 minutes
@@ -126,7 +131,7 @@ in a fresh clone.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 project's own checks (placed-design checks, targets, equivalence, scan
-shift, reset unknowns, fetch latency, clock skew, the hand-off SDC check,
+shift, reset unknowns, fetch latency, the clock crossing, clock skew, the hand-off SDC check,
 the worst-path report, the 17-minute long run and the views comparison
 with release 1.0) and then the whole sign-off; it took 45 minutes from an
 empty build folder. `make handoff`
