@@ -253,6 +253,37 @@ line-end:
 line-end-case:
 	$(PYTHON) tests/line_end/gen_line_end.py
 
+# Cases l_tile_loading and k_commit_repeat of review findings S7 and S5, in
+# Verilator in about a minute. The COMMIT cuts need their own bench around the
+# testbench. REVIEW_MUTANT=tests/mutants/NAME.patch runs both on a patched copy
+# of the RTL. tests/review/gen_review_cases.py writes the cases.
+REVIEW_MUTANT ?=
+REVIEW_DIR    := $(BUILD)/review/$(if $(REVIEW_MUTANT),$(basename $(notdir $(REVIEW_MUTANT))),rtl)
+REVIEW_BUILD   = verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+                     --x-assign unique --x-initial unique -j $(LONG_RUN_JOBS) -o bench -I$(REVIEW_DIR)/rtl $(SRAM_MODELS) \
+                     $(addprefix $(REVIEW_DIR)/,$(RTL_FILES)) tb/clock_gate_cell.sv $(TB_FILES)
+
+.PHONY: review-runs
+review-runs:
+	rm -rf $(REVIEW_DIR)
+	mkdir -p $(REVIEW_DIR)
+	cp -r rtl $(REVIEW_DIR)/rtl
+	$(if $(REVIEW_MUTANT),patch -d $(REVIEW_DIR) -p1 < $(REVIEW_MUTANT))
+	$(REVIEW_BUILD) --Mdir $(REVIEW_DIR)/bench --top-module monoceros_gc_tb \
+	    > $(REVIEW_DIR)/bench.log 2>&1 || (tail -20 $(REVIEW_DIR)/bench.log; exit 1)
+	$(REVIEW_BUILD) tests/review/commit_cut_tb.sv --Mdir $(REVIEW_DIR)/commit_cut --top-module commit_cut_tb \
+	    > $(REVIEW_DIR)/commit_cut.log 2>&1 || (tail -20 $(REVIEW_DIR)/commit_cut.log; exit 1)
+	@failed=0; \
+	for run in l_tile_loading:bench k_commit_repeat:commit_cut; do \
+	    test=$${run%%:*}; log=$(REVIEW_DIR)/$$test.log; \
+	    timeout 300 $(REVIEW_DIR)/$${run#*:}/bench +test=$$test +seed=1 +period_ns=10 > $$log 2>&1; \
+	    status=$$?; echo "$$test:"; grep "^commit cut\|^ERROR\|^MISMATCH" $$log | head -6; grep -v "^- " $$log | tail -1; \
+	    if [ $$status -ne 0 ] || grep -q "BENCH FAIL\|%Error" $$log || [ "$$(grep -v "^- " $$log | tail -1)" != "BENCH PASS" ]; then \
+	        failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "REVIEW RUNS FAIL"; exit 1; fi; \
+	echo "REVIEW RUNS PASS"
+
 # Held register-port data across the clock crossing, in the four-state
 # simulator in under a second. CROSSING_MUTANT=tests/mutants/NAME.patch runs
 # it on a patched copy of the RTL, and CROSSING_ARGS passes plusargs such as
@@ -302,7 +333,7 @@ compare-views: views pin-order
 	$(PYTHON) scripts/compare_views.py runs/release_1.0 $(BUILD)/views --design $(DESIGN)
 
 own-checks: handoff
-	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check clock-skew check-handoff-sdc worst-paths long-run compare-views
+	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check review-runs clock-skew check-handoff-sdc worst-paths long-run compare-views
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)

@@ -304,8 +304,14 @@ no fix was made.
        (specification, section 10.3).
      - reset_reg (a COMMIT cut by ``reg_rst_n`` in each of 48 core cycles
        after ``reg_req`` rises, STATUS and APPLIED_LINE read before the
-       repeat, STATUS 0x1 after it). A COMMIT applied before the repeat is
-       not covered, because no snapshot is taken during the sweep.
+       repeat, STATUS 0x1 after it), and the run of case k_commit_repeat
+       (``make review-runs``): two COMMITs cut by ``reg_rst_n`` after the
+       core had executed them, one with a reset of the minimum length and
+       its snapshot after the release, one naming a passed line with its
+       snapshot during a reset of 150 ``reg_clk`` cycles, each found applied
+       at line 5 and 9 from STATUS and APPLIED_LINE and not repeated, every
+       word and the final registers compared. The case needs its own bench
+       around the testbench and is not part of the sign-off bench.
    * - S6
      - Order within one cycle. A header tagged j accepted in the cycle of the
        snapshot of line j is not late by the rule of section 5.5, yet that
@@ -329,8 +335,11 @@ no fix was made.
        (specification, section 7.2).
      - tiles (a tile for line 9 whose header is accepted after the snapshot
        of line 9 and which is loaded before the next one, used from line 10
-       with WAIT_COUNT unchanged). A tile still loading at that next snapshot
-       is not covered.
+       with WAIT_COUNT unchanged), and l_tile_loading (``make
+       review-runs``): a tile for line 9 whose header is accepted after the
+       snapshot of line 9 and whose load is held until line 9 is output,
+       with SNAPSHOT_LINE read as 9 and WAIT_COUNT bits 15:0 as 2 during the
+       load, used from line 10 with one wait counted, every word compared.
    * - S8
      - Pixel framing never realigns. An input line of 511 words shifts every
        later line by one word until ``rst_n``, with two framing errors per

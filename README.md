@@ -81,9 +81,11 @@ Open items, none of which the sign-off command judges:
   breaks the handshake at a `reg_clk` period under 5 ns, a quarter of the
   specified 20 ns. The resets in shift mode reach the flops without a removal
   check (`runs/14_exceptions.rst`, section 6).
-- Two branches of review findings have no run: a COMMIT applied before its
-  repeat after `reg_rst_n` (S5), and a late tile still loading at the next
-  snapshot (S7) (`doc/design_review.rst`).
+- Review branches S5 (a COMMIT applied before its repeat after `reg_rst_n`)
+  and S7 (a late tile still loading at the next snapshot) are covered by
+  `make review-runs`, outside the sign-off bench, which takes 12 runs at
+  most (`runs/19_review_branches.rst`). The COMMIT cut is driven at one
+  offset only.
 - The RTL equivalence in the sign-off run rests on random cycles for 368 of
   31,534 compare points in the attitude filter.
 - The SRAM models are the kit's, so figures that rest on them (the read
