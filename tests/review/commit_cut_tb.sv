@@ -223,6 +223,9 @@ module commit_cut_tb;
     repeated      = 0;
     period        = core_period_ns();
     reg_period    = reg_period_ns();
+
+    // The flags of go have no initial value, so wait for the testbench to clear them
+    @(posedge bench.clk);
     wait (bench.go);
     load();
     for (int index = 0; index < steps; index++) cut_step(index);

@@ -86,6 +86,13 @@ Open items, none of which the sign-off command judges:
   `make review-runs`, outside the sign-off bench, which takes 12 runs at
   most (`runs/19_review_branches.rst`). The COMMIT cut is driven at one
   offset only.
+- From a random two-state start the testbench runs fail unless the reset
+  at time zero is a falling edge, since a flop behind a gated clock is then
+  never cleared in simulation; silicon clears it by the reset level. With
+  that edge given, 560 runs at 40 random starts passed, so no register
+  without a reset reached a result (`runs/20_random_start.rst`). Two RTL
+  assertions (`a_single_read`, `a_buffer_room`) have no reset clause, and
+  netlist runs from a random start were not played.
 - The RTL equivalence in the sign-off run rests on random cycles for 368 of
   31,534 compare points in the attitude filter.
 - The SRAM models are the kit's, so figures that rest on them (the read
