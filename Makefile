@@ -205,6 +205,11 @@ fetch-check:
 mutant-proofs:
 	$(MUTANT_EQUIVALENCE) $(BUILD)/mutant_proofs
 
+# Induction proofs of mutants 24 and 26 with their controls, about 2 minutes
+.PHONY: mutant-induction
+mutant-induction:
+	tests/proofs/mutant_induction.sh $(BUILD)/mutant_induction
+
 # Long run across the line-number wrap, about 13 minutes in Verilator.
 # LONG_RUN_MUTANT=tests/mutants/NAME.patch runs it on a patched copy of the RTL.
 LONG_RUN_MUTANT ?=
@@ -333,7 +338,7 @@ compare-views: views pin-order
 	$(PYTHON) scripts/compare_views.py runs/release_1.0 $(BUILD)/views --design $(DESIGN)
 
 own-checks: handoff
-	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check review-runs clock-skew check-handoff-sdc worst-paths long-run compare-views
+	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check review-runs mutant-induction clock-skew check-handoff-sdc worst-paths long-run compare-views
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)

@@ -222,6 +222,244 @@ the own job was not kept.
 6. Open
 =======
 
-Mutants 24 and 26 remain without a decided proof, and they remain survivors
-of the mutant check. No directed test can catch them, because no port shows
-them. The reasoning of section 1 is checked by reading only.
+The equivalence tool leaves mutants 24 and 26 undecided, so ``make
+mutant-proofs`` fails, and they remain survivors of the mutant check. No
+directed test can catch them, because no port shows them. Section 7 proves
+both by k-induction with an open tool, mutant 26 with ``scan_en`` low, and
+lists what those proofs do not show.
+
+7. Induction proofs of mutants 24 and 26
+=========================================
+
+Mutants 24 and 26 are proved equivalent to the unmutated units by k-induction
+in SymbiYosys, with the relation between the two copies written out as
+asserted invariants. Both proofs pass, so the two mutants are shown to change
+no port of their unit in functional operation from reset. ``make
+mutant-induction`` runs the proofs with their controls in about two minutes.
+The sequential proofs of the equivalence tool in section 3 are unchanged and
+still end undecided.
+
+7.1 Miter
+---------
+
+Each miter (``tests/proofs/att_filter_miter.sv`` and
+``tests/proofs/geometry_miter.sv``) holds the unit from ``rtl`` and a patched
+copy of it, renamed with the suffix ``_mutant``, with every input shared.
+Every output port of the two copies is compared in every cycle. The register
+relation of sections 7.2 and 7.3 is asserted in the same miter, so the
+induction proves the relation and the port equality together. The job files
+are ``tests/proofs/att_filter_record_type.sby`` and
+``tests/proofs/geometry_recip_shift.sby``, and ``tests/proofs/mutant_induction.sh``
+applies the patches and checks each outcome.
+
+The model is built in the steps below. Steps 2 to 4 each carry a check in
+the job file that stops the run when its condition does not hold.
+
+#. Case tables are kept as logic (``proc -norom``). A table turned into a ROM
+   starts with free contents in the induction step, which gave a false
+   induction failure on ``program_entry`` of ``att_filter``.
+#. Every clock gate is read with the cell model that the long run uses
+   (``tb/clock_gate_cell.sv``), a latch that is open while the clock is low
+   and an AND with the clock. A check confirms that every latch of the model
+   comes from that file.
+#. ``formalff -declockgate`` moves every flop behind a gate onto ``clk``, with
+   the latch output as its clock enable. The latch is then taken as open
+   (``tests/proofs/transparent_latch.v``), so a gated flop loads in a cycle
+   exactly when the gate enable of that cycle is set. A check confirms that
+   ``clk`` is then the only clock of any flop.
+#. ``rst_n`` is shown to reach the checks only through registers (their
+   resets and clock enables).
+#. One clock cycle with ``rst_n`` low is simulated (``sim -w``), and its end
+   state becomes the initial state. ``rst_n`` is then held high. Registers
+   without reset keep a free initial value.
+
+The latch is open for the whole of a cycle step because the gate enable is
+launched by ``clk`` and must settle before the next rising edge, which the
+clock-gating checks of static timing cover. The flop then sees the same
+enable as a clock-enabled flop would. The first model tried kept the latch
+and both clock phases as steps, and section 7.5 explains why it was dropped.
+
+Holding ``rst_n`` high after the first cycle is sound for the block. Every
+register with a reset holds its reset value after any reset cycle, and every
+register without one is free in the initial state (or equal in both copies
+where section 7.3 pairs it, which the relation keeps true up to the reset).
+The state after a later reset is therefore one of the initial states. During
+a reset cycle the ports depend on the state alone, because ``rst_n`` reaches
+no check except through registers.
+
+The inputs are free in every cycle. ``scan_en`` is free in the ``att_filter``
+miter. The ``geometry`` miter holds it low, because with every gate open the
+result stage writes invalid products whose shift came from power-up. In the
+netlist ``scan_en`` selects the scan path of every flop, so the RTL with
+``scan_en`` high is not the function of the block.
+
+7.2 Invariants of mutant 24
+---------------------------
+
+The mutant leaves ``record_type`` without reset and writes it under the same
+condition as the design. The invariants are listed below.
+
+==== ======================================= ===============================================
+No.  Invariant                               Why it holds
+==== ======================================= ===============================================
+A1   Every register except ``record_type``   Both copies compute the same next value
+     is equal in both copies                 wherever A2 and A3 hold, see below
+A2   ``record_type`` is equal while the      The hold state is entered only by accepting a
+     parser is in the hold, payload or busy  header, which writes ``att_data[31:28]`` in both
+     state                                   copies. The payload state is entered only from
+                                             hold and the busy state only from payload, and
+                                             nothing else writes the type
+A3   ``running`` is set only in the busy     ``engine_start`` sets ``running`` at the edge
+     state                                   that moves the parser to busy, and
+                                             ``engine_done``, the only exit from busy, clears it
+==== ======================================= ===============================================
+
+The type is read by ``last_payload``, ``entry_address`` and the payload load,
+all in the payload state, and by the half-rate step, which needs ``running``.
+A2 and A3 therefore keep every read of the type equal, which makes A1
+inductive. All registers have a reset in the design, so no initial value is
+paired. The mutant's ``record_type`` starts free.
+
+7.3 Invariants of mutant 26
+---------------------------
+
+The mutant issues the reciprocal step and the odd Newton steps with a shift
+of 28 in place of 30. The invariants are listed below.
+
+==== ========================================== ============================================
+No.  Invariant                                  Why it holds
+==== ========================================== ============================================
+B1   Every register except ``operand_shift``,   The operand, tag and writeback selection are
+     ``partial_shift`` and ``product_shift`` of  equal in both copies, and B3 makes every
+     the multiplier is equal in both copies      result that is read equal
+B2   Where a multiplier stage is valid, its     An issue loads the shift and sets
+     shift is equal in both copies, or is 30    ``operand_valid``. The two selections differ
+     in the design and 28 in the mutant         only where the design gives 30 and the mutant
+                                                28. Each later stage takes the shift of the
+                                                stage before it when that stage is valid
+B3   While ``product_valid`` is set, the        The multiplier builds only shifts 0, 8, 24,
+     multiplier result is equal in both         27 and 29 and takes 28 and 30 alike as 30
+     copies
+==== ========================================== ============================================
+
+The result is read only while it is valid, because every write in the
+writeback is qualified by ``result_valid`` and, with ``scan_en`` low, every
+gate follows its enable. B3 follows from B1 and B2. It is asserted as well,
+so that the solver can merge the writeback paths of the two copies. The
+operand and partial registers of the multiplier are compared as whole
+register words (``u_operands.q``, ``u_partials.q``) for the same reason.
+With the slices compared instead, the induction step did not finish in
+10 minutes, nor that of two identical copies in 5 minutes.
+
+Registers without reset start equal in both copies: the ray slots, the
+matrix, the look vector, the nominal point, the quaternion, the accumulator,
+the column offset, the ray table outputs and the operand, partial, product and
+tag registers of the multiplier. The three shift registers start free in each
+copy. The ray table outputs are ports, so without this pairing two identical
+copies would already differ in the first cycle.
+
+7.4 Results
+-----------
+
+The table lists the last run of ``make mutant-induction`` (77 s in all), with
+smtbmc on z3 4.13.3, SymbiYosys 0.68 and Yosys 0.69, at most two solver
+processes at a time. The geometry multiplier holds a 64-bit sum, so z3 is
+used for both jobs. The wall times are those of the script's summary, and the
+geometry proof took between 35 s and 52 s over the last three runs.
+
+=========================== =============== ========= =========== =========
+Job                         Task            Expected  Outcome     Wall time
+=========================== =============== ========= =========== =========
+``att_filter_record_type``  proof           pass      pass        2 s
+``att_filter_record_type``  control         fail      fail        1 s
+``att_filter_record_type``  control_ports   fail      fail        10 s
+``att_filter_record_type``  drop_type       unknown   unknown     2 s
+``att_filter_record_type``  drop_busy       unknown   unknown     2 s
+``geometry_recip_shift``    proof           pass      pass        35 s
+``geometry_recip_shift``    control         fail      fail        3 s
+``geometry_recip_shift``    control_recip   unknown   unknown     11 s
+``geometry_recip_shift``    drop_shift      unknown   unknown     11 s
+=========================== =============== ========= =========== =========
+
+Both proofs pass at an induction depth of two cycles, with the base case from
+the initial state of section 7.1::
+
+    summary: engine_0 (smtbmc z3) returned pass for basecase
+    summary: engine_0 (smtbmc z3) returned pass for induction
+    summary: successful proof by k-induction.
+    DONE (PASS, rc=0)
+
+The ``att_filter`` miter holds 47 assertions after loops are unrolled, and
+the ``geometry`` miter 110.
+
+7.5 Controls and dropped invariants
+-----------------------------------
+
+Each proof was run on a control patch that changes the ports, and once
+without an invariant that it needs. The runs are listed below.
+
+===================================== ===================================================
+Run                                   Outcome
+===================================== ===================================================
+``att_filter_record_type_cut``,       Counterexample from reset at step 4, at A2. A
+full proof                            header that cuts a record in the payload state
+                                      does not write the type
+``att_filter_record_type_cut``,       Counterexample at step 8 at ``att_ready``. A set
+ports only, 20 cycles                 record is cut by a rate record, and the design
+                                      goes busy after three words while the control
+                                      waits for a fourth
+``geometry_default_shift_29``,        Counterexample from reset at step 2, at B2 of the
+full proof                            operand stage, after the first matrix product
+``geometry_recip_shift_29``,          Induction fails at B2 of the operand stage
+full proof at depth 2
+A2 dropped                            Induction fails at ``att_ready``,
+                                      ``parse_state``, ``running``, ``pc`` and ``v``
+A3 dropped                            Induction fails at ``v``
+B2 dropped                            Induction fails at B3
+===================================== ===================================================
+
+``geometry_recip_shift_29`` sets 29 in the branch of mutant 26. It is first
+issued about 60 cycles after reset, and a base case of that depth did not
+finish (it reached step 10 after 47 s), so that control shows only its induction
+failure. ``geometry_default_shift_29`` changes the default shift to 29 and is
+reached in the second cycle. Both geometry controls change the block ports.
+``make line-end`` with ``LINE_END_MUTANT`` set to either patch gives
+``BENCH FAIL 65 errors``, and with ``geometry_recip_shift.patch`` it gives
+``BENCH PASS``. The case
+``j_line_end`` does not cut a record, and it passes with
+``att_filter_record_type_cut.patch``.
+
+The checks of the model were each seen to stop a run: a job without
+``formalff -declockgate`` (33 clocks found in place of 1), a miter that reads
+``rst_n`` in a port assertion, and a unit with one more latch. The script
+fails every row when its time limit is set to 1 s.
+
+Two models were dropped before these runs. In the first, each clock phase
+was a step and the gate latch was kept, and in both models the asynchronous
+resets were kept. There a register value is a multiplexer of sampled values
+or of its reset value, and the solver did not merge the two multipliers of
+the copies. Two copies of a 32 x 9 bit multiply-accumulate passed in 0.3 s
+with plain registers, and did not finish in 120 s with a step for each clock
+phase or with an asynchronous reset. Yices did not finish the plain pair in
+120 s either. In that form the induction step of the ``att_filter`` miter did
+not finish in 10 minutes with z3, nor that of two identical copies in 5
+minutes with Yices.
+
+7.6 Not shown
+-------------
+
+The following is not shown by these proofs.
+
+- The claim for mutant 26 holds with ``scan_en`` low. With ``scan_en`` free
+  the mutant differs in RTL, because the result stage writes invalid
+  products. A run with ``scan_en`` free and the shift registers paired at
+  start was not made.
+- The timing assumption of the gate model, a gate enable settled before the
+  rising edge, is left to static timing. Glitches and the timing of reset
+  release are not modelled.
+- Resets after the first cycle are covered by the argument of section 7.1,
+  not by the solver.
+- The proofs are on the RTL units. They cover the block by the argument of
+  section 2, and no netlist was proved.
+- The sign-off mutant check was not run again and still counts 24 and 26 as
+  survivors, and ``make mutant-proofs`` still fails on them.

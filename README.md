@@ -69,9 +69,13 @@ Open items, none of which the sign-off command judges:
   not ended at this landing (`runs/17_release_1_1.rst`, section 4). Density
   was not checked; it belongs to the chip's fill.
 - Two surviving mutants (the attitude filter's `record_type` reset and the
-  geometry's reciprocal shift) change no port by reading of the RTL, but their
-  equivalence proofs end undecided, so `make mutant-proofs` fails
-  (`runs/mutant_proofs.rst`, and an own row of `tb/pending`).
+  geometry's reciprocal shift) change no port: `make mutant-induction` proves
+  both equivalent to their units by k-induction with asserted invariants,
+  the second with `scan_en` low, and fails on control patches
+  (`runs/mutant_proofs.rst`, section 7). The equivalence tool's own proofs
+  of them stay undecided, so `make mutant-proofs` fails and its own row of
+  `tb/pending` stands, and the sign-off mutant check still counts them as
+  survivors.
 - The stability of the held register-port data across the clock crossing is
   asserted in simulation by `make crossing-check` (3,200 accesses at four
   `reg_clk` periods with resets in flight, 82,400 checks, and failing on four
@@ -124,7 +128,9 @@ verdict `SIGNOFF PASS` alone is a sign-off, and the synthesis, layout,
 simulation and equivalence tools that `tools/README.rst` lists with their
 versions and steps. OpenROAD draws the layout pictures, ImageMagick the
 congestion map from the route stage's gcell report, KLayout merges the GDS,
-OpenSTA reads the hand-off SDC in its check, Verilator runs the long run, and
+OpenSTA reads the hand-off SDC in its check, Verilator runs the long run
+and the review runs, SymbiYosys with z3 runs the induction proofs of two
+mutants, and
 Python 3 runs the model and the scripts (NumPy for the congestion map). The IHP SG13G2 kit is
 read in place from `$PDK_ROOT`.
 
@@ -140,7 +146,8 @@ in a fresh clone.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 project's own checks (placed-design checks, targets, equivalence, scan
-shift, reset unknowns, fetch latency, the clock crossing, clock skew, the hand-off SDC check,
+shift, reset unknowns, fetch latency, the clock crossing, the review runs S5 and S7, the
+induction proofs of two mutants, clock skew, the hand-off SDC check,
 the worst-path report, the 17-minute long run and the views comparison
 with release 1.0) and then the whole sign-off; it took 45 minutes from an
 empty build folder. `make handoff`
