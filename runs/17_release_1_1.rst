@@ -113,13 +113,26 @@ record. ``signoff lock`` passed at this commit.
 ``signoff/monoceros_gc_full_drc.toml`` runs the DRC check with the kit's
 extra rules, which a release of over 10,000 cells leaves out::
 
-    signoff run signoff/monoceros_gc_full_drc.toml --only drc -j 2 --out DIR
+    signoff run signoff/monoceros_gc_full_drc.toml --only drc -j 4 --out DIR
 
-On the release 1.0 layout it passed: 862 KLayout rules, 0 markers, in
-24,817 s (413 min, nearly all of it the extra rules on one core). The run
-on the release 1.1 layout, started on the build of 47d637f, whose GDS has
-the same geometry as the release build, had not ended when this record was
-written, so its result is open.
+On the release 1.0 layout it passed at ``-j 2``: 862 KLayout rules, 0
+markers, in 24,817 s (413 min, nearly all of it the extra rules in one
+process). On the release 1.1 layout it passed as well, on the release build
+itself (GDS SHA-256 ``9ee88b42...``, as in the release record)::
+
+    PASS  drc          3 of 3 items passed, 16386 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    figures: drc_violations=0
+
+It ran 862 KLayout rules with 0 markers, so no marker needed a fix or a
+listing. At ``-j 4`` the sign-off command split the extra rules into six
+parts of one core each, and the run took 273 min. The latch-up rules LU.c
+and LU.c1 alone took 16,030 s in their part. The times of all parts are in
+``runs/signoff/run6_extra_drc_excerpt.txt``. An earlier start of the same
+run on the build of 47d637f, whose GDS has the same geometry, was stopped
+with the session before its end and gave no result. Density was not
+checked, since it belongs to the chip's fill.
 
 5. Views that stay in the build
 ===============================

@@ -18,3 +18,4 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 12,release signoff,2840,64186,46.18,1.190,0.000,5.752,0.072,0,0 router; 0 drc; lvs clean,1.180,12_release.rst
 16,signoff (make signoff --record, empty build),2840,61431,45.72,1.096,0.000,5.733,0.096,0,0 router; 0 drc; lvs clean,1.074,17_release_1_1.rst
 17,release signoff,2840,61431,45.72,1.096,0.000,5.733,0.096,0,0 router; 0 drc; lvs clean,1.074,17_release_1_1.rst
+18,drc with the extra rules (release 1.1 build),2840,61431,45.72,,,,,,0 drc (862 rules),1.074,17_release_1_1.rst

@@ -21,7 +21,9 @@ folder ended `SIGNOFF PASS monoceros_gc: 30 passed`, and the release run,
 (`runs/17_release_1_1.rst`). The outline, notch, pin order, pin layers and
 supply pins equal those of release 1.0, shown by `make compare-views`
 against the 1.0 abstract in `runs/release_1.0`. The table gives the targets
-of the specification against what the 1.1 layout measured.
+of the specification against what the 1.1 layout measured. Later commits
+add checks, proofs and records only; the RTL, constraints, flow scripts and
+sign-off configuration are still those of 5df8be8.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,7 +40,7 @@ of the specification against what the 1.1 layout measured.
 | Global-route overflow between the banks | 0 | 0 (0 on the whole die) | route judgement |
 | Static IR drop per rail | <= 3% | 0.24% | sign-off ir |
 | Clock skew / port registers off mean | | 0.284 ns / 0.126 ns (slow) | `make clock-skew`, sign-off |
-| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antennas | sign-off drc, lvs, antenna |
+| DRC, LVS, antennas | clean | 0 markers (main rules; extra rules in a run of their own), LVS clean, 0 antennas | sign-off drc, lvs, antenna |
 | Coverage | 90% lines and branches | 99.3% / 99.0% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
 | Scan | full scan, 8 chains | 9,916 flops in 7 + 1 chains of equal length, shift simulated | `make scan-sim` |
@@ -64,10 +66,10 @@ Open items, none of which the sign-off command judges:
   both follow from the specification's structure (`runs/16_area_recovery.rst`,
   section 6). The locked limits allow 64,000 cells, looser than the
   requirement's 32,000; the limit is noted, not changed.
-- The kit's extra DRC rules: they passed on the release 1.0 layout (862
-  rules, 0 markers, 413 min on one core), but the run on the 1.1 layout had
-  not ended at this landing (`runs/17_release_1_1.rst`, section 4). Density
-  was not checked; it belongs to the chip's fill.
+- Density rules were not checked; they belong to the chip's fill. The
+  kit's extra DRC rules, which the release run leaves out above 10,000
+  cells, passed on the release 1.1 layout (862 rules, 0 markers, 273 min,
+  `runs/17_release_1_1.rst`, section 4) as on 1.0.
 - Two surviving mutants (the attitude filter's `record_type` reset and the
   geometry's reciprocal shift) change no port: `make mutant-induction` proves
   both equivalent to their units by k-induction with asserted invariants,
