@@ -1,9 +1,10 @@
 # ===========================================================================
-# monoceros_gc.common.sdc -- clocks, ports and exceptions of both modes
+# monoceros_gc.common.sdc -- clocks, ports and exceptions of every mode
 # ===========================================================================
 #
-# Sourced by the mode files, which set mode, clk_period, reg_clk_period and
-# test_level before this file is read.
+# Sourced by the mode files, which set mode (func, shift or capture),
+# clk_period, reg_clk_period, test_mode_level and, where the mode holds it,
+# scan_enable_level before this file is read.
 
 # ---------------------------------------------------------------------------
 # Clocks
@@ -24,10 +25,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ---------------------------------------------------------------------------
 
-# The mode holds scan_en and test_mode: both low in function, both high in
-# shift, where test_mode also bypasses the reset synchronizers.
-set_case_analysis $test_level [get_ports scan_en]
-set_case_analysis $test_level [get_ports test_mode]
+# The mode holds test_mode: low in function, high in shift and capture, where
+# it also bypasses the reset synchronizers and disables the SRAMs.
+set_case_analysis $test_mode_level [get_ports test_mode]
+# The mode holds scan_en low in function and high in shift. In capture it
+# switches between the last shift and the capture edge, so it is timed as
+# an input below instead.
+if {[info exists scan_enable_level]} {
+    set_case_analysis $scan_enable_level [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -83,11 +89,12 @@ set_output_delay {*}$port_clock -min 0.0 $register_outputs
 
 # Scan chains, seven on clk and the last on reg_clk
 # In function mode the scan ports are static, and they get the budget of the
-# stream ports so that every chain head stays a timed endpoint.
-if {$mode eq "shift"} {
-    set scan_budget 10.0
-} else {
+# stream ports so that every chain head stays a timed endpoint. In shift and
+# capture they carry the test budget.
+if {$mode eq "func"} {
     set scan_budget 4.5
+} else {
+    set scan_budget 10.0
 }
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -102,16 +109,48 @@ set_input_delay  {*}$port_clock -min 0.0          $port_scan_inputs
 set_output_delay {*}$port_clock -max $scan_budget $port_scan_outputs
 set_output_delay {*}$port_clock -min 0.0          $port_scan_outputs
 
+# Scan enable in capture. It reaches the scan flops and clock-gate test pins
+# of both clocks, and the tester changes it within the test budget after the
+# rising edge of each test clock, so it carries a budget against each.
+if {$mode eq "capture"} {
+    set scan_enable [get_ports scan_en]
+    set_input_delay {*}$core_clock -max 10.0 $scan_enable
+    set_input_delay {*}$core_clock -min 0.0  $scan_enable
+    set_input_delay {*}$port_clock -max 10.0 -add_delay $scan_enable
+    set_input_delay {*}$port_clock -min 0.0  -add_delay $scan_enable
+    # Each clock's budget binds scan_en at that clock's registers and gates.
+    # Its arrival after the other clock's edge crosses between the test
+    # clocks, whose phase the tester does not fix, so it is bounded to half
+    # the test period instead of being timed against the other clock.
+    set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -through $scan_enable -to [get_clocks reg_clk]
+    set_max_delay 20.0 -ignore_clock_latency -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]
+    # The budget against each endpoint's own clock checks hold there.
+    set_false_path -hold -from [get_clocks clk] -through $scan_enable -to [get_clocks reg_clk]
+    set_false_path -hold -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]
+}
+
 # ---------------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ---------------------------------------------------------------------------
 
-# rst_n and reg_rst_n assert asynchronously and are released through their
-# own synchronizers, so they carry a bound in place of a budget.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports reg_rst_n]
-# The resets have no hold relation to either clock.
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+if {$mode eq "func"} {
+    # rst_n and reg_rst_n assert asynchronously and are released through
+    # their own synchronizers, so they carry a bound in place of a budget.
+    set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay 20.0 -ignore_clock_latency -from [get_ports reg_rst_n]
+    # The resets have no hold relation to either clock.
+    set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+} else {
+    # In shift and capture both resets bypass their synchronizers and reach
+    # the reset pins of their domain's registers directly. The tester
+    # changes each within the test budget after the rising edge of its
+    # domain's test clock, so recovery and removal are timed at every reset
+    # pin against that clock.
+    set_input_delay {*}$core_clock -max 10.0 [get_ports rst_n]
+    set_input_delay {*}$core_clock -min 0.0  [get_ports rst_n]
+    set_input_delay {*}$port_clock -max 10.0 [get_ports reg_rst_n]
+    set_input_delay {*}$port_clock -min 0.0  [get_ports reg_rst_n]
+}
 
 # ---------------------------------------------------------------------------
 # Register port crossing

@@ -20,6 +20,10 @@ sdc  = ["constraints/monoceros_gc.func.sdc"]
 name = "shift"
 sdc  = ["constraints/monoceros_gc.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/monoceros_gc.capture.sdc"]
+
 # Scan added by the layout flow
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
@@ -50,11 +54,9 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released through a reset synchronizer in their own domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "in test mode the resets bypass their synchronizers so that scan controls them directly"
+# In shift and capture the resets bypass their synchronizers so that scan
+# controls them directly; there they are timed inputs of their own domain's
+# test clock, with recovery and removal checked at every reset pin.
 
 # The kit's extra rules take over an hour on this die and are left out at a
 # release over 10,000 cells; the main rules run in full.
@@ -68,6 +70,16 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# The limits give the resets no budget. In shift and capture they are timed
+# inputs of the test clock, with the budget of the scan ports, which the
+# specification states for the tester.
+[[timing.port]]
+name      = ["rst_n", "reg_rst_n"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 10.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
