@@ -42,7 +42,7 @@ SYNTH_INPUTS     := $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl runs/release_1.0/pin_order.txt $(FLOW_COMMON)
 SCAN_INPUTS      := $(BUILD)/floorplan/$(DESIGN).odb flow/scan_swap.tcl $(FLOW_COMMON)
 GRID_INPUTS      := $(BUILD)/scan/$(DESIGN).odb flow/pdn.tcl $(FLOW_COMMON)
-PLACE_INPUTS     := $(BUILD)/grid/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+PLACE_INPUTS     := $(BUILD)/grid/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON)
 
 $(eval $(call inputs_hash,synth,$(SYNTH_INPUTS)))
 $(eval $(call inputs_hash,floorplan,$(FLOORPLAN_INPUTS)))
@@ -83,15 +83,16 @@ place:     $(BUILD)/place/$(DESIGN).odb
 # matches nothing shows only as a warning of the timer, so the log is read.
 CHECK_SDC_DIR ?= constraints
 check-place: $(BUILD)/place/$(DESIGN).odb
-	@for mode in func shift; do \
+	@for mode in func shift capture; do \
 	    SDC_FILE=$(CHECK_SDC_DIR)/$(DESIGN).$$mode.sdc $(LAYOUT) flow/check_place.tcl > $(BUILD)/place/check.$$mode.log 2>&1 \
 	        || { grep "CHECK\|unconnected" $(BUILD)/place/check.$$mode.log | head -40; exit 1; }; \
 	    if grep -n "not found" $(BUILD)/place/check.$$mode.log; then echo "CHECK FAIL: a constraint of $$mode matches nothing"; exit 1; fi; \
 	    sort $(BUILD)/place/untimed.$$mode.txt > $(BUILD)/place/untimed.$$mode.sorted; \
 	done
-	@comm -12 $(BUILD)/place/untimed.func.sorted $(BUILD)/place/untimed.shift.sorted > $(BUILD)/place/untimed.txt
+	@comm -12 $(BUILD)/place/untimed.func.sorted $(BUILD)/place/untimed.shift.sorted \
+	    | comm -12 - $(BUILD)/place/untimed.capture.sorted > $(BUILD)/place/untimed.txt
 	@if [ -s $(BUILD)/place/untimed.txt ]; then head -20 $(BUILD)/place/untimed.txt; echo "CHECK FAIL: untimed in every mode"; exit 1; fi
-	@echo "CHECK PASS: placed design in both modes"
+	@echo "CHECK PASS: placed design in all three modes"
 
 utilization: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) scripts/utilization.py $(BUILD)/place/$(DESIGN).def
@@ -143,20 +144,20 @@ clean:
 include flow/backend.mk
 
 # Endpoints that each timing exception covers on the routed design, one mode
-# a session, and their sum over both modes
+# a session, and their sum over all modes
 EXCEPTIONS_DIR ?= $(BUILD)/exceptions
 
 .PHONY: exceptions
 exceptions: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(EXCEPTIONS_DIR)
-	@for mode in func shift; do \
+	@for mode in func shift capture; do \
 	    BUILD_DIR=$(BUILD) SDC_FILE=constraints/$(DESIGN).$$mode.sdc EXCEPTIONS_FILE=$(EXCEPTIONS_DIR)/$$mode.txt \
 	        $(LAYOUT) scripts/exception_endpoints.tcl > $(EXCEPTIONS_DIR)/$$mode.log 2>&1 \
 	        || { tail -20 $(EXCEPTIONS_DIR)/$$mode.log; exit 1; }; \
 	    grep "^EXCEPTIONS" $(EXCEPTIONS_DIR)/$$mode.log; \
 	done
-	@awk '/^total/ { sum += $$8 } END { print "EXCEPTIONS both modes:", sum, "endpoints by exception" }' \
-	    $(EXCEPTIONS_DIR)/func.txt $(EXCEPTIONS_DIR)/shift.txt
+	@awk '/^total/ { sum += $$8 } END { print "EXCEPTIONS all modes:", sum, "endpoints by exception" }' \
+	    $(EXCEPTIONS_DIR)/func.txt $(EXCEPTIONS_DIR)/shift.txt $(EXCEPTIONS_DIR)/capture.txt
 
 # ---------------------------------------------------------------------------
 # Tests of every landing

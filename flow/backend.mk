@@ -16,16 +16,18 @@ KLAYOUT        ?= klayout
 # ---------------------------------------------------------------------------
 
 CTS_INPUTS    := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(BACKEND_COMMON)
-ROUTE_INPUTS  := $(BUILD)/cts/$(DESIGN).odb flow/route.tcl $(BACKEND_COMMON)
+TEST_REPAIR_INPUTS := $(BUILD)/cts/$(DESIGN).odb flow/test_repair.tcl $(BACKEND_COMMON)
+ROUTE_INPUTS  := $(BUILD)/test_repair/$(DESIGN).odb flow/route.tcl $(BACKEND_COMMON)
 FINAL_INPUTS  := $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/final_mode.tcl $(BACKEND_COMMON)
 GDS_INPUTS    := $(BUILD)/final/$(DESIGN).def flow/gds.py
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff/$(DESIGN).$(mode).sdc)
 HANDOFF_INPUTS := $(BUILD)/final/$(DESIGN).odb flow/handoff_sdc.tcl $(BACKEND_COMMON)
 VIEWS_INPUTS  := $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SDC) flow/views.tcl $(BACKEND_COMMON)
 ECO_INPUTS    := $(BUILD)/final/$(DESIGN).odb flow/eco.tcl $(BACKEND_COMMON)
 
 $(eval $(call inputs_hash,cts,$(CTS_INPUTS)))
+$(eval $(call inputs_hash,test_repair,$(TEST_REPAIR_INPUTS)))
 $(eval $(call inputs_hash,route,$(ROUTE_INPUTS)))
 $(eval $(call inputs_hash,final,$(FINAL_INPUTS)))
 $(eval $(call inputs_hash,gds,$(GDS_INPUTS)))
@@ -36,15 +38,21 @@ $(eval $(call inputs_hash,eco,$(ECO_INPUTS)))
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -20 $(BUILD)/cts/cts.log; exit 1)
 
+# Hold and removal of the capture mode, in a session of its own
+$(BUILD)/test_repair/$(DESIGN).odb: $(BUILD)/test_repair/inputs.sha256
+	$(LAYOUT) flow/test_repair.tcl > $(BUILD)/test_repair/test_repair.log 2>&1 || (tail -20 $(BUILD)/test_repair/test_repair.log; exit 1)
+
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -20 $(BUILD)/route/route.log; exit 1)
 
-# The functional mode is timed with the finish, the shift mode in a session
-# of its own.
+# The functional mode is timed with the finish, the shift and capture modes
+# each in a session of its own.
 $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def &: $(BUILD)/final/inputs.sha256
 	$(LAYOUT) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || (tail -20 $(BUILD)/final/finish.log; exit 1)
-	SDC_FILE=constraints/$(DESIGN).shift.sdc $(LAYOUT) flow/final_mode.tcl > $(BUILD)/final/shift.log 2>&1 \
-	    || (tail -20 $(BUILD)/final/shift.log; exit 1)
+	for mode in shift capture; do \
+	    SDC_FILE=constraints/$(DESIGN).$$mode.sdc $(LAYOUT) flow/final_mode.tcl > $(BUILD)/final/$$mode.log 2>&1 \
+	        || { tail -20 $(BUILD)/final/$$mode.log; exit 1; }; \
+	done
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds/inputs.sha256
 	$(KLAYOUT) -zz -r flow/gds.py \
@@ -65,18 +73,22 @@ $(HANDOFF_SDC) &: $(BUILD)/handoff/inputs.sha256
 	done
 
 # Each corner's timing view is written in a session of its own, so that no
-# corner's delays reach another's view.
+# corner's delays reach another's view: the function mode's, and the capture
+# mode's for the test arcs.
+VIEW_MODES := func capture
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha256
-	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 \
-	        || { tail -20 $(BUILD)/views/views_$$corner.log; exit 1; }; \
-	done
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
+	    SDC_FILE=constraints/$(DESIGN).$$mode.sdc VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl \
+	        > $(BUILD)/views/views_$$mode.$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/views/views_$$mode.$$corner.log; exit 1; }; \
+	done; done
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)
 
-.PHONY: cts route finish gds handoff-sdc views eco
+.PHONY: cts test-repair route finish gds handoff-sdc views eco
 cts:    $(BUILD)/cts/$(DESIGN).odb
+test-repair: $(BUILD)/test_repair/$(DESIGN).odb
 route:  $(BUILD)/route/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).odb
 gds:    $(BUILD)/final/$(DESIGN).gds
@@ -116,7 +128,7 @@ check-handoff-sdc: $(BUILD)/views/$(DESIGN).lef
 # the fast one, in each mode
 .PHONY: worst-paths
 worst-paths: $(BUILD)/final/$(DESIGN).odb
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in func shift capture; do for corner in slow fast; do \
 	    PATHS_CORNER=$$corner SDC_FILE=constraints/$(DESIGN).$$mode.sdc $(LAYOUT) scripts/worst_paths.tcl \
 	        > $(BUILD)/final/worst_paths_$$mode.$$corner.log 2>&1 || { tail -20 $(BUILD)/final/worst_paths_$$mode.$$corner.log; exit 1; }; \
 	done; done
@@ -136,7 +148,7 @@ routed-picture: $(BUILD)/final/$(DESIGN).odb
 
 .PHONY: clean-backend
 clean-backend:
-	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/handoff $(BUILD)/views $(BUILD)/eco
+	rm -rf $(BUILD)/cts $(BUILD)/test_repair $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/handoff $(BUILD)/views $(BUILD)/eco
 
 # Congestion map of the route stage's own global route, after its repairs:
 # the fullest layer of every gcell against its capacity

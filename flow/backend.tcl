@@ -46,6 +46,12 @@ set sram_clock_advance  0.40
 set hold_margin         0.10
 set setup_margin        0.05
 
+# Removal in the test modes: margin on placement estimates, the delay cell
+# that pads a reset pin under it, and the most rounds of padding
+set removal_margin      0.25
+set removal_delay_cell  sg13g2_dlygate4sd1_1
+set removal_rounds      3
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
@@ -67,7 +73,7 @@ set routed_hold_margin  0.05
 
 # Decap cells break rule M1.b, so the rows get plain fill only.
 set fill_cells          {sg13g2_fill_2 sg13g2_fill_1}
-set modes               {func shift}
+set modes               {func shift capture}
 
 # ---------------------------------------------------------------------------
 # Loading

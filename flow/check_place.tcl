@@ -21,7 +21,8 @@ foreach line [split $unconstrained "\n"] {
     if {[string match "  *" $line]} { puts $untimed "endpoint [string trim $line]" }
 }
 
-# The resets alone may lack an input delay, since they carry set_max_delay
+# The resets alone may lack an input delay, since in function mode they
+# carry set_max_delay
 with_output_to_variable everything { check_setup -verbose }
 set section ""
 foreach line [split $everything "\n"] {

@@ -11,6 +11,7 @@ load_constraints
 # the placement leaves out where a port meets logic directly. Setup repair
 # would take some out again, so they are kept by setting.
 set_opt_config -keep_port_buffers 1
+# scan_en, held in this mode, has its buffer as the root of its own tree.
 buffer_ports
 detailed_placement
 

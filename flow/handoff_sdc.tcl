@@ -198,7 +198,7 @@ set body [join [render [file normalize $sdc_file]] \n]
 regsub -all {\n{3,}} $body "\n\n" body
 
 set title [format "%s.%s.sdc -- %s mode, stand-alone for integration" $design $mode \
-               [expr {$mode eq "func" ? "functional" : "scan shift"}]]
+               [dict get {func functional shift "scan shift" capture "scan capture"} $mode]]
 set rule  "# [string repeat = 75]"
 set channel [open $handoff/$design.$mode.sdc w]
 puts $channel "$rule\n# $title\n$rule\n"

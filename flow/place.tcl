@@ -128,6 +128,8 @@ global_placement -timing_driven -incremental -density $place_density
 # Repair and legalization
 # ---------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
 estimate_parasitics -placement
 
 # scan_en and test_mode are constant in the mode, and repair would leave

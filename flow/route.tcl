@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] backend.tcl]
 
-open_corners cts
+open_corners test_repair
 load_clocked_constraints
 
 set reports $build_dir/route/reports

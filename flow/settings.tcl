@@ -115,6 +115,12 @@ set scan_chains_clk     7
 set scan_stripe_height  60.0
 set scan_out_buffer     sg13g2_buf_2
 
+# scan_en tree: Liberty's fanout limit of 8 at every level, and cells by
+# level from the leaves, the last one serving every level above it
+set scan_enable_fanout    8
+set scan_enable_cells     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set scan_enable_root_cell sg13g2_buf_16
+
 # First stages of the two-flop synchronizers, which must not end a chain
 set synchronizer_first_stages {{\.metastable\$} {\.stages\[0\]\$}}
 

@@ -31,7 +31,9 @@ close $target
 read_sdc $view_sdc
 read_spef $build_dir/final/$design.$corner.spef
 
-write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
+# The function mode's views keep their names; a test mode's name it.
+set view_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+write_timing_model -corner $corner -library_name $view_name $views/$view_name.lib
 
 # A view opens with a line naming its generator in place of the writer's own
 # comment line, so that the committed views match a rebuild whatever wrote them.
@@ -47,13 +49,13 @@ proc name_generator {file opening closing} {
     puts $channel [join $lines \n]
     close $channel
 }
-name_generator $views/${design}_$corner.lib "/*" "*/"
+name_generator $views/$view_name.lib "/*" "*/"
 
 # ---------------------------------------------------------------------------
 # Hand-off constraints
 # ---------------------------------------------------------------------------
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
     foreach mode_name $modes {
         file copy -force $build_dir/handoff/$design.$mode_name.sdc $views
     }
@@ -63,8 +65,9 @@ if {$corner eq "slow"} {
 # Abstract
 # ---------------------------------------------------------------------------
 
-# The abstract does not depend on the corner, so the slow session writes it.
-if {$corner eq "slow"} {
+# The abstract depends on neither corner nor mode, so the slow session of the
+# function mode writes it.
+if {$corner eq "slow" && $mode eq "func"} {
     write_abstract_lef $views/$design.raw.lef
 
     # The notch belongs to the compressor. Its routing obstructions only keep
