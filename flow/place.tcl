@@ -138,6 +138,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_sdc $sdc_file
+hold_scan_enable_tree
 
 detailed_placement
 improve_placement

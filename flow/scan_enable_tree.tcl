@@ -113,3 +113,25 @@ set root [insert_buffer -buffer_cell $scan_enable_root_cell -load_pins [lmap poi
                               [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]] \
               -buffer_name scan_en_root -net_name scan_en_root_net]
 puts "scan_en tree: $sink_count pins, levels from the leaves [join $levels_built {, }], root [get_full_name $root] driving [llength $points]"
+
+# Timing repair in the function mode sees no path through the tree, so it
+# sized the tree's buffers down for area and then mended the slew it had
+# spoiled with chains of small cells, up to eighteen from port to load. Once
+# the slew repair of the placement has run, every buffer of the tree is held.
+proc hold_scan_enable_tree {} {
+    set cells {}
+    set nets [list [[$::block findBTerm scan_en] getNet]]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            lappend cells [$inst getName]
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+    set_dont_touch [get_cells $cells]
+    puts "scan_en tree: [llength $cells] buffers held"
+}
