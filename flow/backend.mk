@@ -124,6 +124,9 @@ check-handoff-sdc: $(BUILD)/views/$(DESIGN).lef
 	    echo "$$mode $$corner: `grep -h '^CHECK PASS\|^CHECK FAIL: [^ ]*$$' $$log || echo 'CHECK FAIL: no result'`"; \
 	done; done; exit $$failed
 
+# The commit whose sources built the layout, named in the summary
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
 # Worst five setup paths of each group at the slow corner and hold paths at
 # the fast one, in each mode
 .PHONY: worst-paths
@@ -132,6 +135,20 @@ worst-paths: $(BUILD)/final/$(DESIGN).odb
 	    PATHS_CORNER=$$corner SDC_FILE=constraints/$(DESIGN).$$mode.sdc $(LAYOUT) scripts/worst_paths.tcl \
 	        > $(BUILD)/final/worst_paths_$$mode.$$corner.log 2>&1 || { tail -20 $(BUILD)/final/worst_paths_$$mode.$$corner.log; exit 1; }; \
 	done; done
+	{ echo "# worst five paths of each group, written by scripts/worst_paths.tcl (make worst-paths) on the routed layout of commit $(LAYOUT_COMMIT)"; \
+	  for check in setup.slow hold.fast; do for mode in func shift capture; do \
+	      echo; echo "## $$mode/$$check"; cat $(BUILD)/final/paths/$$mode/$$check.txt; \
+	  done; done; } > $(BUILD)/final/paths/worst_paths.txt
+
+# The scan_en tree in the capture mode at each corner: cells, levels, delay
+# from the port to every load, and the worst slack at the loads by clock
+.PHONY: scan-enable-report
+scan-enable-report: $(BUILD)/final/$(DESIGN).odb
+	for corner in slow fast; do \
+	    REPORT_CORNER=$$corner $(LAYOUT) scripts/scan_enable_report.tcl > $(BUILD)/final/scan_enable_$$corner.log 2>&1; \
+	    status=$$?; grep "^SCAN_EN" $(BUILD)/final/scan_enable_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
 
 .PHONY: clock-skew routed-picture
 clock-skew: $(BUILD)/final/$(DESIGN).odb

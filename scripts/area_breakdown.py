@@ -38,10 +38,13 @@ LAYOUT_KINDS = [
     ("remapped logic", re.compile(r"^remap\d")),
     ("port buffers", re.compile(r"^(input|output)\d")),
     ("scan-out buffers", re.compile(r"^scan_out_buffer")),
+    ("scan-enable tree", re.compile(r"^scan_en_(l\d+|root)")),
+    ("removal delays", re.compile(r"^removal_delay")),
     ("fillers", re.compile(r"^FILLER_")),
     ("antenna diodes", re.compile(r"^ANTENNA_")),
 ]
-BUFFER_KINDS = {"hold buffers", "repair buffers", "port buffers", "scan-out buffers"}
+BUFFER_KINDS = {"hold buffers", "repair buffers", "port buffers", "scan-out buffers", "scan-enable tree",
+                "removal delays"}
 SYNTH_NAME = re.compile(r"^_\d+_$")
 
 # Flop and gate pins that end a data cone; reset, scan and clock pins do not
