@@ -296,6 +296,9 @@ simulation since this record was first written (Runs 18).
   require the tester to hold both resets high while it shifts. The scan
   shift test ties them high, so it cannot show a fault, and sign-off lists
   the shift-mode reset crossing as not verified.
+  Since release 1.2 the resets are timed inputs of the test clock in shift
+  and capture, exception 3 applies in function mode alone, and sign-off
+  times recovery and removal at every reset pin in both test modes (Runs 21).
 
 The input A1 of each reset bypass mux is an endpoint in ``func`` only
 because ``test_mode`` = 0 deselects it, so its bound times no live path.

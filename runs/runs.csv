@@ -19,3 +19,8 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 16,signoff (make signoff --record, empty build),2840,61431,45.72,1.096,0.000,5.733,0.096,0,0 router; 0 drc; lvs clean,1.074,17_release_1_1.rst
 17,release signoff,2840,61431,45.72,1.096,0.000,5.733,0.096,0,0 router; 0 drc; lvs clean,1.074,17_release_1_1.rst
 18,drc with the extra rules (release 1.1 build),2840,61431,45.72,,,,,,0 drc (862 rules),1.074,17_release_1_1.rst
+19,"trial, capture constraints on the 1.1 layout (timing checks only)",2840,61431,45.72,1.096,0.000,,0.018,,,1.074,21_release_1_2.rst
+20,"timing checks, scan-enable tree and capture repair (7d98d36)",2840,,,1.100,0.000,,0.091,0,,,21_release_1_2.rst
+21,"timing checks, scan-enable tree held (b4f2d3a)",2840,61691,45.77,0.981,0.000,,0.070,0,,1.077,21_release_1_2.rst
+22,"signoff (make signoff --record, empty build)",2840,61691,45.77,0.981,0.000,5.432,0.070,0,0 router; 0 drc; lvs clean,1.077,21_release_1_2.rst
+23,release signoff,2840,61691,45.77,0.981,0.000,5.432,0.070,0,0 router; 0 drc; lvs clean,1.077,21_release_1_2.rst
