@@ -18,8 +18,8 @@ TopMetal1 straps, which are the block's supply pins, and TopMetal2 is left to
 the chip.
 
 Unless a section names another source, the figures in this document come
-from the whole sign-off run of the routed layout of commit cb40cb4 (Runs 11,
-section 4), which passed. They are taken either from the sign-off command's
+from the release run of release 1.2, on the routed layout of commit af42834
+(Runs 21, section 4), which passed. They are taken either from the sign-off command's
 report or from the project's own checks on the same build. Corners are named
 as in the timing views: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
 fast (1.32 V, -40 C).
@@ -32,7 +32,7 @@ the timing models, the constraints and the pin order are kept in the
 repository folder ``views/``, and the sign-off run found each of them equal
 to the view rebuilt from the layout. The layout, the netlists and the
 parasitics stay in the build folder (``build/final``), and the release record
-(Runs 12) lists their sizes and checksums. The table lists the views.
+(Runs 21, section 4) lists their sizes and checksums. The table lists the views.
 
 =================== ========================================== =============== ==============================
 View                File                                       Folder          Use
@@ -43,10 +43,13 @@ netlist             ``monoceros_gc.netlist.v``                 ``build/final`` t
 netlist, supplies   ``monoceros_gc.power.v``                   ``build/final`` LVS
 parasitics          ``monoceros_gc.slow.spef``,                ``build/final`` timing with the netlist
                     ``monoceros_gc.fast.spef``
-timing models       ``monoceros_gc_slow.lib``,                 ``views``       timing without the netlist
-                    ``monoceros_gc_fast.lib``
+timing models       ``monoceros_gc_slow.lib``,                 ``views``       timing without the netlist,
+                    ``monoceros_gc_fast.lib``                                  function mode
+test timing models  ``monoceros_gc_capture_slow.lib``,         ``views``       timing of the test ports
+                    ``monoceros_gc_capture_fast.lib``                          without the netlist (6.3)
 constraints         ``monoceros_gc.func.sdc``,                 ``views``       section 6.2
-                    ``monoceros_gc.shift.sdc``
+                    ``monoceros_gc.shift.sdc``,
+                    ``monoceros_gc.capture.sdc``
 pin order           ``pin_order.txt``                          ``views``       section 3.2
 =================== ========================================== =============== ==============================
 
@@ -219,8 +222,8 @@ with it in the chip's share. A chip grid that does not reach the short VDD
 shapes leaves them fed through the rails alone, and that case was not
 analysed.
 
-The sign-off power of the block at the sustained workload is 54.3 mW at the
-typical corner (about 45 mA at 1.20 V), with activity from a simulation
+The sign-off power of the block at the sustained workload is 46.3 mW at the
+typical corner (about 39 mA at 1.20 V), with activity from a simulation
 without cell delays.
 
 4.3 Static IR drop
@@ -234,8 +237,8 @@ pin shapes and VSS over its 37, and gave the figures below.
 ====== ========= ========= ============================== ==============
 Rail   Drop      Drop      Worst point (um)               Left to chip
 ====== ========= ========= ============================== ==============
-VDD    0.266%    3.20 mV   1,392.72, 1,236.57             2.73%
-VSS    0.260%    3.12 mV   1,392.72, 1,239.45             2.74%
+VDD    0.313%    3.76 mV   1,433.52, 1,236.57             2.69%
+VSS    0.326%    3.91 mV   1,433.52, 1,239.45             2.67%
 ====== ========= ========= ============================== ==============
 
 5. Clocks
@@ -260,21 +263,21 @@ the slow and fast corners.
 Clock    Corner Mean (ns)    Registers min / mean / max   Skew     Port registers
                              (ns)                         (ns)     off mean (ns)
 ======== ====== ============ ============================ ======== ===============
-clk      slow   2.490        2.242 / 2.380 / 2.522        0.280    0.126
-clk      fast   1.076        0.975 / 1.036 / 1.081        0.106    0.061
-reg_clk  slow   0.410        0.387 / 0.388 / 0.390        0.003    0.004
-reg_clk  fast   0.175        0.166 / 0.168 / 0.169        0.003    0.003
+clk      slow   3.006        2.661 / 2.796 / 2.942        0.281    0.110
+clk      fast   1.312        1.162 / 1.222 / 1.277        0.115    0.079
+reg_clk  slow   0.415        0.386 / 0.388 / 0.392        0.006    0.005
+reg_clk  fast   0.172        0.166 / 0.167 / 0.167        0.001    0.002
 ======== ====== ============ ============================ ======== ===============
 
-The two means differ by 0.110 ns at the slow corner and 0.040 ns at the fast
+The two means differ by 0.210 ns at the slow corner and 0.090 ns at the fast
 corner because the sign-off command extracts its own parasitics, while the
 script reads those of the build, which are also the hand-off parasitics and
 the source of the timing models. The six SRAM clock pins are scheduled early
-on purpose, with a mean arrival of 2.021 ns at the slow corner and 0.877 ns
+on purpose, with a mean arrival of 2.470 ns at the slow corner and 1.068 ns
 at the fast corner in the script. The largest clock-pin slew at the typical
 corner is 52 ps. Counts are 9,832 registers on ``clk`` and 84 on
-``reg_clk``, and the sign-off command counted 1,284 port registers on
-``clk`` and 77 on ``reg_clk``.
+``reg_clk``, and the sign-off command counted 1,282 port registers on
+``clk`` and 77 on ``reg_clk``. The figures are the same in the three modes.
 
 5.2 Balancing at the chip
 -------------------------
@@ -286,7 +289,7 @@ models will see the script's mean instead, from which the hand-off
 constraints count (section 6.2). The chip registers that talk to the block are then
 clocked at the same time as the block's registers, and the budgets of
 section 6.1 are available to the chip as they stand. Note that the insertion
-delay of ``clk`` changes by 1.41 ns between the slow and fast corners, so a
+delay of ``clk`` changes by 1.69 ns between the slow and fast corners, so a
 chip tree that balances at one corner must be checked at the other. The four
 instances share one layout, and they have the same insertion delay.
 
@@ -305,12 +308,15 @@ clock over the block's registers (section 5.1), not from the clock pin. In
 function mode the sign-off command holds the port registers within 0.5 ns
 of that mean on ``clk`` and 0.6 ns on ``reg_clk``. For example, at the slow
 corner an input of the pixel port must be stable at its pin 5.0 ns after the
-clock edge reaches the block's registers, which is 7.49 ns after the edge at
+clock edge reaches the block's registers, which is 8.01 ns after the edge at
 the ``clk`` pin. Minimum external delays are 0 ns, referenced to the same
 arrival. Each ready and acknowledge output comes straight from a flip-flop.
 
-``rst_n`` and ``reg_rst_n`` carry no budget. They are asynchronous and are
-bounded inside the block alone.
+In function mode ``rst_n`` and ``reg_rst_n`` carry no budget. They are
+asynchronous and are bounded inside the block alone. In shift and capture
+they are inputs of the test clock of their domain with the 10.0 ns budget of
+the scan ports (section 7), and ``scan_en`` in capture carries that budget
+against each test clock (section 8).
 
 6.2 Hand-off constraints
 ------------------------
@@ -324,32 +330,52 @@ one of its clock nearest the mean arrival on the build's parasitics, and the
 step fails when it lies more than 5 ps from the mean at either corner. The
 file needs nothing beyond the netlist and the kit's libraries to be read, and
 ``make check-handoff-sdc`` read each mode in that way at both corners without
-a fault. The table lists the two modes.
+a fault. The table lists the three modes.
 
-====== ============================ =============== ========================= ==============
-Mode   File                         clk / reg_clk   scan_en, test_mode        Scan ports
-====== ============================ =============== ========================= ==============
-func   ``monoceros_gc.func.sdc``    10 ns / 20 ns   0, 0 by case analysis     static, 4.5 ns
-shift  ``monoceros_gc.shift.sdc``   40 ns / 40 ns   1, 1 by case analysis     10.0 ns
-====== ============================ =============== ========================= ==============
+======== ============================ =============== ========================= ==============
+Mode     File                         clk / reg_clk   scan_en, test_mode        Scan ports
+======== ============================ =============== ========================= ==============
+func     ``monoceros_gc.func.sdc``    10 ns / 20 ns   0, 0 by case analysis     static, 4.5 ns
+shift    ``monoceros_gc.shift.sdc``   40 ns / 40 ns   1, 1 by case analysis     10.0 ns
+capture  ``monoceros_gc.capture.sdc`` 40 ns / 40 ns   timed, 10.0 ns against    10.0 ns
+                                                      each clock; 1 by case
+                                                      analysis
+======== ============================ =============== ========================= ==============
 
-Both modes use the same reference pins, which are listed below with their
-arrival against the mean.
+In shift and capture the resets are inputs of their domain's test clock with
+a 10.0 ns budget; in function they carry only the bounds of section 6.1. All
+three modes use the same reference pins, which are listed below with their
+arrival against the mean, from the release 1.2 build.
 
 ======== ================================================= ======= ======= ======= =======
 Clock    Reference pin                                     Slow    Slow    Fast    Fast
                                                            mean    pin     mean    pin
                                                            (ns)    (ns)    (ns)    (ns)
 ======== ================================================= ======= ======= ======= =======
-clk      ``u_geometry.outstanding[1][1]$_DFF_PP0_/CLK``    2.3801  2.3784  1.0357  1.0389
-reg_clk  ``u_reg_port.hold_wdata[8]$_DFFE_PP_/CLK``        0.3884  0.3881  0.1681  0.1685
+clk      ``u_resampler.product[1][10]$_DFF_P_/CLK``        2.8761  2.8756  1.2557  1.2553
+reg_clk  ``u_reg_port.reg_rdata[7]$_DFFE_PP0P_/CLK``       0.3950  0.3933  0.1694  0.1694
 ======== ================================================= ======= ======= ======= =======
 
-The pin of ``clk`` lies 1.69 ps before the mean at the slow corner and
-3.25 ps after it at the fast corner, and that of ``reg_clk`` within 0.4 ps.
-Both files also hold the clock uncertainties, 5% early and late derates, the
+The pin of ``clk`` lies 0.55 ps before the mean at the slow corner and
+0.42 ps before it at the fast corner, and that of ``reg_clk`` 1.65 ps and
+0.03 ps before it.
+Each file also holds the clock uncertainties, 5% early and late derates, the
 reset and crossing bounds with their reasons, the drive and load of the
 ports, and the ``bank_to_tap`` path group.
+
+6.3 Test timing models
+----------------------
+
+``monoceros_gc_capture_slow.lib`` and ``monoceros_gc_capture_fast.lib`` are
+written from the capture constraints, one corner a session, as the
+function-mode models are from theirs. They give the arcs of the test clock
+(40 ns): ``scan_en`` against both ``clk`` and ``reg_clk``, ``scan_in`` and
+``scan_out`` against the clock of their chain, and the resets as inputs of
+their domain's clock, whose recovery and removal the models state as setup
+and hold. ``test_mode`` is held high by case analysis in the mode, as it is
+static on the tester, so it is a pin without arcs in both models, as in the
+function-mode ones. The chip times its scan ports and ``scan_en`` from the
+capture models, and its functional interfaces from the function-mode ones.
 
 7. Resets
 =========
@@ -376,8 +402,14 @@ write the configuration again and read ``commit_pending`` before it repeats a
 COMMIT.
 
 In scan test (``test_mode`` high) both reset pins bypass their synchronizers
-and reach the flip-flops directly, so the tester must hold them high while it
-shifts.
+and reach the flip-flops directly. The tester holds them high while it
+shifts. In shift and capture each is an input of its domain's test clock
+(``clk`` for ``rst_n``, ``reg_clk`` for ``reg_rst_n``) and may change only
+between 0 and 10.0 ns after that clock's rising edge, counted from the mean
+arrival at the registers, so that a capture pattern may assert and release
+them. Recovery and removal are timed against the test clock at every reset
+pin in shift and capture, at the slow, typical and fast corners, in the
+sign-off run itself.
 
 8. Scan
 =======
@@ -404,9 +436,28 @@ Chain  Clock     Flops    Ports
 Shift needs ``test_mode`` and ``scan_en`` high, both resets high, and both
 clocks at 25 MHz. ``test_mode`` also holds the SRAMs disabled. The scan shift
 simulation of the routed netlist shifted 2,874 cycles at 40 ns through all
-eight chains, with no mismatch and no unknown bit. The shift-mode budget of
-the scan ports is 10.0 ns on each side. In function both pins must be held
-low.
+eight chains, with no mismatch and no unknown bit. The budget of the scan
+ports is 10.0 ns on each side in shift and capture. In function both pins
+must be held low.
+
+Capture needs ``test_mode`` high and both clocks at 25 MHz. The tester lowers
+``scan_en`` after the last shift edge and raises it after the capture edges,
+changing it only between 0 and 10.0 ns after a rising edge of each test
+clock, counted from that clock's mean arrival at the registers; at 40 ns it
+is therefore settled at the pins at least 30 ns before the capture edge.
+Inside the block ``scan_en`` reaches all 9,916 scan flip-flops and 227
+clock-gate test pins through a buffer tree of its own, and its budget
+against each clock, its crossing between the clocks (bounded to 20 ns) and
+the gates' setup and hold checks on their test pins are timed in the capture
+mode. The
+resets stay high unless the pattern asserts and releases them within their
+budget (section 7). ``test_mode`` holds every SRAM disabled, so the capture
+registers beside the banks take in the macros' held read data, which a
+pattern generator treats as unknown.
+
+The SRAMs' BIST ports are tied off and ``test_mode`` disables the macros, so
+neither scan nor any path in the block tests the arrays, and the chip has no
+access to them. The block holds no BIST logic.
 
 9. Instances and orientation
 ============================
@@ -461,6 +512,9 @@ cover them.
 - The abstract has not been read into a chip router. Its obstructions stop
   0.5 um short of each pin on the pin's own layer, and pin access should be
   confirmed in the first trial route at the chip.
-- Only the function and shift modes are timed. Capture with ``test_mode``
-  high and ``scan_en`` low was not timed as a separate mode.
+- The six SRAM arrays are not tested: their BIST ports are tied off,
+  ``test_mode`` disables them, and no path of the block or the chip reaches
+  them (section 8).
+- ``test_mode`` is static in every mode and has no timing arc in either
+  timing model.
 - No orientation other than R0 was built or checked (section 9).

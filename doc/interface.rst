@@ -29,17 +29,20 @@ specification, sections 5 to 9, and is not repeated here.
 
 The table lists every port of ``monoceros_gc``. Directions are seen from the
 block. The budget is the external delay reserved outside the block, from the
-clock edge to an input pin or from an output pin to the next edge, in both
-the ``func`` and ``shift`` modes. Minimum external delays are 0 ns. Every
-input is driven by an sg13g2_buf_4 and every output drives 10 fF.
+clock edge to an input pin or from an output pin to the next edge, in the
+``func``, ``shift`` and ``capture`` modes alike, except where the table notes
+otherwise. Minimum external delays are 0 ns. Every input is driven by an
+sg13g2_buf_4 and every output drives 10 fF.
 
 ================ ===== ====== ========= ======== ==========================================
 Port             Dir   Width  Clock     Budget   Function
 ================ ===== ====== ========= ======== ==========================================
 clk              in    1                         core clock
-rst_n            in    1      async              core reset, active low
+rst_n            in    1      async              core reset, active low; in shift and capture
+                                                   on clk with 10.0 ns (section 3.2)
 reg_clk          in    1                         register-port clock
-reg_rst_n        in    1      async              register-port reset, active low
+reg_rst_n        in    1      async              register-port reset, active low; in shift
+                                                   and capture on reg_clk with 10.0 ns
 pix_in_valid     in    1      clk       5.0 ns   input word valid
 pix_in_ready     out   1      clk       5.0 ns   input word accepted when both are high
 pix_in_data      in    64     clk       5.0 ns   four input pixels
@@ -64,9 +67,10 @@ reg_addr         in    8      reg_clk   9.0 ns   register address
 reg_wdata        in    32     reg_clk   9.0 ns   write data
 reg_rdata        out   32     reg_clk   9.0 ns   read data, valid while reg_ack is high
 test_mode        in    1      static             1 in scan test, 0 in function
-scan_en          in    1      static             1 during scan shift, 0 in function
-scan_in          in    8      see 3.3   10.0 ns  scan chain inputs, shift mode only
-scan_out         out   8      see 3.3   10.0 ns  scan chain outputs, shift mode only
+scan_en          in    1      see 3.3            1 during scan shift, 0 in function; in
+                                                   capture on clk and reg_clk with 10.0 ns
+scan_in          in    8      see 3.3   10.0 ns  scan chain inputs, shift and capture
+scan_out         out   8      see 3.3   10.0 ns  scan chain outputs, shift and capture
 ================ ===== ====== ========= ======== ==========================================
 
 2.2 Timing margins
@@ -100,12 +104,12 @@ The two clocks are listed below with their periods in each mode. They have no
 phase relation, and every crossing between them lies inside the register
 port.
 
-=========== ======= ======= ================= ===============
-Clock       func    shift   Setup uncertainty Hold uncertainty
-=========== ======= ======= ================= ===============
-clk         10 ns   40 ns   0.30 ns           0.05 ns
-reg_clk     20 ns   40 ns   0.60 ns           0.05 ns
-=========== ======= ======= ================= ===============
+=========== ======= ======= ======= ================= ===============
+Clock       func    shift   capture Setup uncertainty Hold uncertainty
+=========== ======= ======= ======= ================= ===============
+clk         10 ns   40 ns   40 ns   0.30 ns           0.05 ns
+reg_clk     20 ns   40 ns   40 ns   0.60 ns           0.05 ns
+=========== ======= ======= ======= ================= ===============
 
 3.2 Resets
 ----------
@@ -130,11 +134,19 @@ every core port, the line numbering and every register untouched. While
 ``reg_rst_n`` is low ``reg_ack`` is low and ``reg_req`` is not sampled. Section
 10 gives the outcome of each reset on a transfer in flight.
 
+With ``test_mode`` high both resets bypass their synchronizers and act on the
+flip-flops at once. In ``shift`` and ``capture`` each is then an input of its
+domain's test clock (``clk`` for ``rst_n``, ``reg_clk`` for ``reg_rst_n``) and
+may change only between 0 and 10.0 ns after that clock's rising edge, counted
+from its mean arrival at the registers. Recovery and removal are timed
+against it at every reset pin.
+
 3.3 Modes
 ---------
 
-The block has two modes, set by two static pins. Both clocks run at 25 MHz in
-``shift``.
+The block has three modes. ``test_mode`` is static in each; ``scan_en`` is
+static in ``func`` and ``shift`` and switches in ``capture``. Both clocks run
+at 25 MHz in ``shift`` and ``capture``.
 
 ======== ========= =========== ======================================================
 Mode     scan_en   test_mode   Behaviour
@@ -142,7 +154,15 @@ Mode     scan_en   test_mode   Behaviour
 func     0         0           normal operation
 shift    1         1           eight scan chains shift, SRAMs disabled, reset pins
                                bypass their synchronizers
+capture  0, then 1 1           the flip-flops take in the logic's values for one or
+                               more capture edges; ``scan_en`` changes within
+                               10.0 ns after an edge of each clock, so it is settled
+                               at least 30 ns before the capture edge
 ======== ========= =========== ======================================================
+
+The SRAMs' BIST ports are tied off and ``test_mode`` disables the macros, so
+neither scan nor any path in the block tests the arrays, and the chip has no
+access to them.
 
 Every flip-flop is on one of the eight chains. Seven chains are clocked by
 ``clk`` and one by ``reg_clk``, so no chain crosses between the clocks.

@@ -643,12 +643,16 @@ pass is pipelined in five stages.
 
 The table lists the clocks by mode.
 
-=========== ======= ======= ======= ==========================
-Clock       Port    func    shift   Uncertainty setup / hold
-=========== ======= ======= ======= ==========================
-clk         clk     10 ns   40 ns   0.30 / 0.05 ns
-reg_clk     reg_clk 20 ns   40 ns   0.60 / 0.05 ns
-=========== ======= ======= ======= ==========================
+=========== ======= ======= ======= ======= ==========================
+Clock       Port    func    shift   capture Uncertainty setup / hold
+=========== ======= ======= ======= ======= ==========================
+clk         clk     10 ns   40 ns   40 ns   0.30 / 0.05 ns
+reg_clk     reg_clk 20 ns   40 ns   40 ns   0.60 / 0.05 ns
+=========== ======= ======= ======= ======= ==========================
+
+In ``shift`` and ``capture`` both clocks are test clocks of the same period.
+The tester fixes no phase between them, so the crossings inside ``reg_port``
+stay bounded as in function.
 
 10.2 Crossing
 -------------
@@ -689,12 +693,23 @@ level falls. A write cut by ``reg_rst_n`` may or may not have been executed, and
 the master repeats it after the release, reading ``commit_pending`` and
 APPLIED_LINE first when the write was a COMMIT. The core is not affected.
 
+In test mode (``test_mode`` high: ``shift`` and ``capture``) both resets bypass
+their synchronizers and reach the reset pin of every flip-flop of their
+domain directly. They are then synchronous inputs of the test clock of their
+domain, ``clk`` for ``rst_n`` and ``reg_clk`` for ``reg_rst_n``: the tester
+changes each only between 0 and 10.0 ns after the rising edge of that clock,
+counted from the clock's mean arrival at the block's registers, the budget of
+the scan ports. Recovery and removal are timed against that clock at every
+reset pin, at the slow and the fast corner. Shift needs both resets high; a
+capture pattern may assert and release them within the same budget.
+
 10.4 Modes
 ----------
 
-The block has two modes: ``func`` (``scan_en = 0``, ``test_mode = 0``) and
-``shift`` (``scan_en = 1``, ``test_mode = 1``, both clocks at 25 MHz). It is full
-scan. Every flip-flop is a scan flip-flop, in eight chains stitched by location,
+The block has three modes: ``func`` (``scan_en = 0``, ``test_mode = 0``),
+``shift`` (``scan_en = 1``, ``test_mode = 1``, both clocks at 25 MHz) and
+``capture`` (``test_mode = 1``, ``scan_en`` switching, both clocks at 25 MHz).
+It is full scan. Every flip-flop is a scan flip-flop, in eight chains stitched by location,
 seven on ``clk`` and one on ``reg_clk``, so that no chain crosses a clock.
 ``test_mode`` routes the reset pins around the synchronizers and holds the SRAMs
 disabled. Clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
@@ -703,3 +718,29 @@ loads under one condition is clocked through a gate of its own, enabled by
 that condition, and holds no multiplexer. Narrower groups, groups whose
 load condition comes from an input port in the same cycle, and the registers
 on ``reg_clk`` keep a hold multiplexer. The floorplan document derives the width in its section 8.
+
+In ``capture`` the tester lowers ``scan_en`` after the last shift edge, gives
+one or more capture edges, and raises it again before the next shift. It
+provides:
+
+- ``scan_en`` changed only between 0 and 10.0 ns after a rising edge of each
+  test clock, counted from that clock's mean arrival at the block's
+  registers. At 40 ns it is therefore settled at the pins at least 30 ns
+  before the capture edge; inside the block it reaches every scan flip-flop
+  and clock-gate test pin through a buffer tree of its own, and both of these
+  budgets and the crossing of ``scan_en`` between the two test clocks are
+  timed.
+- ``test_mode`` high throughout, and both resets as in section 10.3: high,
+  unless the pattern asserts and releases them within their budget.
+- The SRAMs disabled. ``test_mode`` holds every macro's enable low, so no
+  pattern writes or reads the arrays, and the read data that the capture
+  registers beside the banks take in are the macros' held outputs, which a
+  pattern generator treats as unknown.
+
+10.5 Memory test
+----------------
+
+The SRAMs' BIST ports are tied off and ``test_mode`` disables the macros, so
+neither scan nor any path in the block tests the arrays, and the chip has no
+access to them. The block holds no BIST logic; a memory test of the six
+macros is left to a later release.

@@ -13,51 +13,60 @@ quarter of its bounding square.
 
 ## Status
 
-Release 1.1 is the routed layout of commit 5df8be8, and its figures come
-from that layout. `make signoff SIGNOFF_FLAGS=--record` from an empty build
-folder ended `SIGNOFF PASS monoceros_gc: 30 passed`, and the release run,
-`signoff run signoff/monoceros_gc.toml --release` on that build from commit
-31f6663, ended `SIGNOFF PASS monoceros_gc: 31 passed` with nothing open
-(`runs/17_release_1_1.rst`). The outline, notch, pin order, pin layers and
-supply pins equal those of release 1.0, shown by `make compare-views`
-against the 1.0 abstract in `runs/release_1.0`. The table gives the targets
-of the specification against what the 1.1 layout measured. Later commits
-add checks, proofs and records only; the RTL, constraints, flow scripts and
-sign-off configuration are still those of 5df8be8.
+Release 1.2 is the routed layout of commit af42834, and its figures come from
+that layout. `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
+passed every own check and ended `SIGNOFF PASS monoceros_gc: 30 passed`, and
+the release run, `signoff run signoff/monoceros_gc.toml --release` on that
+build from commit 442262c, ended `SIGNOFF PASS monoceros_gc: 31 passed` with
+nothing open, in three timed modes: `func`, `shift` and `capture`
+(`runs/21_release_1_2.rst`, `runs/signoff/run7_release_excerpt.txt`). The
+outline, notch, pin order, pin layers and supply pins equal those of release
+1.0, shown by `make compare-views` against the 1.0 abstract in
+`runs/release_1.0`. The testbench is held equal to its locked copy. The table
+gives the targets of the specification against what the 1.2 layout measured.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 10 ns, WNS >= 0 | setup slack +1.096 ns (func), +2.004 ns (shift) | sign-off slack |
-| Hold, every corner and mode | >= 0 | +0.096 ns (fast corner) | sign-off slack |
-| Setup / hold uncertainty | 0.30 / 0.05 ns core, 0.60 ns port | as the limits, in the SDC | sign-off sdc |
-| Port budgets by interface | as the limits | all met, from the mean clock arrival | sign-off sdc, slack |
+| Clock, slow corner (1.08 V, 125 C) | 10 ns, WNS >= 0 | setup slack +0.981 ns (func), +1.088 ns (shift), +1.088 ns (capture, 40 ns) | sign-off slack |
+| Hold, every corner and mode | >= 0 | +0.070 ns in func, shift and capture (fast corner) | sign-off slack |
+| Recovery / removal of the resets in shift and capture | >= 0 | +21.511 ns (slow) / +0.124 ns (fast), at every reset pin | sign-off slack |
+| Setup / hold uncertainty | 0.30 / 0.05 ns core, 0.60 ns port | as the limits, in the SDC of each mode | sign-off sdc |
+| Port budgets by interface | as the limits | all met, from the mean clock arrival; `scan_en` 10.0 ns against each test clock in capture | sign-off sdc, slack |
 | Outline | at most 8,065,600 um2 | 2,840 um square, 8,065,600 um2, pins as in 1.0 | sign-off goals, `make compare-views` |
 | Line time, sustained run | <= 2,500 cycles | 2,056 cycles over 257 lines, 2,054 over 65,601 | testbench `workload`, `make long-run` |
 | Geometry program per line | <= 2,000 cycles | 1,643 cycles | testbench, GEOM_CYCLES |
 | Tap fetch | <= 5 cycles | 5 cycles for all 28,672 coordinates | `make fetch-check` |
 | Bit-exact to the model | every word | 12 runs in both simulators, and the long run | sign-off bench, `make bench-sim`, `make long-run` |
-| Starting utilization over the L | 46% | 45.72% placed at the fixed outline (2,832 um would give 46%) | `make targets`, `runs/15_views_check.rst` |
+| Starting utilization over the L | 46% | 45.77% placed at the fixed outline | `make targets` |
 | Global-route overflow between the banks | 0 | 0 (0 on the whole die) | route judgement |
-| Static IR drop per rail | <= 3% | 0.24% | sign-off ir |
-| Clock skew / port registers off mean | | 0.284 ns / 0.126 ns (slow) | `make clock-skew`, sign-off |
-| DRC, LVS, antennas | clean | 0 markers (main rules; extra rules in a run of their own), LVS clean, 0 antennas | sign-off drc, lvs, antenna |
+| Static IR drop per rail | <= 3% | 0.33% (VSS), 0.31% (VDD) | sign-off ir |
+| Clock skew / port registers off mean | | 0.281 ns / 0.114 ns (slow) | `make clock-skew`, sign-off |
+| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antennas | sign-off drc, lvs, antenna |
 | Coverage | 90% lines and branches | 99.3% / 99.0% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
-| Scan | full scan, 8 chains | 9,916 flops in 7 + 1 chains of equal length, shift simulated | `make scan-sim` |
-| Power at the workload | | 46.5 mW typical (54.3 mW in 1.0) | sign-off power |
-| Size | about 32,000 cells | 49,504 after synthesis, 61,431 placed | sign-off size |
+| Scan | full scan, 8 chains | 9,916 flops in 7 + 1 chains of equal length, shift simulated; capture timed | `make scan-sim`, sign-off slack |
+| Power at the workload | | 46.3 mW typical | sign-off power |
+| Size | about 32,000 cells | 49,504 after synthesis, 57,475 placed, 61,691 routed | sign-off size |
 
-Changed from release 1.0 (`runs/13_area_baseline.rst` to
-`runs/17_release_1_1.rst`): every register group of 8 bits or more that
-loads under one condition is clocked through a clock gate instead of hold
-multiplexers, which took the cells after synthesis from 53,275 to 49,504,
-the load-enabled flops with a multiplexer from 3,306 to 1,028, the flops
-behind clock gates from 6,056 to 8,334 and the power at the workload from
-54.3 to 46.5 mW; the scan chains take each gated group in one run and are
-cut at equal lengths; each tap's tree is held to 0.10 ns of skew; the edge
-pins are placed from the 1.0 pin order; a case whose last issue of each line
-waits for an empty slot joined the testbench runs and catches the last
-control mutant. The testbench is held equal to its locked copy.
+Changed from release 1.1 (`runs/21_release_1_2.rst`): a third mode,
+`capture` (`test_mode` high, `scan_en` a timed input with the specification's
+10.0 ns budget against each test clock and a 20 ns bound across them), joins
+the sign-off configuration, the hand-off constraints and the placed-design
+checks. In shift and capture both resets are now timed inputs of their
+domain's test clock with a 10.0 ns budget, so recovery and removal are
+checked at every reset pin at every corner by the sign-off run itself; no own
+timing script stands in for it. The layout was changed where the new checks
+pointed: `scan_en` has a buffer tree of its own, built by location and held
+from later repair (1,459 cells, 5 to 7 from the port to each of its 10,143
+loads, 1.47 to 2.70 ns at the slow corner, where the slew repair's net of
+1.1 took 0 to 20 cells and up to 6.76 ns, and drove a synchronizer's SCE pin
+straight from the port, 0.018 ns of hold at the fast corner); a capture-mode
+stage repairs hold and pads removal at the reset synchronizers (seven delay
+cells), which took removal in test mode from +0.038 to +0.124 ns. Slow-corner
+function setup went from +1.096 to +0.981 ns and fast-corner hold from
++0.096 to +0.070 ns, both still met. Capture-mode Liberty views of both
+corners and the stand-alone capture SDC join the hand-off views, and the
+routed picture and `runs/signoff/worst_paths.txt` come from the 1.2 layout.
 
 Open items, none of which the sign-off command judges:
 
@@ -68,8 +77,18 @@ Open items, none of which the sign-off command judges:
   requirement's 32,000; the limit is noted, not changed.
 - Density rules were not checked; they belong to the chip's fill. The
   kit's extra DRC rules, which the release run leaves out above 10,000
-  cells, passed on the release 1.1 layout (862 rules, 0 markers, 273 min,
-  `runs/17_release_1_1.rst`, section 4) as on 1.0.
+  cells, passed on the 1.0 and 1.1 layouts (862 rules, 0 markers, 273 min,
+  `runs/17_release_1_1.rst`, section 4). On the 1.2 layout they were started
+  after the release run and had not finished when this status was written
+  (`runs/21_release_1_2.rst`, section 6).
+- The SRAMs' BIST ports are tied off and `test_mode` disables the macros, so
+  neither scan nor any path in the block tests the six arrays, and the chip
+  has no access to them. The block holds no BIST logic; in capture a pattern
+  generator treats the macros' read data as unknown.
+- `test_mode` is static in every mode and has no timing arc in either pair
+  of Liberty views. The capture views time `scan_en`, the scan ports and the
+  resets at the test clock; `scan_en` crosses between the two test clocks
+  under a 20 ns bound, as the tester fixes no phase between them.
 - Two surviving mutants (the attitude filter's `record_type` reset and the
   geometry's reciprocal shift) change no port: `make mutant-induction` proves
   both equivalent to their units by k-induction with asserted invariants,
@@ -85,8 +104,7 @@ Open items, none of which the sign-off command judges:
   proved, and the zero-delay run does not model a late-resolving
   synchronizer. The same bench shows that a minimum-length `reg_rst_n`
   breaks the handshake at a `reg_clk` period under 5 ns, a quarter of the
-  specified 20 ns. The resets in shift mode reach the flops without a removal
-  check (`runs/14_exceptions.rst`, section 6).
+  specified 20 ns.
 - Review branches S5 (a COMMIT applied before its repeat after `reg_rst_n`)
   and S7 (a late tile still loading at the next snapshot) are covered by
   `make review-runs`, outside the sign-off bench, which takes 12 runs at
@@ -103,22 +121,26 @@ Open items, none of which the sign-off command judges:
   31,534 compare points in the attitude filter.
 - The SRAM models are the kit's, so figures that rest on them (the read
   cycle, power) carry the kit's characterization.
+- Hold and delay cells grew again with the capture-mode repair and the
+  held scan-enable tree (`runs/21_release_1_2.rst`, section 5), and the
+  function-mode setup slack at the slow corner fell by 0.115 ns to
+  +0.981 ns; both targets are met.
 - The netlist, SPEF and GDS stay in the build; their sizes and checksums are
-  in `runs/signoff/run5_release_excerpt.txt`.
+  in `runs/signoff/run7_release_excerpt.txt`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, floorplan, design review and integration notes (reStructuredText) |
-| `views/` | hand-off views of the release: LEF abstract, slow and fast Liberty, SDC by mode, pin order |
+| `views/` | hand-off views of the release: LEF abstract, slow and fast Liberty of the function and capture modes, SDC by mode, pin order |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/` | generated cases, model check, scan, reset and fetch benches |
 | `tb/` | self-checking top-level testbench |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by mode (`func`, `shift`, `capture`) |
 | `flow/` | layout stages: floorplan, grid, scan, placement, clock tree, routing, finish, GDS, views, ECO |
-| `scripts/` | own checks: utilization, floorplan and scan targets, chains, clock skew |
+| `scripts/` | own checks and reports: utilization, floorplan and scan targets, chains, clock skew, scan-enable tree, worst paths, release excerpt |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tool layer: commands, synthesis and equivalence scripts, versions |
@@ -141,20 +163,22 @@ read in place from `$PDK_ROOT`.
 `make test` runs what every landing runs, and what `.ci/run` calls: the
 model check, the testbench with coverage and mutants, the four-state
 simulator runs, the reset, fetch and clock-crossing benches, synthesis to the placed and
-stitched design with its checks (constraints in both modes, macros,
+stitched design with its checks (constraints in all three modes, macros,
 supplies, floorplan and scan targets), equivalence of the placed netlist
-with the RTL, and the early sign-off of the placed design. It took 5 minutes
-in a fresh clone.
+with the RTL, and the early sign-off of the placed design in all three
+modes.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 project's own checks (placed-design checks, targets, equivalence, scan
 shift, reset unknowns, fetch latency, the clock crossing, the review runs S5 and S7, the
 induction proofs of two mutants, clock skew, the hand-off SDC check,
-the worst-path report, the 17-minute long run and the views comparison
-with release 1.0) and then the whole sign-off; it took 45 minutes from an
-empty build folder. `make handoff`
+the worst-path report in every mode, the long run and the views comparison
+with release 1.0) and then the whole sign-off; it took 48 minutes from an
+empty build folder for release 1.2. `make handoff`
 builds the hand-off views alone: the GDS, routed DEF, netlists and SPEF in
 `build/final`, and in `build/views` the LEF abstract (notch left free, pins
-clear), the slow and fast Liberty views, the stand-alone SDC of each mode and
-the pin order, which `views/` keeps for the release. `make mutant-proofs`
+clear), the slow and fast Liberty views of the function mode and of the
+capture mode, the stand-alone SDC of each mode and the pin order, which
+`views/` keeps for the release. `make scan-enable-report` reports the
+`scan_en` tree in the capture mode at both corners. `make mutant-proofs`
 runs the equivalence proofs of the mutants that change no port.
