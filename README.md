@@ -166,7 +166,8 @@ simulator runs, the reset, fetch and clock-crossing benches, synthesis to the pl
 stitched design with its checks (constraints in all three modes, macros,
 supplies, floorplan and scan targets), equivalence of the placed netlist
 with the RTL, and the early sign-off of the placed design in all three
-modes.
+modes. It took 4 min 18 s in a fresh clone of commit 87c05fe with an empty
+`HOME`.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 project's own checks (placed-design checks, targets, equivalence, scan
