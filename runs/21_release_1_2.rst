@@ -162,7 +162,9 @@ mend the 17-cell chain of ``scan_en`` that missed the 20 ns crossing bound
 by 0.249 ns on the estimates. It resized 4,544 cells (3,091 of them down),
 removed 908 buffers and rebuilt 260 cones of logic across the design, since
 at 40 ns every other path had slack to give for area. That would have cost
-the function mode, so it was dropped and the tree took its place.
+the function mode, so it was dropped and the tree took its place (row 24 of
+the table of runs; the flow's estimates were its only figures, capture setup
+from -0.249 to +3.860 ns at the slow corner).
 
 3.3 Sign-off of the new layout
 ------------------------------

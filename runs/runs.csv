@@ -24,3 +24,4 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 21,"timing checks, scan-enable tree held (b4f2d3a)",2840,61691,45.77,0.981,0.000,,0.070,0,,1.077,21_release_1_2.rst
 22,"signoff (make signoff --record, empty build)",2840,61691,45.77,0.981,0.000,5.432,0.070,0,0 router; 0 drc; lvs clean,1.077,21_release_1_2.rst
 23,release signoff,2840,61691,45.77,0.981,0.000,5.432,0.070,0,0 router; 0 drc; lvs clean,1.077,21_release_1_2.rst
+24,"flow trial, capture-mode setup repair before the scan-enable tree (dropped)",2840,,,,,,,,,,21_release_1_2.rst
