@@ -22,7 +22,9 @@ nothing open, in three timed modes: `func`, `shift` and `capture`
 (`runs/21_release_1_2.rst`, `runs/signoff/run7_release_excerpt.txt`). The
 outline, notch, pin order, pin layers and supply pins equal those of release
 1.0, shown by `make compare-views` against the 1.0 abstract in
-`runs/release_1.0`. The testbench is held equal to its locked copy. The table
+`runs/release_1.0`. The testbench files are held equal to their locked
+copies; `tb/pending` keeps the locked row and adds one own row (the failing
+`make mutant-proofs`, below), and `signoff lock` passes. The table
 gives the targets of the specification against what the 1.2 layout measured.
 
 | Target | Limit | Measured | Source |
