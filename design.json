@@ -21,6 +21,8 @@
     "rtl/att_filter.sv",
     "rtl/reg_file.sv",
     "rtl/reg_port.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/mbist_collar.sv",
     "rtl/monoceros_gc.sv"
   ],
   "inc": [],

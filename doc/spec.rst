@@ -41,6 +41,8 @@ geometry       sequenced program on one shared multiplier, ray table writes     
 dem_store      tile loader, two DEM banks, bilinear post fetch                  clk
 att_filter     record parser, propagation, correction, renormalization          clk
 reg_port       handshake front end, crossing, configuration and status          reg_clk, clk
+mbist_ctrl     memory self-test sequencer, start rules, status, first failure   clk
+mbist_collar   one per SRAM: BIST-port drive, expected data, compare, fail bit  clk
 ============== ================================================================ ============
 
 SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
@@ -284,6 +286,9 @@ Address Name           Type  Format     Function
 0x3D    BIAS_X         RO    Q2.30      gyro bias after the last applied record, x
 0x3E    BIAS_Y         RO    Q2.30      gyro bias after the last applied record, y
 0x3F    BIAS_Z         RO    Q2.30      gyro bias after the last applied record, z
+0x44    MBIST_CONTROL  WO               0x4D42_0001 starts a memory self-test (11.3)
+0x45    MBIST_STATUS   RO               self-test state and fail bits (11.4)
+0x46    MBIST_FAIL     RO               first failure of the last test (11.4)
 ======= ============== ===== ========== ===============================================
 
 Every count saturates at its largest value, and the two fields of
@@ -712,7 +717,7 @@ The block has three modes: ``func`` (``scan_en = 0``, ``test_mode = 0``),
 It is full scan. Every flip-flop is a scan flip-flop, in eight chains stitched by location,
 seven on ``clk`` and one on ``reg_clk``, so that no chain crosses a clock.
 ``test_mode`` routes the reset pins around the synchronizers and holds the SRAMs
-disabled. Clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
+disabled on both ports. Clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
 ``scan_en`` on the gate's test input. A group of 8 register bits or more that
 loads under one condition is clocked through a gate of its own, enabled by
 that condition, and holds no multiplexer. Narrower groups, groups whose
@@ -732,15 +737,193 @@ provides:
   timed.
 - ``test_mode`` high throughout, and both resets as in section 10.3: high,
   unless the pattern asserts and releases them within their budget.
-- The SRAMs disabled. ``test_mode`` holds every macro's enable low, so no
-  pattern writes or reads the arrays, and the read data that the capture
-  registers beside the banks take in are the macros' held outputs, which a
-  pattern generator treats as unknown.
+- The SRAMs disabled. ``test_mode`` holds every macro's functional and BIST
+  enables low, so no pattern writes or reads the arrays, and the read data
+  that the capture registers beside the banks take in are the macros' held
+  outputs, which a pattern generator treats as unknown.
 
 10.5 Memory test
 ----------------
 
-The SRAMs' BIST ports are tied off and ``test_mode`` disables the macros, so
-neither scan nor any path in the block tests the arrays, and the chip has no
-access to them. The block holds no BIST logic; a memory test of the six
-macros is left to a later release.
+The six SRAMs are tested by the memory self-test of section 11, which is run
+in function mode through the register port. Scan does not reach the arrays:
+in ``shift`` and ``capture`` both ports of every macro are disabled, and a
+pattern generator treats the macros' read data as unknown.
+
+11. Memory self-test
+====================
+
+11.1 Connection
+---------------
+
+Each SRAM has a collar (``mbist_collar``) at its pin edge, and one sequencer
+(``mbist_ctrl``) drives all six in lock step. The macros are numbered in the
+table below, which is also the order of the fail bits and of the macro field
+of MBIST_FAIL.
+
+===== ===========================
+Macro SRAM
+===== ===========================
+0     line bank 0
+1     line bank 1
+2     line bank 2
+3     line bank 3
+4     DEM bank 0
+5     DEM bank 1
+===== ===========================
+
+The collar drives the macro's BIST port (A_BIST_EN, A_BIST_MEN, A_BIST_WEN,
+A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM) from its own registers.
+A_BIST_CLK is the ``clk`` net that also drives A_CLK. A_BIST_BM enables the
+write of a bit when 1 and is all ones except in the mask element. The
+functional pins (A_MEN, A_WEN, A_REN, A_ADDR, A_DIN) keep their drive, with no
+multiplexer added, and each A_DOUT bit keeps its one load, the capture
+register beside the bank. The collar compares the output of that register:
+the tap network's capture register for a line bank, and the DEM store's
+capture register for a DEM bank, which also loads after a BIST read.
+
+A_BIST_EN and A_BIST_MEN are cleared asynchronously by ``rst_n`` and are low
+whenever ``test_mode`` is high. A_BIST_EN rises and falls only after a cycle
+in which neither port of the macro was accessed.
+
+11.2 Sequence
+-------------
+
+A test is one March C- pass with each of two data backgrounds, followed by
+one mask element. For the word at address ``a`` (0 to 1023), bit ``i`` (0 to
+63) of the background ``B`` is 0 in the solid pass and ``(i + a[0] + a[1])
+mod 2`` in the checkerboard pass. "w0" writes ``B(a)``, "w1" writes its
+inverse, "r0" reads and expects ``B(a)`` and "r1" its inverse. The elements
+are numbered as below, and every element with an arrow up runs from address
+0 to 1023, every one with an arrow down from 1023 to 0. An element with two
+operations performs both at one address before it moves to the next.
+
+======= ============== ============ ==============================
+Element Background     Direction    Operations
+======= ============== ============ ==============================
+0       solid          up           w0
+1       solid          up           r0, w1
+2       solid          up           r1, w0
+3       solid          down         r0, w1
+4       solid          down         r1, w0
+5       solid          up           r0
+6       checkerboard   up           w0
+7       checkerboard   up           r0, w1
+8       checkerboard   up           r1, w0
+9       checkerboard   down         r0, w1
+10      checkerboard   down         r1, w0
+11      checkerboard   up           r0
+12      checkerboard   up           w1 with mask M, read
+======= ============== ============ ==============================
+
+In element 12 the write puts the inverse of ``B(a)`` into the bits where the
+mask ``M = 0xAAAA_AAAA_AAAA_AAAA`` is 1 and keeps the others, so the read
+expects ``B(a) XOR M``. Every other write has all 64 bits enabled.
+
+The macros perform one access per ``clk`` cycle, the same access in all six
+at once, so a test is 22,528 accesses: 10 x 1,024 in each pass and 2 x 1,024
+in element 12. A read is compared two cycles after the macro samples it. A
+mismatch in any bit sets the macro's fail bit, and the first mismatch of the
+test is kept in MBIST_FAIL. If several macros fail in that cycle, the
+lowest-numbered one is kept.
+
+11.3 Start
+----------
+
+A write of 0x4D42_0001 to MBIST_CONTROL requests a test. Any other value
+written to MBIST_CONTROL is acknowledged and ignored. A read returns 0.
+
+A request is accepted only if no test is running or being started, and no
+pixel word and no DEM word has moved at ``pix_in_*`` or ``dem_*`` since
+``rst_n``. A word that moves in the cycle in which the request is judged
+counts as moved. Every word counts, also one that the block discards before
+the first ``pix_in_sol`` or ``dem_start``. Attitude words do not count. A
+request that is not accepted sets ``refused`` and changes nothing else; one
+that meets a running test leaves that test as it is.
+
+The request is judged over two ``clk`` cycles. In the first, a request that
+finds a test running or a word already moved is refused. Otherwise both
+``pix_in_ready`` and ``dem_ready`` are low from the next cycle. In the second
+cycle the request is refused if a word moved in the first. A refused request
+of this kind holds the two ready outputs low for exactly one cycle. An
+accepted request keeps them low until the test ends, exactly 22,535 ``clk``
+cycles in all, counted from the first cycle in which they are low. In the
+cycle after the last of these cycles the test results are in MBIST_STATUS and
+MBIST_FAIL, ``busy`` is clear and ``done`` is set, and the ready outputs are
+high again.
+
+During a test the arrays are written with test data. The line store and the
+DEM store are untouched otherwise, and since no word moved before the start
+they hold no line and no tile, as after ``rst_n``. The attitude port, the
+register port and every register keep working, and the geometry waits for a
+tile as it does after a reset. The results stay readable until the next
+accepted start or ``rst_n``.
+
+11.4 Registers
+--------------
+
+The bits of MBIST_STATUS are listed below. The other bits read 0.
+
+===== ========= ======================================================================
+Bit   Name      Meaning
+===== ========= ======================================================================
+0     busy      a request is being judged or a test is running
+1     done      the last accepted test has completed; cleared by an accepted start
+2     refused   sticky, a request was refused since ``rst_n``
+13:8  fail      bit ``8 + n`` set: macro ``n`` failed in the last test; cleared by an
+                accepted start
+===== ========= ======================================================================
+
+MBIST_FAIL holds the first failure of the last test, and is cleared by an
+accepted start. The other bits read 0.
+
+====== ========= =====================================================
+Bits   Name      Meaning
+====== ========= =====================================================
+31     valid     a mismatch was found
+26:24  macro     the macro of the first mismatch (section 11.1)
+19:16  element   its element (section 11.2)
+9:0    address   its address
+====== ========= =====================================================
+
+All three registers read 0 after ``rst_n``.
+
+11.5 Resets and test mode
+-------------------------
+
+``rst_n`` in a test stops it at once: A_BIST_EN and A_BIST_MEN fall, and
+MBIST_STATUS and MBIST_FAIL are cleared. The arrays then hold test data,
+which the line store and DEM store never read before they are written again.
+A request cut by ``rst_n`` is executed once after the release, like every
+register access (section 10.3), and is judged on the reset state, so it is
+accepted unless a word moves first. ``reg_rst_n`` does not affect a test. A
+request cut by ``reg_rst_n`` may already have been executed and may have
+started a test, so software reads MBIST_STATUS before it repeats one; a
+repeat that meets the running test is refused and leaves it as it is.
+
+``test_mode`` high disables both ports of every macro. A test that runs while
+``test_mode`` is high reads the macros' held outputs, and is expected to fail.
+
+11.6 Procedure
+--------------
+
+Software tests the memories as follows:
+
+1. Stop the pixel and DEM sources (valid low).
+2. Apply ``rst_n``.
+3. Write 0x4D42_0001 to MBIST_CONTROL.
+4. Read MBIST_STATUS until ``busy`` is clear. A test takes 22,535 ``clk``
+   cycles, about 0.23 ms at 100 MHz. ``done`` with no fail bit set is a pass.
+   ``refused`` means that a word moved first, and the procedure is repeated.
+5. Write the configuration, and restart the sources.
+
+A source that keeps sending gets the request refused, and the line store and
+DEM store are never corrupted.
+
+11.7 Not covered
+----------------
+
+The macro's own multiplexer selects the BIST pins, so neither the self-test
+nor scan reaches the functional pins A_MEN, A_WEN, A_REN, A_ADDR and A_DIN,
+or their wires from the last scan flip-flop. Functional traffic through the
+block's ports exercises them.

@@ -35,7 +35,14 @@ module dem_store
   output logic        lookup_ready,
   output logic        posts_valid,
   output logic [1:0]  posts_tag,
-  output logic [63:0] posts
+  output logic [63:0] posts,
+
+  // Memory self-test
+  input  bist_port_t  bist [2],
+  input  logic        bist_capture,
+  input  logic        port_hold,
+  output logic        dem_seen,
+  output logic [63:0] captured [2]
 );
 
   // -------------------------------------------------------------------------
@@ -245,10 +252,16 @@ module dem_store
       slot_state[0] <= SLOT_FREE;
       slot_state[1] <= SLOT_FREE;
       dem_ready     <= 1'b0;
+      dem_seen      <= 1'b0;
     end else begin
       slot_state[0] <= slot_state_next[0];
       slot_state[1] <= slot_state_next[1];
-      dem_ready     <= (fifo_fill_next < 3'(FIFO_DEPTH)) && (receiving_next || free_next);
+      dem_ready     <= (fifo_fill_next < 3'(FIFO_DEPTH)) && (receiving_next || free_next) && !port_hold;
+
+      // Any word counts, also one discarded before the first tile header
+      if (accept) begin
+        dem_seen <= 1'b1;
+      end
     end
   end
 
@@ -333,6 +346,7 @@ module dem_store
       .address    (bank_address),
       .write_data (write_data),
       .read_data  (read_data[b]),
+      .bist       (bist[b]),
       .test_mode  (test_mode)
     );
   end
@@ -393,13 +407,17 @@ module dem_store
   end
 
   // Read data are captured in the cycle after the access, beside the pins.
+  // A self-test read loads the same register, which its collar compares.
   gated_register #(.WIDTH(128)) u_capture (
     .clk         (clk),
     .test_enable (scan_en),
-    .enable    (access_valid),
+    .enable    (access_valid | bist_capture),
     .d         ({read_data[1], read_data[0]}),
     .q         ({captured_1, captured_0})
   );
+
+  assign captured[0] = captured_0;
+  assign captured[1] = captured_1;
 
   assign top_word    = select_parity ? captured_1 : captured_0;
   assign bottom_word = select_parity ? captured_0 : captured_1;

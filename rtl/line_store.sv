@@ -22,6 +22,11 @@ module line_store
   output logic [255:0] read_data,
   input  logic [15:0]  read_bottom,
 
+  // Memory self-test
+  input  bist_port_t   bist [4],
+  input  logic         port_hold,
+  output logic         pixel_seen,
+
   // Status
   output logic [15:0]  lines_in,
   output logic         pix_framing_inc
@@ -109,13 +114,19 @@ module line_store
       fifo_write   <= '0;
       fifo_count   <= '0;
       pix_in_ready <= 1'b0;
+      pixel_seen   <= 1'b0;
     end else begin
       if (store) begin
         fifo_write <= fifo_write + 1'b1;
       end
       fifo_count <= count_next;
 
-      pix_in_ready <= store ? ready_if_store : ready_if_idle;
+      pix_in_ready <= (store ? ready_if_store : ready_if_idle) & ~port_hold;
+
+      // Any word counts, also one discarded before the first line start
+      if (accept) begin
+        pixel_seen <= 1'b1;
+      end
     end
   end
 
@@ -173,6 +184,7 @@ module line_store
       .address    (bank_address),
       .write_data (fifo[fifo_read]),
       .read_data  (read_data[64*b +: 64]),
+      .bist       (bist[b]),
       .test_mode  (test_mode)
     );
   end

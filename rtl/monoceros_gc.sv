@@ -166,6 +166,24 @@ module monoceros_gc
   logic [11:0]  pixel_value;
   logic [3:0]   pixel_flags;
 
+  // Memory self-test
+  logic          mbist_start;
+  logic [31:0]   mbist_status;
+  logic [31:0]   mbist_failure;
+  logic          pixel_seen;
+  logic          dem_seen;
+  logic          port_hold;
+  logic          test_clock_enable;
+  logic          collar_clear;
+  bist_command_t bist_command;
+  logic [5:0]    bist_mismatch;
+  logic [5:0]    bist_fail;
+  logic [5:0]    bist_capture;
+  bist_port_t    line_bist [4];
+  bist_port_t    dem_bist [2];
+  logic [255:0]  line_captured;
+  logic [63:0]   dem_captured [2];
+
   // =========================================================================
   // Register port
   // =========================================================================
@@ -208,7 +226,116 @@ module monoceros_gc
     .att_late_inc    (att_late_inc),
     .pix_framing_inc (pix_framing_inc),
     .att_framing_inc (att_framing_inc),
-    .dem_framing_inc (dem_framing_inc)
+    .dem_framing_inc (dem_framing_inc),
+    .mbist_start     (mbist_start),
+    .mbist_status    (mbist_status),
+    .mbist_failure   (mbist_failure)
+  );
+
+  // =========================================================================
+  // Memory self-test
+  // =========================================================================
+
+  mbist_ctrl u_mbist_ctrl (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .start_request     (mbist_start),
+    .pixel_seen        (pixel_seen),
+    .dem_seen          (dem_seen),
+    .port_hold         (port_hold),
+    .test_clock_enable (test_clock_enable),
+    .collar_clear      (collar_clear),
+    .command           (bist_command),
+    .mismatch          (bist_mismatch),
+    .fail              (bist_fail),
+    .status            (mbist_status),
+    .failure           (mbist_failure)
+  );
+
+  // Macros 0 to 3 are the line banks, 4 and 5 the DEM banks.
+  mbist_collar u_collar_0 (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .test_clock_enable (test_clock_enable),
+    .clear             (collar_clear),
+    .command           (bist_command),
+    .bist              (line_bist[0]),
+    .captured          (line_captured[63:0]),
+    .capture_load      (bist_capture[0]),
+    .mismatch          (bist_mismatch[0]),
+    .fail              (bist_fail[0])
+  );
+
+  mbist_collar u_collar_1 (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .test_clock_enable (test_clock_enable),
+    .clear             (collar_clear),
+    .command           (bist_command),
+    .bist              (line_bist[1]),
+    .captured          (line_captured[127:64]),
+    .capture_load      (bist_capture[1]),
+    .mismatch          (bist_mismatch[1]),
+    .fail              (bist_fail[1])
+  );
+
+  mbist_collar u_collar_2 (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .test_clock_enable (test_clock_enable),
+    .clear             (collar_clear),
+    .command           (bist_command),
+    .bist              (line_bist[2]),
+    .captured          (line_captured[191:128]),
+    .capture_load      (bist_capture[2]),
+    .mismatch          (bist_mismatch[2]),
+    .fail              (bist_fail[2])
+  );
+
+  mbist_collar u_collar_3 (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .test_clock_enable (test_clock_enable),
+    .clear             (collar_clear),
+    .command           (bist_command),
+    .bist              (line_bist[3]),
+    .captured          (line_captured[255:192]),
+    .capture_load      (bist_capture[3]),
+    .mismatch          (bist_mismatch[3]),
+    .fail              (bist_fail[3])
+  );
+
+  mbist_collar u_collar_4 (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .test_clock_enable (test_clock_enable),
+    .clear             (collar_clear),
+    .command           (bist_command),
+    .bist              (dem_bist[0]),
+    .captured          (dem_captured[0]),
+    .capture_load      (bist_capture[4]),
+    .mismatch          (bist_mismatch[4]),
+    .fail              (bist_fail[4])
+  );
+
+  mbist_collar u_collar_5 (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .test_clock_enable (test_clock_enable),
+    .clear             (collar_clear),
+    .command           (bist_command),
+    .bist              (dem_bist[1]),
+    .captured          (dem_captured[1]),
+    .capture_load      (bist_capture[5]),
+    .mismatch          (bist_mismatch[5]),
+    .fail              (bist_fail[5])
   );
 
   // =========================================================================
@@ -312,7 +439,12 @@ module monoceros_gc
     .lookup_ready    (lookup_ready),
     .posts_valid     (posts_valid),
     .posts_tag       (posts_tag),
-    .posts           (posts)
+    .posts           (posts),
+    .bist            (dem_bist),
+    .bist_capture    (bist_capture[4] | bist_capture[5]),
+    .port_hold       (port_hold),
+    .dem_seen        (dem_seen),
+    .captured        (dem_captured)
   );
 
   // =========================================================================
@@ -332,6 +464,9 @@ module monoceros_gc
     .read_address    (read_address),
     .read_data       (read_data),
     .read_bottom     (read_bottom),
+    .bist            (line_bist),
+    .port_hold       (port_hold),
+    .pixel_seen      (pixel_seen),
     .lines_in        (lines_in),
     .pix_framing_inc (pix_framing_inc)
   );
@@ -398,6 +533,7 @@ module monoceros_gc
     .scan_en        (scan_en),
     .read_data      (read_data),
     .capture_shift  (capture_shift),
+    .captured       (line_captured),
     .tap_load       (tap_load),
     .select_bank    (select_bank),
     .select_pixel   (select_pixel),

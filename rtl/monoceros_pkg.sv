@@ -33,6 +33,30 @@ package monoceros_pkg;
     logic signed [31:0] gain_bias;
   } config_t;
 
+  // Memory self-test drive of one macro's BIST port. Bits of the data and
+  // of the mask alternate, so even and odd bits are driven apart.
+  typedef struct packed {
+    logic       enable;
+    logic       memory_enable;
+    logic       write;
+    logic       read;
+    logic [9:0] address;
+    logic       data_even;
+    logic       data_odd;
+    logic       mask_even;
+  } bist_port_t;
+
+  // One memory self-test access as the sequencer broadcasts it
+  typedef struct packed {
+    logic       enable;
+    logic       access;
+    logic       write;
+    logic [9:0] address;
+    logic       data_even;
+    logic       data_odd;
+    logic       mask_even;
+  } bist_command_t;
+
   // Line order modulo 2^16
   function automatic logic precedes_or_equals(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] difference;

@@ -43,7 +43,11 @@ module reg_file
   input  logic        att_late_inc,
   input  logic        pix_framing_inc,
   input  logic        att_framing_inc,
-  input  logic        dem_framing_inc
+  input  logic        dem_framing_inc,
+
+  output logic        mbist_start,
+  input  logic [31:0] mbist_status,
+  input  logic [31:0] mbist_failure
 );
 
   // =========================================================================
@@ -70,7 +74,11 @@ module reg_file
   localparam logic [7:0]  ADDR_BIAS_X   = 8'h3D;
   localparam logic [7:0]  ADDR_BIAS_Y   = 8'h3E;
   localparam logic [7:0]  ADDR_BIAS_Z   = 8'h3F;
+  localparam logic [7:0]  ADDR_MBIST_CONTROL = 8'h44;
+  localparam logic [7:0]  ADDR_MBIST_STATUS  = 8'h45;
+  localparam logic [7:0]  ADDR_MBIST_FAIL    = 8'h46;
   localparam logic [31:0] ID_VALUE      = 32'h4D47_4301;
+  localparam logic [31:0] MBIST_KEY     = 32'h4D42_0001;
 
   // =========================================================================
   // Commit
@@ -141,6 +149,20 @@ module reg_file
       applied_line <= '0;
     end else begin
       applied_line <= next_line;
+    end
+  end
+
+  // =========================================================================
+  // Memory self-test start
+  // =========================================================================
+
+  // The request is registered so that the sequencer judges it from core
+  // flip-flops alone, not from the held data of the crossing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_start <= 1'b0;
+    end else begin
+      mbist_start <= write_strobe & (address == ADDR_MBIST_CONTROL) & (write_data == MBIST_KEY);
     end
   end
 
@@ -410,6 +432,8 @@ module reg_file
       ADDR_BIAS_X:   read_data = bias_applied[0];
       ADDR_BIAS_Y:   read_data = bias_applied[1];
       ADDR_BIAS_Z:   read_data = bias_applied[2];
+      ADDR_MBIST_STATUS: read_data = mbist_status;
+      ADDR_MBIST_FAIL:   read_data = mbist_failure;
       default:       read_data = '0;
     endcase
 

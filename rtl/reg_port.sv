@@ -47,7 +47,11 @@ module reg_port
   input  logic        att_late_inc,
   input  logic        pix_framing_inc,
   input  logic        att_framing_inc,
-  input  logic        dem_framing_inc
+  input  logic        dem_framing_inc,
+
+  output logic        mbist_start,
+  input  logic [31:0] mbist_status,
+  input  logic [31:0] mbist_failure
 );
 
   // =========================================================================
@@ -232,7 +236,10 @@ module reg_port
     .att_late_inc    (att_late_inc),
     .pix_framing_inc (pix_framing_inc),
     .att_framing_inc (att_framing_inc),
-    .dem_framing_inc (dem_framing_inc)
+    .dem_framing_inc (dem_framing_inc),
+    .mbist_start     (mbist_start),
+    .mbist_status    (mbist_status),
+    .mbist_failure   (mbist_failure)
   );
 
 endmodule

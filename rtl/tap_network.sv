@@ -7,9 +7,10 @@ module tap_network (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // Bank read data, F4
+  // Bank read data, F4, and its capture for the self-test compare
   input  logic [255:0] read_data,
   input  logic [3:0]   capture_shift,
+  output logic [255:0] captured,
 
   // Selects for F5
   input  logic         tap_load,
@@ -39,6 +40,10 @@ module tap_network (
     for (int b = 0; b < 4; b++) begin
       capture[b] <= read_data[64*b +: 64];
     end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_captured
+    assign captured[64*b +: 64] = capture[b];
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_window
