@@ -301,3 +301,99 @@ in ``u_geometry``, is the same in all three modes.
   ports are tied off (specification, section 10.5).
 - Hold and removal in the test modes are met with 0.070 ns and 0.124 ns at
   the fast corner; the function mode's slow-corner setup fell by 0.115 ns.
+
+7. Source of the documented clock skew
+======================================
+
+The own clock-skew figures in the 1.2 README (targets table, line 45) and in
+the integration notes (section 5.1) were not measured on the release build.
+They are 0.281 ns at slow and 0.115 ns at fast, with ``clk`` register
+arrivals from 2.661 to 2.942 ns at slow. They come from ``make clock-skew``
+in the working build folder of the release session, on the layout of commit
+7d98d36, before the scan-enable tree was held (section 3.1). The README's
+368 compare points on random cycles (line 122) are older still. They are the
+figure of release 1.1.
+
+7.1 Evidence
+------------
+
+The skew run is logged in ``own_quick.log`` of the working build folder
+(lines 34 and 43) and in its ``final/clock_skew_slow.log`` and
+``final/clock_skew_fast.log`` (line 18 of each)::
+
+    SKEW slow  clk      registers    9832    2.661    2.796    2.942    0.281    0.300
+    SKEW fast  clk      registers    9832    1.162    1.222    1.277    0.115    0.300
+
+The two skew logs carry the file times 22:39:54 and 22:39:55 (UTC). That is
+after the views of commit 1916583 were committed (22:39:38) and before the
+placement stage of the folder was rebuilt (``place/inputs.sha256`` at
+22:40:42, routed and final databases at 22:42). The script reads the final
+database, so it read the layout that stood there before that rebuild. The
+stage inputs of that layout were overwritten, and its link to 7d98d36 rests
+on these times and on the views of commit 1916583, which were made from it.
+Their hand-off constraints give the same mean ``clk`` arrival at slow as the
+skew log (``views/monoceros_gc.func.sdc``, line 54)::
+
+    1916583   #   slow        2.796    2.796       0.04
+    af42834   #   slow        2.876    2.876      -0.55
+
+The rebuilt placement stage lists the SHA-256 of the two files that commit
+b4f2d3a changed (``place/inputs.sha256``, lines 2 and 4). The following
+table compares them with the files at each commit.
+
+========================== ================== ================== ==================
+File                       Working folder     7d98d36, 1916583   b4f2d3a to 2fba635
+========================== ================== ================== ==================
+flow/place.tcl             ``3449fe30...``    ``151db16a...``    ``3449fe30...``
+flow/scan_enable_tree.tcl  ``fd7cb9d0...``    ``45fa8bbf...``    ``fd7cb9d0...``
+========================== ================== ================== ==================
+
+Every other source file in the stages' input lists (RTL, synthesis script,
+constraints and flow scripts) has the same SHA-256 at 7d98d36 and at
+2fba635 as in the folder. Every stage's ``inputs.sha256`` in the working
+folder, databases included, equals the one in the release build folder, so
+the layout now in the working folder is the release layout, but
+``make clock-skew`` was not run again on it there. In the release build
+folder the skew logs were written at 22:47, after its final database
+(22:44).
+
+The 368 entered the README in the release 1.1 commit (aabcd86, in place of
+374) and was left unchanged for 1.2. It matches line 223 of the log of the
+release 1.1 ``make signoff``::
+
+    note: not a full proof: 368 of 31534 compare points rest on 20000 random cycles (... and 365 more)
+
+No run on a 1.2 layout gave 368. The runs ``cap1`` to ``cap3`` left out the
+equivalence checks (``not run: ... equiv, rtl, ...`` in each run's log), and
+the release build gave 366 (line 313 of its ``make signoff`` log).
+
+7.2 Release build figures
+-------------------------
+
+The following table sets the documented figures against those of the release
+build, from its ``make signoff`` log (lines 190 to 203 and 313). The sign-off
+means of ``clk``, 3.006 ns at slow and 1.312 ns at fast, come from the
+release run's report.
+
+========================================= ======================= =======================
+Figure                                    README and integration  Release build (af42834)
+========================================= ======================= =======================
+clk registers min / mean / max, slow (ns) 2.661 / 2.796 / 2.942   2.751 / 2.876 / 2.962
+clk skew, slow                            0.281 ns                0.211 ns
+clk registers min / mean / max, fast (ns) 1.162 / 1.222 / 1.277   1.197 / 1.256 / 1.300
+clk skew, fast                            0.115 ns                0.102 ns
+reg_clk registers, slow (ns)              0.386 / 0.388 / 0.392   0.392 / 0.395 / 0.399
+reg_clk registers, fast (ns)              0.166 / 0.167 / 0.167   0.169 / 0.169 / 0.170
+reg_clk skew, slow / fast                 0.006 / 0.001 ns        0.007 / 0.001 ns
+SRAM clock pins mean, slow / fast         2.470 / 1.068 ns        2.500 / 1.081 ns
+sign-off less script mean, slow / fast    0.210 / 0.090 ns        0.130 / 0.056 ns
+compare points on random cycles           368 of 31,534           366 of 31,534
+========================================= ======================= =======================
+
+The 1.2 README (lines 45 and 122) and the integration notes (section 5.1,
+the register columns of the table and the SRAM and mean-difference figures
+below it) therefore quoted the wrong build, as does the 1.2 entry of the row
+``clock skew, own check`` in section 5 of this record. The sign-off figures
+of the release (setup +0.98093 ns, hold +0.070108 ns, 46.346 mW, 49,504
+cells) and the worst-path report are those of the release build and are not
+affected.
