@@ -62,9 +62,11 @@ foreach inst $line_banks {
     }
 }
 
+# The notch is the hard blockage that reaches the die's northeast corner.
+set die_top [[$block getDieArea] yMax]
 set notch_low 1e12
 foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
+    if {[$blockage isSoft] || [[$blockage getBBox] yMax] < $die_top} continue
     set notch_low [expr {min($notch_low, [um [[$blockage getBBox] yMin]])}]
 }
 
@@ -183,15 +185,21 @@ foreach region $regions {
     set tap_load($region) [trunk_buffer clk_tap_$region $sinks($region) $tap_place($region)]
 }
 
-# SRAM branch. Each bank gets a buffer at its clock pin, fed from the hub
+# SRAM branch. Each bank gets a buffer at its clock pins, fed from the hub
 # without the depth of the register trees, so the SRAMs are clocked early:
 # the read cycle (F4) gains what the address cycle (F3) has to spare, and
-# the address hold at the SRAM inputs gains as much.
-set bank_loads {}
+# the address hold at the SRAM inputs gains as much. A bank has two clock
+# pins, A_CLK and A_BIST_CLK on the same net, and both share its buffer, so
+# that each bank's buffer has one name and both ports one advance.
+set bank_pins [dict create]
 foreach pin $line_clock_pins {
-    lassign [[$block findITerm $pin] getAvgXY] found x y
-    set name clk_sram_[regsub -all {[^0-9]} [lindex [split $pin /] 0] ""]
-    lappend bank_loads [trunk_buffer $name [list $pin] [list [um $x] [um $y]]]
+    dict lappend bank_pins [lindex [split $pin /] 0] $pin
+}
+set bank_loads {}
+dict for {bank pins} $bank_pins {
+    lassign [centroid $pins] x y
+    set name clk_sram_[regsub -all {[^0-9]} $bank ""]
+    lappend bank_loads [trunk_buffer $name $pins [list $x $y]]
 }
 set sram_load [trunk_buffer clk_sram_line $bank_loads $hub_place]
 

@@ -145,6 +145,14 @@ set corner [odb::dbBlockage_create $block [dbu $corner_low_x] [dbu $corner_low_y
                 [dbu $west_bank_x] [dbu $corner_high_y]]
 $corner setSoft
 
+# Both faces of the output pins meet at the notch's inner corner, where the
+# gcell below the corner has four vertical tracks beside the notch's
+# obstructions. The output clock tree put its buffers there, and global
+# routing overflowed by one track on that edge. The square inside the
+# corner holds no cells, so the pin wires have the tracks about it.
+set inner_low [expr {$half - $notch_corner_keepout}]
+odb::dbBlockage_create $block [dbu $inner_low] [dbu $inner_low] [dbu $half] [dbu $half]
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------

@@ -112,10 +112,83 @@ foreach {interface patterns} $port_register_interfaces {
 }
 
 # ---------------------------------------------------------------------------
+# Memory self-test collars
+# ---------------------------------------------------------------------------
+
+# A collar drives its SRAM's BIST pins from registers and compares the
+# capture register at the read-data pins, so it stands in a strip along the
+# pin edge, behind the rows that the capture registers take. The pin edge
+# is the side of the SRAM nearest its A_DOUT pins, so the strip follows the
+# orientation.
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round(($macro_halo_y + $collar_strip_offset) * $dbu)}]
+set strip  [expr {round($collar_strip_depth * $dbu)}]
+set collars 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_cell} continue
+    set name [$inst getName]
+    set bank [regexp -all -inline {\d+} $name]
+    set macro [expr {[string match $dem_bank_pattern $name] ? 4 + $bank : $bank}]
+    set box [$inst getBBox]
+    lassign [[$inst findITerm {A_DOUT[0]}] getAvgXY] found pin_x pin_y
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+        set low  [expr {[$box yMin] - $halo_y - $strip}]
+        set high [expr {[$box yMin] - $halo_y}]
+        set edge south
+    } else {
+        set low  [expr {[$box yMax] + $halo_y}]
+        set high [expr {[$box yMax] + $halo_y + $strip}]
+        set edge north
+    }
+    set region [odb::dbRegion_create $block "collar_$macro"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$box xMin] - $halo_x}] $low [expr {[$box xMax] + $halo_x}] $high
+    set group [odb::dbGroup_create $region "collar_$macro"]
+    set count 0
+    foreach cell [get_cells [format $collar_pattern $macro]] {
+        $group addInst [$block findInst [get_full_name $cell]]
+        incr count
+    }
+    if {$count == 0} { error "collar $macro of $name has no cells" }
+    puts "collar $macro: $count cells along the $edge edge of $name"
+    incr collars
+}
+if {$collars != 6} { error "placed $collars of six collars" }
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density
+
+# The self-test sequencer feeds the register file and all six collars. Left
+# free, the collars would pull it to the middle of the die, so it is placed
+# in a square about the register file, where the first pass put that.
+set file_x {}
+set file_y {}
+foreach cell [get_cells $register_file_pattern] {
+    lassign [[$block findInst [get_full_name $cell]] getLocation] x y
+    lappend file_x $x
+    lappend file_y $y
+}
+if {![llength $file_x]} { error "no cell matches $register_file_pattern" }
+set middle [expr {[llength $file_x] / 2}]
+set centre_x [lindex [lsort -integer $file_x] $middle]
+set centre_y [lindex [lsort -integer $file_y] $middle]
+set half_size [expr {round($mbist_ctrl_region_size / 2.0 * $dbu)}]
+set region [odb::dbRegion_create $block mbist_ctrl]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$centre_x - $half_size}] [expr {$centre_y - $half_size}] \
+    [expr {$centre_x + $half_size}] [expr {$centre_y + $half_size}]
+set group [odb::dbGroup_create $region mbist_ctrl]
+set count 0
+foreach cell [get_cells $mbist_ctrl_pattern] {
+    $group addInst [$block findInst [get_full_name $cell]]
+    incr count
+}
+if {$count == 0} { error "no cell matches $mbist_ctrl_pattern" }
+puts [format "self-test sequencer: %d cells about the register file at %.1f %.1f" \
+          $count [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 
 # The chains follow the placement, so they are stitched after a first pass
 # and the placer then settles the scan wires.
@@ -144,11 +217,12 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
-# The port regions serve the placement alone. They are dissolved once the
-# cells are legal, so that buffers of later repairs may stand beside the
-# port registers, which no longer move far.
+# The regions serve the placement alone. They are dissolved once the cells
+# are legal, so that buffers of later repairs may stand beside the port
+# registers and the collars, which no longer move far.
 foreach group [$block getGroups] {
-    if {![string match port_* [$group getName]]} continue
+    if {![string match port_* [$group getName]] && ![string match collar_* [$group getName]] &&
+        [$group getName] ne "mbist_ctrl"} continue
     set region [$group getRegion]
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region

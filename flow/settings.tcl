@@ -54,6 +54,7 @@ set dem_top_clearance  44.0
 set macro_halo_x       10.0
 set macro_halo_y       4.0
 set corner_keepout     40.0
+set notch_corner_keepout 40.0
 
 # SRAM instances by hierarchical name, each holding its bank number alone
 set line_bank_pattern  {*line_store*}
@@ -142,3 +143,15 @@ set port_register_interfaces {
 set port_register_depth     150.0
 set port_register_margin    20.0
 set port_register_levels    16
+
+# Memory self-test: each collar in a strip along its SRAM's pin edge, set
+# back behind the capture registers, which need the pins' first rows for
+# the read cycle, and the sequencer in a square about the register file.
+# Collars 0 to 3 serve the line banks and 4 and 5 the DEM banks, by bank
+# number.
+set collar_pattern          {u_collar_%d.*}
+set collar_strip_offset     30.0
+set collar_strip_depth      40.0
+set mbist_ctrl_pattern      {u_mbist_ctrl.*}
+set register_file_pattern   {u_reg_port.u_reg_file.*}
+set mbist_ctrl_region_size  160.0

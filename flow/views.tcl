@@ -77,7 +77,7 @@ if {$corner eq "slow" && $mode eq "func"} {
     set dbu   [$block getDefUnits]
     set notch {}
     foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} continue
+        if {[$blockage isSoft] || [[$blockage getBBox] yMax] < [[$block getDieArea] yMax]} continue
         set box   [$blockage getBBox]
         set notch [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
                         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
