@@ -13,6 +13,7 @@ module reset_x_tb;
   localparam int  PORT_RESET   = 4;
   localparam int  SYNC_STAGES  = 2;
   localparam int  IDLE_CYCLES  = 400;
+  localparam int  BIST_MACROS  = 6;
 
   // Clocks, unrelated in phase
   logic clk     = 1'b0;
@@ -142,6 +143,12 @@ module reset_x_tb;
     end
   end
 
+  // Totals of the BIST enable checkers bound into the macros
+  int bist_macros   = 0;
+  int bist_checked  = 0;
+  int bist_faults   = 0;
+  int bist_reported = 0;
+
   always @(posedge reg_clk) begin
     if (port_release >= 0 && port_edges - port_release >= SYNC_STAGES) begin
       port_checked++;
@@ -161,11 +168,19 @@ module reset_x_tb;
     $display("core outputs checked at %0d clk edges, %0d unknown", core_checked, core_unknown);
     $display("reg_ack checked at %0d reg_clk edges, %0d unknown", port_checked, port_unknown);
     $display("scan_out unknown at %0d of %0d clk edges (function mode, not judged), last value %b", scan_unknown, core_checked, scan_out);
+    $display("A_BIST_EN and A_BIST_MEN of %0d macros checked in %0d samples, %0d not known and low",
+             bist_macros, bist_checked, bist_faults);
     $display("FIGURE reset_unknown_outputs %0d", core_unknown + port_unknown);
+    $display("FIGURE reset_bist_enable_faults %0d", bist_faults);
     if (core_checked < IDLE_CYCLES - SYNC_STAGES || port_checked == 0) begin
       $error("XCHECK FAIL: too few edges checked");
+    end else if (bist_macros != BIST_MACROS || bist_checked < BIST_MACROS * (CORE_RESET + IDLE_CYCLES)) begin
+      $error("XCHECK FAIL: BIST enables of %0d macros checked in %0d samples, expected %0d macros",
+             bist_macros, bist_checked, BIST_MACROS);
     end else if (core_unknown + port_unknown != 0) begin
       $error("XCHECK FAIL: %0d unknown control outputs after reset", core_unknown + port_unknown);
+    end else if (bist_faults != 0) begin
+      $error("XCHECK FAIL: %0d BIST enable samples unknown or high after rst_n", bist_faults);
     end else begin
       $display("XCHECK PASS");
     end
@@ -173,3 +188,49 @@ module reset_x_tb;
   end
 
 endmodule
+
+// ===========================================================================
+// BIST port enables of one macro
+// ===========================================================================
+
+// rst_n clears the enables asynchronously, so they are checked once shortly
+// after its fall, before any clock edge, and then at every clk edge until
+// the end of the run. Bound by module name, so the same checker finds the
+// macros in the RTL and in a flat netlist.
+module bist_enable_check (
+  input wire bist_enable,
+  input wire bist_memory_enable
+);
+
+  localparam int REPORTED = 12;
+
+  // Edge 0 is the sample between the fall of rst_n and the first clk edge.
+  task automatic sample(input int edge_number);
+    reset_x_tb.bist_checked++;
+    if (bist_enable !== 1'b0 || bist_memory_enable !== 1'b0) begin
+      reset_x_tb.bist_faults++;
+      if (reset_x_tb.bist_reported < REPORTED) begin
+        reset_x_tb.bist_reported++;
+        $display("%t: %m: A_BIST_EN %b A_BIST_MEN %b at clk edge %0d after the fall of rst_n", $realtime,
+                 bist_enable, bist_memory_enable, edge_number);
+      end
+    end
+  endtask
+
+  initial begin
+    reset_x_tb.bist_macros++;
+    wait (reset_x_tb.core_asserted);
+    #0.5;
+    sample(0);
+    forever begin
+      @(posedge reset_x_tb.clk);
+      sample(reset_x_tb.core_edges + 1);
+    end
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist bist_enable_check u_bist_enable_check (
+  .bist_enable        (A_BIST_EN),
+  .bist_memory_enable (A_BIST_MEN)
+);
