@@ -11,7 +11,8 @@ Monoceros-GC design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. The specification was then reviewed twice
-in the same way. Each finding below gives the failing case, its severity, the
+in the same way, and the memory self-test of release 1.3 was reviewed before
+its design work (section 5). Each finding below gives the failing case, its severity, the
 fix or the reason for none, and the run that covers it. Severity is serious
 where the block hangs, misses a requirement or gives output that differs from
 the model, moderate where a legal sequence gives an outcome that a master or
@@ -23,7 +24,8 @@ A covering run is one of the testbench runs (Monoceros-GC testbench, section
 included. Every testbench run
 and every one of these checks passed in that build. The tap-fetch latency
 assertion of the RTL is live in every testbench run. A finding that no run
-exercises is marked not covered, with the reason.
+exercises is marked not covered, with the reason. The runs that cover the
+findings of section 5 belong to release 1.3 and are not part of that build.
 
 2. Review of the plan
 =====================
@@ -417,3 +419,126 @@ no fix was made.
        source rows (specification, section 8.3).
      - workload (longest line 2,056 cycles), and the cycles of every line
        checked against the model in runs without output gaps
+
+5. Review of the memory self-test
+=================================
+
+The plan of the memory self-test was reviewed before its design work against
+the requirements, the plan and the released specification, interface, SRAM
+wrapper and the kit's SRAM model, by working concrete cases through it. The
+specification, section 11, settles each finding as listed, or states the
+outcome where no fix was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Start and pixel word in one cycle. ``pix_in_ready`` is high after
+       ``rst_n``, no word has moved, and a start executes in cycle N while a
+       word with ``pix_in_sol`` moves. The start is accepted, the word is
+       written to bank 0 word 0 before A_BIST_EN rises, and the test
+       overwrites it. A DEM header can move in N in the same way.
+     - serious
+     - The start is judged over two cycles, and both ready outputs, which
+       come from flops, fall after the first. A word that moves in the
+       start's own cycle is seen in the second and refuses the start
+       (specification, section 11.3).
+     - sign-off bench, self-test sequences (a start in the cycle that moves
+       a pixel word and one in the cycle that moves a DEM word, refused,
+       with the data compared bit-exact afterwards)
+   * - B2
+     - Start while a source streams. Software pulses ``rst_n`` and starts
+       while the focal plane keeps sending. Words are accepted from the
+       first cycle after the reset, also those discarded before
+       ``pix_in_sol``, so every start is refused.
+     - serious
+     - The procedure stops the pixel and DEM sources before ``rst_n`` and
+       restarts them after the test. A source that keeps sending gets the
+       start refused, never a corrupted store (specification, section 11.6).
+     - sign-off bench, self-test sequences (a refused start after a pixel
+       word and after a DEM word, with MBIST_STATUS read back)
+   * - B3
+     - A_BIST_EN left high. The collar flop that drives A_BIST_EN of line
+       bank 2 powers up at 1, or ``rst_n`` cuts a test. The collar is clocked
+       only during a test, so the flop keeps its value, and the bank ignores
+       every line store write and tap read on its functional port.
+     - serious
+     - ``rst_n`` clears the collars' A_BIST_EN and A_BIST_MEN flops
+       asynchronously, the one exception to the idle-cycle rule. Both stay
+       on the free-running clock, and the test clock gate stays open through
+       the collars' last idle cycle (specification, sections 11.1 and 11.5).
+     - sign-off bench, self-test sequences (``rst_n`` in mid-test, followed
+       by traffic compared bit-exact), and the four-state start runs
+       (``make xcheck-rtl``, ``make xcheck-netlist``), in which every
+       A_BIST_EN and A_BIST_MEN is known and low after ``rst_n`` from an
+       unknown start
+   * - B4
+     - Start bookkeeping behind the test clock gate. After ``rst_n`` one
+       pixel word moves, then software writes the key. The gate is closed,
+       so ``refused`` gets no clock edge, MBIST_STATUS reads 0 and a poll for
+       ``done`` or ``refused`` waits forever. A word-seen flag behind the same
+       gate misses the word, and a later start destroys stored lines.
+     - serious
+     - ``refused``, ``done``, the word-seen flags and the BIST enables stay
+       on the free-running clock with hold multiplexers. Only the sequencer,
+       the failure record and the collars' data registers are gated.
+     - sign-off bench, self-test sequences (the refused starts, which read
+       ``refused`` set and ``done`` clear)
+   * - B5
+     - A_BIST_BM polarity. A_BIST_BM enables the write of a bit when 1, so
+       the wrapper's tie to 0 blocks every BIST write.
+     - minor
+     - The mask is all ones except in element 12, where it is
+       0xAAAA_AAAA_AAAA_AAAA (specification, section 11.2).
+     - fault bench (``make mbist-faults``: the fault-free case, and mask
+       faults in a line bank and a DEM bank expected in element 12), and the
+       SRAM pin check (``make sram-pins``)
+   * - B6
+     - Checkerboard and column multiplexing. With two-to-one column
+       multiplexing, a background of (i + a) mod 2 can give every row the
+       same pattern.
+     - minor
+     - Bit i of word a is (i + a[0] + a[1]) mod 2 in the checkerboard pass
+       (specification, section 11.2).
+     - fault bench (``make mbist-faults``), case cf_word_dem0: a coupling
+       between two neighbouring bits of one word, which the solid pass
+       cannot see, expected in element 8. The fault model has no row and
+       column layout, so no run shows the effect of address bit 1.
+   * - B7
+     - Functional pins not reached. The macro's own multiplexer selects the
+       BIST pins, so neither the self-test nor scan reaches A_MEN, A_WEN,
+       A_REN, A_ADDR and A_DIN or their wires from the last scan flop.
+     - minor
+     - None, because the functional pins keep their drive with no
+       multiplexer added, so that the address and read cycles and the
+       ``bank_to_tap`` paths are unchanged. The specification (section
+       11.7) and the integration notes (section 9.4) state the gap.
+     - Not covered at test. Functional traffic through the ports exercises
+       the pins, as the workload run does in simulation.
+   * - B8
+     - Start and reset. A start cut by ``rst_n`` is executed after the
+       release. A start repeated after ``reg_rst_n`` may meet the running
+       test of its first copy.
+     - minor
+     - A start cut by ``rst_n`` is executed once after the release and
+       judged on the reset state. One cut by ``reg_rst_n`` may have run, so
+       software reads MBIST_STATUS before it repeats it, and a repeat that
+       meets the running test is refused and leaves it as it is
+       (specification, section 11.5).
+     - sign-off bench, self-test sequences (``rst_n`` and ``reg_rst_n`` in
+       mid-test, and a start in the first cycle after a reset)
+   * - B9
+     - Second clock pin. A_BIST_CLK on the ``clk`` net adds a clock pin to
+       every macro. A tree that buffers each clock pin on its own can give
+       the two pins of a bank different advances, and two buffers one name.
+     - minor
+     - Both clock pins of a bank hang on one buffer, named by its bank, and
+       keep the SRAM clock advance (floorplan description, section 8).
+     - the clock tree script (``flow/cts.tcl``, one buffer per bank for both
+       clock pins), and the SRAM pin check (``make sram-pins``)

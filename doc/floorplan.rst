@@ -50,7 +50,7 @@ utilization measured over the rows              46.2%
 
 The swap to scan flops adds 0.144 mm2 (63.5 um2 against 49.0 um2 a flop).
 Flops without a reset keep a tie cell on their reset pin, and so do the
-unused SRAM test pins. The outline that the plan gives as a first cut
+SRAMs' constant pins. The outline that the plan gives as a first cut
 (2,680 um) reads 52.0% with the same netlist.
 
 3. Macros
@@ -120,6 +120,41 @@ DEM store            100 to 900       79 to 2,431      from its pins up the west
                                                        strip to its banks
 register port        317 to 1,042     571 to 862       west end of the street
 ==================== ================ ================ ========================
+
+The memory self-test of release 1.3 adds a collar at each SRAM and one
+sequencer, inside the outline and with the pins and pin order of release
+1.0. A collar drives its SRAM's BIST pins from registers and compares the
+capture register that takes the read data at the pins, so each A_DOUT bit
+keeps its one load. The collar is therefore held in a strip along the SRAM's
+pin edge, outside the halo. The placement script finds that edge by query, as
+the side of the macro nearest its A_DOUT pins, so the strip follows the
+orientation. The strip is set back 30 um beyond the halo, because the
+capture registers need the rows nearest the pins for the read cycle. The
+four line-bank collars thus stand in the street, and the two DEM-bank
+collars between the DEM banks.
+
+The sequencer sends operation, address and background to the collars from
+registers, and each collar registers them again at its macro, so the
+broadcast to the farthest collar has one whole cycle. The sequencer also
+serves the register file, which starts it and reads its results. Left free,
+it would be pulled to the middle of the die by the six collars, so it is
+held in a square about the register file, centred on the median x and y of
+the register file's cells where the first global placement put them.
+Collars 0 to 3 serve line banks 0 to 3, and collars 4 and 5 serve DEM banks
+0 and 1. The regions are listed below.
+
+============ ============== ========================================== ======================
+Region       Cells          Box                                        Created
+============ ============== ========================================== ======================
+collar_0 to  u_collar_0 to  SRAM width plus the 10 um halo on each     before the first
+collar_5     u_collar_5     side, 34 to 74 um beyond the pin edge      global placement
+mbist_ctrl   u_mbist_ctrl   160 um square about the register file      after the first
+                                                                       global placement
+============ ============== ========================================== ======================
+
+The regions are inclusive and serve the placement alone. Like the port
+strips of section 4, they are dissolved once the cells are legal, so that
+buffers of later repairs may stand beside the collars.
 
 4. Pins
 =======
@@ -241,7 +276,10 @@ The clock enters at the south edge below the gap between line banks 2 and
 the street. From the hub, legs with a repeater every 450 um feed five taps,
 each at the centroid of its region's clock loads: the west and east halves
 of the street (split at the gap), the west strip, the southeast strip and
-the west arm. A separate branch from the hub clocks the six SRAMs. The tree
+the west arm. A separate branch from the hub clocks the six SRAMs. Each SRAM
+has two clock pins on ``clk``, A_CLK and A_BIST_CLK, and both hang on the one
+buffer of its bank, so that the functional and the BIST port share one
+advance. The tree
 builder works below each tap with a fanout of 8, building the gated nets
 first, so that each tap's tree sees the delay behind its clock gates. A tap
 with more loads than the fanout limit and no tree of its own gets a buffer

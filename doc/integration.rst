@@ -15,7 +15,8 @@ Each instance is an L that leaves the northeast quarter of its bounding square
 to the compressor, which takes the corrected pixels at the notch's inner
 edges. Signals stay on Metal1 to Metal5. The supply grid ends in vertical
 TopMetal1 straps, which are the block's supply pins, and TopMetal2 is left to
-the chip.
+the chip. From release 1.3 the block tests its six SRAMs with a built-in
+self-test, which is run through the register port (section 9).
 
 Unless a section names another source, the figures in this document come
 from the release run of release 1.2, on the routed layout of commit af42834
@@ -224,7 +225,8 @@ analysed.
 
 The sign-off power of the block at the sustained workload is 46.3 mW at the
 typical corner (about 39 mA at 1.20 V), with activity from a simulation
-without cell delays.
+without cell delays. The power during a memory self-test is given in
+section 9.3.
 
 4.3 Static IR drop
 ------------------
@@ -451,16 +453,84 @@ against each clock, its crossing between the clocks (bounded to 20 ns) and
 the gates' setup and hold checks on their test pins are timed in the capture
 mode. The
 resets stay high unless the pattern asserts and releases them within their
-budget (section 7). ``test_mode`` holds every SRAM disabled, so the capture
-registers beside the banks take in the macros' held read data, which a
-pattern generator treats as unknown.
+budget (section 7). ``test_mode`` holds both ports of every SRAM disabled,
+the functional and the BIST port, so the capture registers beside the banks
+take in the macros' held read data, which a pattern generator treats as
+unknown. Scan therefore does not reach the arrays, which the memory self-test
+of section 9 tests in function mode.
 
-The SRAMs' BIST ports are tied off and ``test_mode`` disables the macros, so
-neither scan nor any path in the block tests the arrays, and the chip has no
-access to them. The block holds no BIST logic.
+9. Memory test
+==============
 
-9. Instances and orientation
-============================
+Each SRAM has a collar at its pin edge that drives the macro's BIST port and
+compares its read data, and one sequencer runs all six collars in lock step.
+A test is a March C- pass with a solid and with a checkerboard background,
+followed by one element that checks the bit mask, and it reaches every cell
+of all six arrays. It is started by one register write and read back from
+two registers (interface description, sections 9.5 and 11).
+
+9.1 Procedure
+-------------
+
+The same procedure serves at power-up, in the field and at wafer test:
+
+1. Stop the pixel and DEM sources (``pix_in_valid`` and ``dem_valid`` low).
+2. Apply ``rst_n``.
+3. Write 0x4D42_0001 to MBIST_CONTROL (0x44).
+4. Read MBIST_STATUS (0x45) until ``busy`` (bit 0) is clear. ``done`` (bit 1)
+   with no fail bit (bits 13:8) is a pass, and MBIST_FAIL (0x46) gives the
+   macro, element and address of the first failure. ``refused`` (bit 2)
+   means that a pixel or DEM word moved before the test could start, and the
+   procedure is repeated.
+5. Write the configuration and restart the sources.
+
+The test starts only while no pixel or DEM word has moved since ``rst_n``,
+so a source that keeps sending gets the start refused and never corrupts a
+stored line or tile. At power-up, software runs the procedure after the
+chip's reset and before it configures the block. In the field the procedure
+needs the same ``rst_n``, which clears the configuration, the stored lines
+and tiles and the attitude state, so it is run in a pause of the imaging.
+
+At wafer test the tester runs the procedure through the register port in
+function mode (``test_mode`` and ``scan_en`` low), with ``clk`` at 100 MHz
+and ``reg_clk`` at 50 MHz. The chip must give the tester that access to the
+register port of each instance, with ``rst_n`` and the two clocks, and must
+hold ``pix_in_valid`` and ``dem_valid`` low while it runs. The four instances
+have their own register ports and sequencers and can be tested at once.
+
+9.2 Test time
+-------------
+
+A test takes 22,535 ``clk`` cycles, 0.225 ms at 100 MHz, from the first
+cycle in which the block holds ``pix_in_ready`` and ``dem_ready`` low. The
+procedure adds ``rst_n`` and its register accesses, each of 8 to 14
+``reg_clk`` cycles (interface description, section 9.1).
+
+9.3 Power
+---------
+
+During a test all six macros are accessed in every cycle. The block's power
+during the test is TEST_POWER_MW mW at the typical corner, from the flow's
+power report on the routed design with the activity of a self-test
+(TEST_POWER_RUN). It is an analysis figure and not a sign-off figure, since
+the sign-off power of section 4.2 is taken at the workload. The chip may
+test its four blocks at once, in which case its supply carries four times
+this figure for the length of the test.
+
+9.4 Coverage
+------------
+
+Besides the arrays, the self-test exercises the BIST pins and the read data
+from the macros to the capture registers beside the banks. Scan reaches the
+logic around the macros and the collars, whose flip-flops are on the
+existing chains. The macro's own multiplexer selects between its functional
+and its BIST pins, so neither the self-test nor scan reaches the functional
+pins A_MEN, A_WEN, A_REN, A_ADDR and A_DIN, or their wires from the last scan
+flip-flop. Only functional traffic through the block's ports exercises them,
+so a test of them at the chip is a functional pattern through the ports.
+
+10. Instances and orientation
+=============================
 
 The four instances are identical and use the same views. Each has its own
 clocks, resets, register port and eight scan chains, and each leaves its
@@ -494,7 +564,7 @@ set in the chip floorplan. A reflected instance keeps the pin-order view in
 the block's coordinates, and the chip must transform them. The chip DRC and
 LVS of the merged layout are the check of any orientation other than R0.
 
-10. Not checked
+11. Not checked
 ===============
 
 The items below were not checked in the sign-off run, and the chip must
@@ -512,9 +582,12 @@ cover them.
 - The abstract has not been read into a chip router. Its obstructions stop
   0.5 um short of each pin on the pin's own layer, and pin access should be
   confirmed in the first trial route at the chip.
-- The six SRAM arrays are not tested: their BIST ports are tied off,
-  ``test_mode`` disables them, and no path of the block or the chip reaches
-  them (section 8).
+- The functional pins of the six SRAMs (A_MEN, A_WEN, A_REN, A_ADDR and
+  A_DIN) and their wires from the last scan flip-flop are reached by neither
+  the memory self-test nor scan, only by functional traffic through the
+  block's ports (section 9.4).
+- The power during a memory self-test is an analysis figure (section 9.3),
+  and the static drop was analysed at the workload's power only.
 - ``test_mode`` is static in every mode and has no timing arc in either
   timing model.
-- No orientation other than R0 was built or checked (section 9).
+- No orientation other than R0 was built or checked (section 10).

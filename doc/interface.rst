@@ -15,7 +15,8 @@ The two clocks are asynchronous. Input lines of 2,048 pixels enter on the
 pixel input, attitude records and DEM tiles enter on their own ports, and
 corrected lines of 2,048 pixels leave on the pixel output at one pixel per
 clock. The register port sets the geometry and the filter gains and reads
-status and counts.
+status and counts. It also starts a built-in self-test of the six SRAMs and
+reads its result (section 11).
 
 This document gives what a testbench or an integrator observes at the pins.
 The arithmetic behind the output values is defined in the Monoceros-GC block
@@ -123,7 +124,8 @@ each reset alone are listed below.
 Reset       Minimum length     Clears
 =========== ================== ==========================================================
 rst_n       8 clk cycles       line store, line numbers, window, attitude state, both
-                               DEM slots, every register (shadow and active), every count
+                               DEM slots, every register (shadow and active), every count,
+                               a running memory self-test
 reg_rst_n   4 reg_clk cycles   register-port front end in the reg_clk domain only
 =========== ================== ==========================================================
 
@@ -160,9 +162,11 @@ capture  0, then 1 1           the flip-flops take in the logic's values for one
                                at least 30 ns before the capture edge
 ======== ========= =========== ======================================================
 
-The SRAMs' BIST ports are tied off and ``test_mode`` disables the macros, so
-neither scan nor any path in the block tests the arrays, and the chip has no
-access to them.
+``test_mode`` high disables both ports of every SRAM, the functional port and
+the BIST port, so no scan pattern writes or reads the arrays. The capture
+registers beside the banks then take in the macros' held outputs, which a
+pattern generator treats as unknown. The arrays are tested in ``func`` by the
+memory self-test of section 11.
 
 Every flip-flop is on one of the eight chains. Seven chains are clocked by
 ``clk`` and one by ``reg_clk``, so no chain crosses between the clocks.
@@ -213,7 +217,7 @@ realigned by the marker.
 5.3 Acceptance
 --------------
 
-The block accepts up to one word per cycle. ``pix_in_ready`` falls for two
+The block accepts up to one word per cycle. ``pix_in_ready`` falls for three
 reasons. The write FIFO can fill while the line bank of the current line is
 busy with reads, which costs a few cycles in a line. The line store also
 holds off the first word of input line ``n`` until line ``n - 8`` lies below
@@ -222,7 +226,8 @@ reads are not all issued. When no such line is outstanding, the window of the
 last such line counts, and after ``rst_n`` the bottom is line 0. The input can
 therefore always reach two lines above the top of the next window, however far
 the window advances. Input line numbers, like every line number, wrap modulo
-2^16.
+2^16. Finally, a memory self-test request holds ``pix_in_ready`` low while the
+request is judged and through the test (section 11.2).
 
 6. Pixel output
 ===============
@@ -359,7 +364,8 @@ the loader FIFO is nearly full. The next tile therefore loads only after the
 switch that frees a slot. A tile takes about 1,025 cycles to load at full rate
 and must be complete before the snapshot of its first line, which is taken
 while the line before it is output. STATUS shows ``tile_active`` and
-``tile_pending``.
+``tile_pending``. Like ``pix_in_ready``, ``dem_ready`` is held low while a
+memory self-test request is judged and through the test (section 11.2).
 
 9. Register port
 ================
@@ -437,6 +443,9 @@ Address Name           Type  Format     Reset       Function
 0x3D    BIAS_X         RO    Q2.30      0           gyro bias after the last applied record, x
 0x3E    BIAS_Y         RO    Q2.30      0           gyro bias after the last applied record, y
 0x3F    BIAS_Z         RO    Q2.30      0           gyro bias after the last applied record, z
+0x44    MBIST_CONTROL  WO    key                    self-test start, section 9.5
+0x45    MBIST_STATUS   RO    bits       0           self-test state and fail bits, section 9.5
+0x46    MBIST_FAIL     RO    bits       0           first failure of the last test, section 9.5
 ======= ============== ===== ========== =========== ==============================================
 
 The registers 0x10 to 0x21 are shadow registers and read back the value last
@@ -473,6 +482,55 @@ line that has already passed is applied at the next snapshot. The new set is
 used by the geometry of line ``j`` and every later line, and by every attitude
 record of effective line ``j + 1`` or later. While a commit is pending, writes
 to 0x10 to 0x22 are acknowledged, change nothing and set ``write_dropped``.
+
+9.5 Memory self-test registers
+------------------------------
+
+A write of 0x4D42_0001 to MBIST_CONTROL requests a memory self-test, which is
+accepted or refused as section 11.2 describes. Any other value written to
+MBIST_CONTROL is acknowledged and ignored. The test reports through
+MBIST_STATUS and MBIST_FAIL, which name the SRAMs by the macro numbers below.
+
+===== ================
+Macro SRAM
+===== ================
+0     line bank 0
+1     line bank 1
+2     line bank 2
+3     line bank 3
+4     DEM bank 0
+5     DEM bank 1
+===== ================
+
+The MBIST_STATUS bits are listed below. Bits 7:3 and 31:14 read 0.
+
+===== ========= ======================================================================
+Bit   Name      Meaning
+===== ========= ======================================================================
+0     busy      a request is being judged or a test is running
+1     done      set when the last accepted test completes, cleared by an accepted start
+2     refused   sticky, a request was refused since ``rst_n``
+13:8  fail      bit ``8 + n`` is set when macro ``n`` failed in the last test, cleared
+                by an accepted start
+===== ========= ======================================================================
+
+MBIST_FAIL holds the first mismatch of the last test and is cleared by an
+accepted start. If several macros fail first in the same cycle, it holds the
+lowest-numbered one. Its fields are listed below, and the other bits read 0.
+
+====== ========= ===========================================================
+Bits   Name      Meaning
+====== ========= ===========================================================
+31     valid     a mismatch was found
+26:24  macro     macro of the first mismatch
+19:16  element   its march element, 0 to 12, numbered as in the Monoceros-GC
+                 block specification, section 11.2
+9:0    address   its word address
+====== ========= ===========================================================
+
+A test has passed when MBIST_STATUS shows ``busy`` clear, ``done`` set and no
+fail bit set. Both registers keep the result until the next accepted start or
+``rst_n``.
 
 10. Ordering and resets
 =======================
@@ -515,6 +573,19 @@ DEM tile and the snapshot of its first line  A tile whose header has been accept
                                              counts a wait of a few cycles depends on timing. A tile whose
                                              header is accepted after the snapshot of its first line is used
                                              from the next snapshot.
+self-test request and a pixel or DEM word    The word moves as usual and counts as moved, so the request is
+that moves in the first cycle in which the   refused and sets ``refused``. ``pix_in_ready`` and ``dem_ready``
+request is judged (section 11.2)             are low for exactly one cycle, the next. A word that moved in an
+                                             earlier cycle refuses the request without lowering them.
+self-test request during a test              The request is refused and sets ``refused``. The running test,
+                                             its result and the ready outputs are not affected.
+self-test request and an attitude word       Attitude words do not count, so the request is judged on the
+                                             pixel and DEM ports alone. ``att_ready`` is not affected, and
+                                             records are taken as usual before, during and after the test.
+register access during a self-test           Every register is read and written as usual. MBIST_STATUS shows
+                                             ``busy``, and its fail bits and MBIST_FAIL show the failures
+                                             found so far. They give the result of the test from the cycle
+                                             after ``busy`` clears.
 ============================================ ===============================================================
 
 10.2 Reset of the core alone
@@ -541,6 +612,11 @@ register, phase C        The access was executed before the reset, which cleared
                          ``reg_ack`` stays high until the master lowers ``reg_req``.
 register, phases D and E ``reg_ack`` falls once the reset has cleared the core acknowledge. The
                          access is complete and its effect is cleared by the reset.
+memory self-test         A running test stops at once, and MBIST_STATUS and MBIST_FAIL read 0. The
+                         arrays keep test data, which the block does not read before it writes the
+                         words again. A request cut in phase B is executed once after the
+                         release, like every register access, and is judged on the reset state,
+                         so it is accepted unless a pixel or DEM word moves first.
 ======================== ==========================================================================
 
 A COMMIT executed on the reset state leaves the zero shadow set pending, and
@@ -560,6 +636,11 @@ commit is pending, and is scheduled again if the first copy has already been
 applied. The core ports, the line numbering and every register are not
 affected.
 
+A memory self-test is not affected by ``reg_rst_n`` either. A request cut in
+phase B or C may already have been executed and started a test, so the master
+reads MBIST_STATUS before it repeats the request. A repeat that meets the
+running test is refused, sets ``refused`` and leaves the test as it is.
+
 The core can need 3 ``clk`` cycles to lower the acknowledge of a cut access,
 and the port requests again no earlier than 6 ``reg_clk`` cycles after
 ``reg_rst_n`` falls. The minimum length of 4 ``reg_clk`` cycles therefore
@@ -574,4 +655,75 @@ streaming ports the block raises ready once the logic behind the port is out
 of reset, and the word moves then. ``reg_req`` is a level, so a request raised
 while the register port is still in reset is taken as soon as it leaves
 reset, and a request that reaches the core in the first cycle after ``rst_n``
-is executed on the reset state.
+is executed on the reset state. A self-test request executed then is judged
+like any other, and is refused if a pixel or DEM word moves in its cycle.
+
+11. Memory self-test
+====================
+
+11.1 Test
+---------
+
+The block tests its six SRAMs with a built-in self-test that reaches every
+cell through each macro's BIST port. One request runs a March C- pass with a
+solid and with a checkerboard data background on all six macros at once,
+followed by one element that checks the bit mask. The elements and the
+compare are defined in the Monoceros-GC block specification, sections 11.1
+and 11.2. A test runs in ``func`` at the functional clocks, and is started
+and read through the register port (section 9.5).
+
+With ``test_mode`` high both ports of every macro are disabled (section 3.3).
+A test that runs while ``test_mode`` is high reads the macros' held outputs,
+and is expected to fail.
+
+11.2 Start and ready outputs
+----------------------------
+
+A request is accepted only if no test is running or being started, and no
+pixel word and no DEM word has moved since ``rst_n``. Every word counts, also
+one that the block discards before the first ``pix_in_sol`` or
+``dem_start``. Attitude words do not count. A request that is not accepted
+sets ``refused`` and changes nothing else.
+
+The request is judged over two ``clk`` cycles, as the Monoceros-GC block
+specification, section 11.3, states, and the ready outputs can fall only from
+the second. The outcome at the pins is listed below.
+
+=============================================== ========= ========================================
+Case                                            Request   ``pix_in_ready`` and ``dem_ready``
+=============================================== ========= ========================================
+a test is running, or a word moved before the   refused   not affected
+first cycle
+a word moves in the first cycle                 refused   low for exactly one cycle, the second
+no word moved                                   accepted  low from the second cycle for 22,535
+                                                          cycles in all
+=============================================== ========= ========================================
+
+Because both ready outputs come from flip-flops, a word that moves in the
+first cycle was offered while they were still high, and no word can move in
+the second. In the cycle after the last of the 22,535 cycles, ``busy`` is
+clear, ``done`` is set, the result is in MBIST_STATUS and MBIST_FAIL, and both
+ready outputs are high again.
+
+During a test the attitude port, the register port and every register keep
+working. The line store and the DEM store hold no line and no tile, as after
+``rst_n``, so the geometry waits for a tile and no output word is produced.
+After the test the arrays hold test data and both stores are still empty, so
+the pixel and DEM ports take their first words as after ``rst_n``. A further
+request is accepted by the same rule while no word has moved.
+
+11.3 Procedure
+--------------
+
+Software, or a tester at wafer test, runs the memory self-test as follows.
+
+1. Stop the pixel and DEM sources (valid low).
+2. Apply ``rst_n`` (section 3.2).
+3. Write 0x4D42_0001 to MBIST_CONTROL.
+4. Read MBIST_STATUS until ``busy`` is clear. ``done`` with no fail bit set
+   is a pass, and MBIST_FAIL locates a failure. ``refused`` means that a word
+   moved first, and the procedure is repeated from step 1.
+5. Write the configuration and restart the sources.
+
+A source that keeps sending gets the request refused, and the line store and
+the DEM store are not corrupted.

@@ -875,7 +875,8 @@ Bit   Name      Meaning
 ===== ========= ======================================================================
 
 MBIST_FAIL holds the first failure of the last test, and is cleared by an
-accepted start. The other bits read 0.
+accepted start. The other bits read 0. While a test runs, the fail bits and
+MBIST_FAIL show the failures found so far.
 
 ====== ========= =====================================================
 Bits   Name      Meaning
@@ -925,5 +926,6 @@ DEM store are never corrupted.
 
 The macro's own multiplexer selects the BIST pins, so neither the self-test
 nor scan reaches the functional pins A_MEN, A_WEN, A_REN, A_ADDR and A_DIN,
-or their wires from the last scan flip-flop. Functional traffic through the
-block's ports exercises them.
+or their wires from the last scan flip-flop. The macro also takes its clock
+from A_BIST_CLK while A_BIST_EN is high, so the A_CLK pin is not reached
+either. Functional traffic through the block's ports exercises them.
