@@ -127,16 +127,16 @@ check-handoff-sdc: $(BUILD)/views/$(DESIGN).lef
 # The commit whose sources built the layout, named in the summary
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-# Worst five setup paths of each group at the slow corner and hold paths at
-# the fast one, in each mode
+# Worst five setup and hold paths of each group, and of the BIST pins, in
+# each mode at each corner
 .PHONY: worst-paths
 worst-paths: $(BUILD)/final/$(DESIGN).odb
 	for mode in func shift capture; do for corner in slow fast; do \
 	    PATHS_CORNER=$$corner SDC_FILE=constraints/$(DESIGN).$$mode.sdc $(LAYOUT) scripts/worst_paths.tcl \
 	        > $(BUILD)/final/worst_paths_$$mode.$$corner.log 2>&1 || { tail -20 $(BUILD)/final/worst_paths_$$mode.$$corner.log; exit 1; }; \
 	done; done
-	{ echo "# worst five paths of each group, written by scripts/worst_paths.tcl (make worst-paths) on the routed layout of commit $(LAYOUT_COMMIT)"; \
-	  for check in setup.slow hold.fast; do for mode in func shift capture; do \
+	{ echo "# worst five paths of each group and of the BIST pins, written by scripts/worst_paths.tcl (make worst-paths) on the routed layout of commit $(LAYOUT_COMMIT)"; \
+	  for check in setup.slow hold.fast setup.fast hold.slow; do for mode in func shift capture; do \
 	      echo; echo "## $$mode/$$check"; cat $(BUILD)/final/paths/$$mode/$$check.txt; \
 	  done; done; } > $(BUILD)/final/paths/worst_paths.txt
 
