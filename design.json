@@ -59,6 +59,7 @@
       "tb/tb_control.sv",
       "tb/tb_output_checker.sv",
       "tb/tb_port_checks.sv",
+      "tb/tb_memory_test.sv",
       "tb/monoceros_gc_tb.sv"
     ],
     "inc": [],

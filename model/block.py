@@ -8,6 +8,7 @@ from .attitude import AttitudeFilter, AttitudeRecord
 from .coordinates import (LINE_PIXELS, RESET_TOP, WRITE_AHEAD, clamp_column, clamp_row,
                           pixel_coordinate, tap_reads, window_bottom, window_top)
 from .geometry import Config, Tile, advance_position, ray_table
+from .mbist import MemoryTestRegisters
 from .numeric import check_line, line_distance, precedes, precedes_or_equals, wrap16
 from .ports import LINE_WORDS, pack_pixels, unpack_words
 from .resampler import resample
@@ -83,7 +84,7 @@ class Result:
             cycles.append(LINE_PIXELS - 1 - FIRST_WORD_PIXEL + late)
         return cycles
 
-    def registers(self, shadow=None, write_dropped=False):
+    def registers(self, shadow=None, write_dropped=False, memory_test=None):
         """Expected (value, mask) by address once the block is idle."""
         c = self.counts
         s = self.state
@@ -108,6 +109,7 @@ class Result:
             regs[address] = (s["snapshot_q"][i] & 0xFFFFFFFF, snapshot_mask)
         for i, address in enumerate(range(0x3D, 0x40)):
             regs[address] = (s["bias"][i] & 0xFFFFFFFF, 0xFFFFFFFF)
+        regs.update((memory_test or MemoryTestRegisters()).registers())
         return regs
 
 

@@ -12,6 +12,7 @@ from .attitude import RATE, SET, STAR, AttitudeRecord
 from .block import NO_SNAPSHOT, TimedCommit, TimedRecord, TimedTile, run
 from .coordinates import RESET_TOP, clamp_column, pixel_coordinate, row_span
 from .geometry import Config, Tile
+from .mbist import KEY, TEST_CYCLES, MemoryTestRegisters, fault_free
 from .numeric import line_distance, line_max, line_min, wrap16
 from .ports import (attitude_words, frame_pixels, pack_pixels, parse_attitude, parse_dem,
                     tile_words)
@@ -179,26 +180,31 @@ class Case:
         self.shadow = {}
         self.pending = False
         self.dropped = False
+        self.memory_test = MemoryTestRegisters()
         self.notes = []
 
     # Stimulus
-    def pixel_line(self, words, sol_errors=()):
+    def pixel_line(self, words, sol_errors=(), first_word_flag=None):
         for w, data in enumerate(words):
             sol = int(w == 0)
             if w in sol_errors:
                 sol ^= 1
             self.pix.word(sol, data, 16)
+            if w == 0 and first_word_flag is not None:
+                self.pix.flag(first_word_flag)
 
     def attitude_record(self, record):
         for start, data in attitude_words(record):
             self.att.word(start, data, 8)
 
-    def tile(self, tile, split=None, wait=None):
+    def tile(self, tile, split=None, wait=None, header_flag=None):
         words = tile_words(tile)
         for index, (start, data) in enumerate(words):
             if split is not None and index == split:
                 self.dem.wait(*wait)
             self.dem.word(start, data, 16)
+            if index == 0 and header_flag is not None:
+                self.dem.flag(header_flag)
 
     # Register master
     def write(self, address, value):
@@ -239,6 +245,18 @@ class Case:
     def commit_applied(self):
         self.pending = False
 
+    # Memory self-test
+    def memory_write(self, value, word_moved):
+        self.reg.append(f"WR 44 {value & 0xFFFFFFFF:08x}")
+        return self.memory_test.write(value, word_moved)
+
+    def memory_complete(self, result=None):
+        self.memory_test.complete(result or fault_free())
+
+    def read_memory_test(self):
+        for address, (value, mask) in sorted(self.memory_test.registers().items()):
+            self.read(address, value, mask)
+
     def read_shadow(self):
         for address in range(0x10, 0x22):
             self.read(address, self.shadow.get(address, 0))
@@ -247,8 +265,8 @@ class Case:
         if result.held_records:
             self.held.append("att_in")
         self.reg_wait("Q", settle)
-        registers = result.registers(self.shadow, self.dropped)
-        for address in list(range(0x00, 0x02)) + list(range(0x0F, 0x24)) + list(range(0x2F, 0x41)) + [0xFF]:
+        registers = result.registers(self.shadow, self.dropped, self.memory_test)
+        for address in list(range(0x00, 0x02)) + list(range(0x0F, 0x24)) + list(range(0x2F, 0x48)) + [0xFF]:
             value, mask = registers.get(address, (0, 0xFFFFFFFF))
             self.read(address, value, mask)
 
@@ -533,6 +551,11 @@ HEADER_FLAG = 4
 ORDER_FIRST_STEP = 14
 ORDER_FIRST_FLAG = 5
 ORDER_LEADS = (88, 89, 90, 91, 92, 93, 94, 95, 96)
+ATTITUDE_HEADER_FLAG = 24
+
+# Cycles that a register program waits after a start, so that the test has
+# ended with room for the accesses around the start
+TEST_WAIT = TEST_CYCLES + 500
 
 
 def order_steps():
@@ -563,7 +586,8 @@ def case_registers():
     tile0 = relief_tile(104, -1280, -600, 0, 30)
 
     # Reset values
-    for address in [0x00, 0x01, 0x0F] + list(range(0x10, 0x23)) + list(range(0x30, 0x40)) + [0x40, 0x80, 0xFF]:
+    for address in ([0x00, 0x01, 0x0F] + list(range(0x10, 0x23)) + list(range(0x30, 0x40))
+                    + list(range(0x40, 0x48)) + [0x80, 0xFF]):
         value = {0x00: 0x4D474301, 0x37: NO_SNAPSHOT}.get(address, 0)
         mask = 0 if 0x39 <= address <= 0x3C else 0xFFFFFFFF
         # The first program waits for a tile from the first cycle after the
@@ -571,6 +595,28 @@ def case_registers():
         if address == 0x36:
             mask = 0xFFFF0000
         case.read(address, value, mask)
+
+    # Memory self-test before any pixel or DEM word. An attitude header has
+    # moved, which does not count. Other values than the key are ignored, a
+    # second start meets the running test, and other registers keep working.
+    case.reg_wait("F", ATTITUDE_HEADER_FLAG)
+    for value in (KEY & 0xFFFF0000, KEY & 0xFFFF, KEY ^ 0x80000000):
+        case.memory_write(value, word_moved=False)
+    case.read_memory_test()
+    if not case.memory_write(KEY, word_moved=False):
+        raise AssertionError("the first start of the register case is refused")
+    case.read_memory_test()
+    case.memory_write(KEY, word_moved=False)
+    case.read_memory_test()
+    case.read(0x00, 0x4D474301)
+    case.read(0x37, NO_SNAPSHOT)
+    case.read(0x30, 0)
+    case.write(0x10, 0x13579BDF)
+    case.read(0x10, 0x13579BDF)
+    case.read(0x45, case.memory_test.status())
+    case.reg_wait("C", TEST_WAIT)
+    case.memory_complete()
+    case.read_memory_test()
     case.reg_flag(3)
 
     # Read-only and unmapped writes
@@ -613,13 +659,21 @@ def case_registers():
     case.read(0x33, 0, 0)
     case.read(0x32, 0, 0)
 
+    # A start once words have moved changes nothing but refused
+    case.memory_write(KEY, word_moved=True)
+    case.read_memory_test()
+
     # Passed commit at a pinned snapshot
     pin_tag = 5
     changed = replace(config, nom_x0=config.nom_x0 - 1200, look_y0=q30(0.00005), altitude=config.altitude - 256 * 30)
     records = [rate(t, 0.3e-4, 0.1e-4 * t, 0) for t in range(1, pin_tag)]
     pinned = rate(pin_tag, 0.2e-4, 0.1e-4, 0)
-    for record in records:
-        case.attitude_record(record)
+    for index, record in enumerate(records):
+        words = attitude_words(record)
+        for number, (start, data) in enumerate(words):
+            case.att.word(start, data, 8)
+            if index == 0 and number == 0:
+                case.att.flag(ATTITUDE_HEADER_FLAG)
     words = attitude_words(pinned)
     case.att.word(words[0][0], words[0][1], 8)
     case.att.wait("F", 2)
@@ -794,7 +848,14 @@ def case_resets():
         return starts
 
     starts = rest_after_reset(11, spare_words[300:], far_words[1:], (200, partial))
+    case.memory_test.reset()
     case.reg_wait("F", 11)
+
+    # The sources resume in mid-line and mid-tile, so only words that the
+    # block discards have moved when this start is judged
+    if case.memory_write(KEY, word_moved=True):
+        raise AssertionError("a start after discarded words is accepted")
+    case.read(0x45, case.memory_test.status())
     case.read(0x37, NO_SNAPSHOT)
     case.read(0x00, 0x4D474301)
     case.read(0x38, 0)
@@ -823,6 +884,7 @@ def case_resets():
     case.reg_wait("F", 5)
     case.read(0x00, 0x4D474301)
     case.read_shadow()
+    case.read_memory_test()
     case.control += ["W F 4", "RP 4", "F 5"]
 
     result = model_segment(case.pix.words[starts[0]:], case.att.words[starts[1]:], case.dem.words[starts[2]:],
@@ -835,6 +897,7 @@ def case_resets():
     # Segment 2, both resets together
     case.control += ["W F 14", "W F 15", "W F 16", "W O 5", "RB 8", "F 6"]
     starts = resume(6)
+    case.memory_test.reset()
     case.reg_wait("F", 6)
     case.read(0x37, NO_SNAPSHOT)
     case.read(0x00, 0x4D474301)
@@ -890,11 +953,19 @@ def case_edges():
                 set_record(14, -0.5e-4, -0.0025, 0), rate(15, 0.1e-4), set_record(16, 0, -0.0025, 0.0016)]
     records += [rate(t, 0.1e-4, 0.2e-4, 0) for t in range(17, n_input + 1)]
 
+    # A start after the first pixel word is refused, and the lines that
+    # follow are stored as if there had been none
+    first_word_flag = 8
+    case.reg_wait("F", first_word_flag)
+    if case.memory_write(KEY, word_moved=True):
+        raise AssertionError("a start after a pixel word is accepted")
+    case.read_memory_test()
+
     standard_start(case, config)
     case.tile(tile0)
     for n in range(n_input):
         errors = {3: (100,), 4: (0,)}.get(n, ())
-        case.pixel_line(scene.line(n), sol_errors=errors)
+        case.pixel_line(scene.line(n), sol_errors=errors, first_word_flag=first_word_flag if n == 0 else None)
     for record in records:
         case.attitude_record(record)
 
@@ -932,8 +1003,18 @@ def case_tiles():
     tile3 = relief_tile(113, -1240, -640, late_header, 120)
     records = [rate(t, 0.2e-4, -0.1e-4, 0) for t in range(1, n_input + 2)]
 
+    # A start after the first DEM header, with the pixel source held back
+    # until it is refused
+    header_flag = 8
+    pixel_flag = 9
     standard_start(case, config)
-    case.tile(tile0)
+    case.tile(tile0, header_flag=header_flag)
+    case.reg_wait("F", header_flag)
+    if case.memory_write(KEY, word_moved=True):
+        raise AssertionError("a start after a DEM word is accepted")
+    case.read_memory_test()
+    case.reg_flag(pixel_flag)
+    case.pix.wait("F", pixel_flag)
     case.tile(tile1, split=501, wait=("E", 4))
     case.dem.word(0, 0x00000000FFFF0000, 16)
     case.dem.word(0, 0x1111222233334444, 16)

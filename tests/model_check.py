@@ -11,6 +11,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from model.attitude import ONE, RATE, STAR, AttitudeRecord, rate_update, renormalize, star_update
 from model.coordinates import pixel_coordinate, tap_reads, window_top
 from model.geometry import Tile, post_lookup, reciprocal, rotation_matrix
+from model.mbist import (ACCESS_COUNT, CHECKERBOARD, KEY, SOLID, Macro, MemoryTestRegisters, accesses, background,
+                         fault_free, held_outputs, run_test)
 from model.numeric import mulsh, precedes_or_equals, sat32
 from model.ports import attitude_words, parse_attitude
 from model.resampler import coefficient_table, resample
@@ -139,6 +141,48 @@ check("leftward from one word", [pixel[0] for pixel in left], [False, False, Fal
 check("leftward read of the left word", left[1][1][0], (0, 1))
 left = tap_reads([kernel(9), kernel(7), kernel(5), kernel(3)])
 check("leftward from two words", [pixel[0] for pixel in left], [True, True, False, True])
+
+# ---------------------------------------------------------------------------
+# Memory self-test
+# ---------------------------------------------------------------------------
+
+check("solid background", background(SOLID, 5), 0)
+check("checkerboard rows", [background(CHECKERBOARD, a) for a in range(4)],
+      [0xAAAAAAAAAAAAAAAA, 0x5555555555555555, 0x5555555555555555, 0xAAAAAAAAAAAAAAAA])
+check("accesses of a test", ACCESS_COUNT, 22528)
+order = list(accesses())
+check("first access", (order[0].element, order[0].address, order[0].write), (0, 0, True))
+check("first read down", (order[5120].element, order[5120].address, order[5120].write), (3, 1023, False))
+check("element 7 at address 1016", (order[11264 + 2032].element, order[11264 + 2032].address), (7, 1016))
+check("last access", (order[-1].element, order[-1].address, order[-1].write, order[-1].data), (12, 1023, False, 0))
+check("masked write", (order[-2].data, order[-2].mask), (0x5555555555555555, 0xAAAAAAAAAAAAAAAA))
+
+check("fault-free test", fault_free().fail_register(), 0)
+check("held zeros", (held_outputs([0] * 6).fail_bits, held_outputs([0] * 6).fail_register()), (0x3F, 0x80020000))
+flat_posts = 0x0064006400640064
+check("held DEM posts", held_outputs([0] * 4 + [flat_posts] * 2).fail_register(), 0x84010000)
+stuck_one = [Macro() for _ in range(6)]
+stuck_one[3].faults[(0x123, 5)] = 1
+check("stuck at 1", (lambda r: (r.fail_bits, r.fail_register()))(run_test(stuck_one)), (0x08, 0x83010123))
+stuck_zero = [Macro() for _ in range(6)]
+stuck_zero[2].faults[(7, 0)] = 0
+check("stuck at 0", run_test(stuck_zero).fail_register(), 0x82020007)
+full_writes = [Macro() for _ in range(6)]
+full_writes[1].ignore_mask = True
+check("mask ignored", run_test(full_writes).fail_register(), 0x810C0000)
+
+registers = MemoryTestRegisters()
+check("self-test reset", (registers.status(), registers.fail()), (0, 0))
+check("other value ignored", (registers.write(KEY ^ 1, False), registers.status()), (False, 0))
+check("start accepted", (registers.write(KEY, False), registers.status()), (True, 0x1))
+check("start in a test", (registers.write(KEY, False), registers.status()), (False, 0x5))
+registers.complete(held_outputs([0] * 6))
+check("failed test", (registers.status(), registers.fail()), (0x3F06, 0x80020000))
+check("start after a word", (registers.write(KEY, True), registers.status()), (False, 0x3F06))
+registers.reset()
+check("rst_n clears", (registers.status(), registers.fail()), (0, 0))
+registers.write(KEY, False)
+check("accepted start clears", (registers.status(), registers.fail()), (0x1, 0))
 
 if failures:
     for failure in failures:
