@@ -15,8 +15,10 @@ LAYOUT       = LAYOUT_HOOK=tools/layout_hook.tcl laypnr -exit
 # Pictures: OpenROAD without a display
 PICTURE      = QT_QPA_PLATFORM=offscreen openroad -exit
 
-# Simulation and equivalence; the equivalence script writes its own job file
+# Simulation and equivalence; the equivalence script writes its own job file.
+# VERILATE builds a compiled two-state bench from Verilator's options.
 SIMULATE     = poppy sim
+VERILATE     = poppy verilate
 EQUIVALENCE  = tools/equiv.sh
 
 # Mutants of the RTL that change no port, proved on their own units
