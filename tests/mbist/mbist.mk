@@ -18,7 +18,7 @@ mbist-faults:
 	mkdir -p $(MBIST_DIR)
 	cp -r rtl $(MBIST_DIR)/rtl
 	$(if $(MBIST_MUTANT),patch -d $(MBIST_DIR) -p1 < $(MBIST_MUTANT))
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --x-assign unique --x-initial unique -j $(MBIST_JOBS) --Mdir $(MBIST_DIR)/obj --top-module mbist_fault_tb -o bench \
 	    -I$(MBIST_DIR)/rtl $(addprefix $(MBIST_DIR)/,$(RTL_FILES)) $(MBIST_FILES) \
 	    > $(MBIST_DIR)/build.log 2>&1 || (tail -20 $(MBIST_DIR)/build.log; exit 1)
