@@ -116,7 +116,10 @@ module crossing_hold_tb;
     .att_late_inc    (1'b0),
     .pix_framing_inc (1'b0),
     .att_framing_inc (1'b0),
-    .dem_framing_inc (1'b0)
+    .dem_framing_inc (1'b0),
+    .mbist_start     (),
+    .mbist_status    (32'd0),
+    .mbist_failure   (32'd0)
   );
 
   // Internal signals

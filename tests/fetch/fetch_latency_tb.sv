@@ -72,6 +72,13 @@ module fetch_latency_tb;
   logic [255:0] tap_data;
   logic [2:0]   tap_latency;
 
+  // The memory self-test stays idle in this bench.
+  monoceros_pkg::bist_port_t idle_bist [4];
+  logic                      pixel_seen;
+  logic [255:0]              captured;
+
+  assign idle_bist = '{default: '0};
+
   line_store u_line_store (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -85,6 +92,9 @@ module fetch_latency_tb;
     .read_address    (read_address),
     .read_data       (read_data),
     .read_bottom     (read_bottom),
+    .bist            (idle_bist),
+    .port_hold       (1'b0),
+    .pixel_seen      (pixel_seen),
     .lines_in        (lines_in),
     .pix_framing_inc (pix_framing_inc)
   );
@@ -151,6 +161,7 @@ module fetch_latency_tb;
     .scan_en        (1'b0),
     .read_data      (read_data),
     .capture_shift  (capture_shift),
+    .captured       (captured),
     .tap_load       (tap_load),
     .select_bank    (select_bank),
     .select_pixel   (select_pixel),
