@@ -91,7 +91,11 @@ row halo around every SRAM (x, y)               10 um, 4 um
 The channels between the banks of a row hold no rows, so no cell narrows
 them. A soft blockage, 40 um wide, runs along the west edge of line bank 0
 and 40 um past its corners, where the street's wires turn north to the west
-arm.
+arm. A hard placement blockage covers the 40 um square inside the notch's
+inner corner, where both faces of the output pins meet. The gcell below
+that corner has four vertical tracks beside the notch's obstructions, and
+with the output clock tree's buffers placed at the corner it overflowed by
+one track (Runs 22, section 1.2).
 
 The units are placed from the data flow. The line store, tap network and
 resampler run along the street from west to east, with the tap fetch above

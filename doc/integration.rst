@@ -19,11 +19,12 @@ the chip. From release 1.3 the block tests its six SRAMs with a built-in
 self-test, which is run through the register port (section 9).
 
 Unless a section names another source, the figures in this document come
-from the release run of release 1.2, on the routed layout of commit af42834
-(Runs 21, section 4), which passed. They are taken either from the sign-off command's
-report or from the project's own checks on the same build. Corners are named
-as in the timing views: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-fast (1.32 V, -40 C).
+from the release 1.3 build, on the routed layout of commit dadd5c4 (Runs 22,
+section 5). They are taken either from the sign-off command's report of the
+``make signoff`` run on that build, which passed, or from the project's own
+checks on the same build. The release run on that build (commit 6225923)
+reads the same layout. Corners are named as in the timing views: slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 1.1 Hand-off views
 ------------------
@@ -33,7 +34,7 @@ the timing models, the constraints and the pin order are kept in the
 repository folder ``views/``, and the sign-off run found each of them equal
 to the view rebuilt from the layout. The layout, the netlists and the
 parasitics stay in the build folder (``build/final``), and the release record
-(Runs 21, section 4) lists their sizes and checksums. The table lists the views.
+(Runs 22, section 5) lists their sizes and checksums. The table lists the views.
 
 =================== ========================================== =============== ==============================
 View                File                                       Folder          Use
@@ -223,7 +224,7 @@ with it in the chip's share. A chip grid that does not reach the short VDD
 shapes leaves them fed through the rails alone, and that case was not
 analysed.
 
-The sign-off power of the block at the sustained workload is 46.3 mW at the
+The sign-off power of the block at the sustained workload is 46.4 mW at the
 typical corner (about 39 mA at 1.20 V), with activity from a simulation
 without cell delays. The power during a memory self-test is given in
 section 9.3.
@@ -239,8 +240,8 @@ pin shapes and VSS over its 37, and gave the figures below.
 ====== ========= ========= ============================== ==============
 Rail   Drop      Drop      Worst point (um)               Left to chip
 ====== ========= ========= ============================== ==============
-VDD    0.313%    3.76 mV   1,433.52, 1,236.57             2.69%
-VSS    0.326%    3.91 mV   1,433.52, 1,239.45             2.67%
+VDD    0.230%    2.76 mV   292.56, 1,720.41               2.77%
+VSS    0.202%    2.43 mV   405.48, 158.38                 2.80%
 ====== ========= ========= ============================== ==============
 
 5. Clocks
@@ -265,21 +266,25 @@ the slow and fast corners.
 Clock    Corner Mean (ns)    Registers min / mean / max   Skew     Port registers
                              (ns)                         (ns)     off mean (ns)
 ======== ====== ============ ============================ ======== ===============
-clk      slow   3.006        2.661 / 2.796 / 2.942        0.281    0.110
-clk      fast   1.312        1.162 / 1.222 / 1.277        0.115    0.079
-reg_clk  slow   0.415        0.386 / 0.388 / 0.392        0.006    0.005
-reg_clk  fast   0.172        0.166 / 0.167 / 0.167        0.001    0.002
+clk      slow   2.281        2.048 / 2.163 / 2.303        0.255    0.096
+clk      fast   0.999        0.900 / 0.947 / 1.005        0.105    0.061
+reg_clk  slow   0.410        0.387 / 0.389 / 0.391        0.004    0.002
+reg_clk  fast   0.171        0.167 / 0.168 / 0.168        0.001    0.002
 ======== ====== ============ ============================ ======== ===============
 
-The two means differ by 0.210 ns at the slow corner and 0.090 ns at the fast
+The two means differ by 0.118 ns at the slow corner and 0.052 ns at the fast
 corner because the sign-off command extracts its own parasitics, while the
 script reads those of the build, which are also the hand-off parasitics and
-the source of the timing models. The six SRAM clock pins are scheduled early
-on purpose, with a mean arrival of 2.470 ns at the slow corner and 1.068 ns
-at the fast corner in the script. The largest clock-pin slew at the typical
-corner is 52 ps. Counts are 9,832 registers on ``clk`` and 84 on
-``reg_clk``, and the sign-off command counted 1,282 port registers on
-``clk`` and 77 on ``reg_clk``. The figures are the same in the three modes.
+the source of the timing models. The SRAMs are clocked early on purpose.
+Each SRAM has two clock pins on one net, A_CLK and A_BIST_CLK. The script
+takes the SRAM pins from the timer's register clock pins, which hold A_CLK
+alone because only A_CLK launches the read data, so it counts six SRAM clock
+pins, one for each macro, and leaves A_BIST_CLK out. Their mean arrival is
+1.883 ns at the slow corner and 0.819 ns at the fast corner. The largest
+clock-pin slew at the typical corner is 53 ps. Counts are 10,114 registers
+on ``clk`` and 84 on ``reg_clk``, and the sign-off command counted 1,286
+port registers on ``clk`` and 77 on ``reg_clk``. The figures are the same in
+the three modes.
 
 5.2 Balancing at the chip
 -------------------------
@@ -291,7 +296,7 @@ models will see the script's mean instead, from which the hand-off
 constraints count (section 6.2). The chip registers that talk to the block are then
 clocked at the same time as the block's registers, and the budgets of
 section 6.1 are available to the chip as they stand. Note that the insertion
-delay of ``clk`` changes by 1.69 ns between the slow and fast corners, so a
+delay of ``clk`` changes by 1.28 ns between the slow and fast corners, so a
 chip tree that balances at one corner must be checked at the other. The four
 instances share one layout, and they have the same insertion delay.
 
@@ -310,7 +315,7 @@ clock over the block's registers (section 5.1), not from the clock pin. In
 function mode the sign-off command holds the port registers within 0.5 ns
 of that mean on ``clk`` and 0.6 ns on ``reg_clk``. For example, at the slow
 corner an input of the pixel port must be stable at its pin 5.0 ns after the
-clock edge reaches the block's registers, which is 8.01 ns after the edge at
+clock edge reaches the block's registers, which is 7.28 ns after the edge at
 the ``clk`` pin. Minimum external delays are 0 ns, referenced to the same
 arrival. Each ready and acknowledge output comes straight from a flip-flop.
 
@@ -347,20 +352,20 @@ capture  ``monoceros_gc.capture.sdc`` 40 ns / 40 ns   timed, 10.0 ns against    
 In shift and capture the resets are inputs of their domain's test clock with
 a 10.0 ns budget; in function they carry only the bounds of section 6.1. All
 three modes use the same reference pins, which are listed below with their
-arrival against the mean, from the release 1.2 build.
+arrival against the mean, from the release 1.3 build.
 
-======== ================================================= ======= ======= ======= =======
-Clock    Reference pin                                     Slow    Slow    Fast    Fast
-                                                           mean    pin     mean    pin
-                                                           (ns)    (ns)    (ns)    (ns)
-======== ================================================= ======= ======= ======= =======
-clk      ``u_resampler.product[1][10]$_DFF_P_/CLK``        2.8761  2.8756  1.2557  1.2553
-reg_clk  ``u_reg_port.reg_rdata[7]$_DFFE_PP0P_/CLK``       0.3950  0.3933  0.1694  0.1694
-======== ================================================= ======= ======= ======= =======
+======== ==================================================================== ======= ======= ======= =======
+Clock    Reference pin                                                        Slow    Slow    Fast    Fast
+                                                                              mean    pin     mean    pin
+                                                                              (ns)    (ns)    (ns)    (ns)
+======== ==================================================================== ======= ======= ======= =======
+clk      ``u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK``   2.1626  2.1615  0.9474  0.9488
+reg_clk  ``u_reg_port.reg_rdata[6]$_DFFE_PP0P_/CLK``                          0.3889  0.3889  0.1676  0.1676
+======== ==================================================================== ======= ======= ======= =======
 
-The pin of ``clk`` lies 0.55 ps before the mean at the slow corner and
-0.42 ps before it at the fast corner, and that of ``reg_clk`` 1.65 ps and
-0.03 ps before it.
+The pin of ``clk`` lies 1.13 ps before the mean at the slow corner and
+1.39 ps after it at the fast corner, and that of ``reg_clk`` 0.02 ps after
+it and 0.04 ps before it.
 Each file also holds the clock uncertainties, 5% early and late derates, the
 reset and crossing bounds with their reasons, the drive and load of the
 ports, and the ``bank_to_tap`` path group.
@@ -425,19 +430,19 @@ routed layout are listed below.
 ====== ========= ======== ==========================
 Chain  Clock     Flops    Ports
 ====== ========= ======== ==========================
-0      clk       1,404    scan_in[0], scan_out[0]
-1      clk       1,405    scan_in[1], scan_out[1]
-2      clk       1,404    scan_in[2], scan_out[2]
-3      clk       1,405    scan_in[3], scan_out[3]
-4      clk       1,404    scan_in[4], scan_out[4]
-5      clk       1,405    scan_in[5], scan_out[5]
-6      clk       1,405    scan_in[6], scan_out[6]
+0      clk       1,444    scan_in[0], scan_out[0]
+1      clk       1,445    scan_in[1], scan_out[1]
+2      clk       1,445    scan_in[2], scan_out[2]
+3      clk       1,445    scan_in[3], scan_out[3]
+4      clk       1,445    scan_in[4], scan_out[4]
+5      clk       1,445    scan_in[5], scan_out[5]
+6      clk       1,445    scan_in[6], scan_out[6]
 7      reg_clk   84       scan_in[7], scan_out[7]
 ====== ========= ======== ==========================
 
 Shift needs ``test_mode`` and ``scan_en`` high, both resets high, and both
 clocks at 25 MHz. ``test_mode`` also holds the SRAMs disabled. The scan shift
-simulation of the routed netlist shifted 2,874 cycles at 40 ns through all
+simulation of the routed netlist shifted 2,954 cycles at 40 ns through all
 eight chains, with no mismatch and no unknown bit. The budget of the scan
 ports is 10.0 ns on each side in shift and capture. In function both pins
 must be held low.
@@ -447,7 +452,7 @@ Capture needs ``test_mode`` high and both clocks at 25 MHz. The tester lowers
 changing it only between 0 and 10.0 ns after a rising edge of each test
 clock, counted from that clock's mean arrival at the registers; at 40 ns it
 is therefore settled at the pins at least 30 ns before the capture edge.
-Inside the block ``scan_en`` reaches all 9,916 scan flip-flops and 227
+Inside the block ``scan_en`` reaches all 10,198 scan flip-flops and 234
 clock-gate test pins through a buffer tree of its own, and its budget
 against each clock, its crossing between the clocks (bounded to 20 ns) and
 the gates' setup and hold checks on their test pins are timed in the capture
@@ -510,12 +515,22 @@ procedure adds ``rst_n`` and its register accesses, each of 8 to 14
 ---------
 
 During a test all six macros are accessed in every cycle. The block's power
-during the test is TEST_POWER_MW mW at the typical corner, from the flow's
-power report on the routed design with the activity of a self-test
-(TEST_POWER_RUN). It is an analysis figure and not a sign-off figure, since
-the sign-off power of section 4.2 is taken at the workload. The chip may
-test its four blocks at once, in which case its supply carries four times
-this figure for the length of the test.
+during the test is estimated at 84.7 mW at the typical corner. The figure
+comes from ``make test-power`` in the ``make signoff`` run of the release
+build, which runs OpenROAD's ``report_power`` on the routed design with the
+activity of one self-test (22,535 cycles, 225.35 us) and with an SRAM view in
+which each access takes its own energy. The kit's SRAM view weighs its power
+conditions as if A_WEN and A_REN were independent, which undercounts a test
+in which every cycle is a read or a write, and gives 72.0 mW. The router's
+own power report gives 68.4 mW with the kit's view, because it prices the
+internal power of the flip-flops about a third lower than OpenROAD and the
+sign-off command do.
+
+The figure is an estimate, since it rests on the kit's typical SRAM model.
+It is an analysis figure and not a sign-off figure, since the sign-off power
+of section 4.2 is taken at the workload. The chip may test its four blocks
+at once, in which case its supply carries four times this figure, about
+339 mW, for the length of the test.
 
 9.4 Coverage
 ------------
