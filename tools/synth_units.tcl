@@ -54,6 +54,7 @@ set_design_rules -same_polarity -keep_macros
 set_keep_hierarchy {
     reg_port reg_file att_filter geometry geometry_multiplier dem_store
     line_store coord_interp tap_fetch tap_network resampler pix_out
+    mbist_ctrl mbist_collar
 }
 
 set channel [open $rtl_list r]
