@@ -24,8 +24,9 @@ A covering run is one of the testbench runs (Monoceros-GC testbench, section
 included. Every testbench run
 and every one of these checks passed in that build. The tap-fetch latency
 assertion of the RTL is live in every testbench run. A finding that no run
-exercises is marked not covered, with the reason. The runs that cover the
-findings of section 5 belong to release 1.3 and are not part of that build.
+exercises is marked not covered, with the reason. The findings of section
+5 are covered by the runs of the release 1.3 build (Runs 22, section 5),
+where every one of them passed.
 
 2. Review of the plan
 =====================
@@ -449,9 +450,9 @@ outcome where no fix was made.
        come from flops, fall after the first. A word that moves in the
        start's own cycle is seen in the second and refuses the start
        (specification, section 11.3).
-     - sign-off bench, self-test sequences (a start in the cycle that moves
-       a pixel word and one in the cycle that moves a DEM word, refused,
-       with the data compared bit-exact afterwards)
+     - testbench runs backpressure and tiles (a start swept across the
+       cycle that moves a pixel word, and a DEM word, until each outcome is
+       met, with the data compared bit-exact afterwards)
    * - B2
      - Start while a source streams. Software pulses ``rst_n`` and starts
        while the focal plane keeps sending. Words are accepted from the
@@ -461,8 +462,9 @@ outcome where no fix was made.
      - The procedure stops the pixel and DEM sources before ``rst_n`` and
        restarts them after the test. A source that keeps sending gets the
        start refused, never a corrupted store (specification, section 11.6).
-     - sign-off bench, self-test sequences (a refused start after a pixel
-       word and after a DEM word, with MBIST_STATUS read back)
+     - testbench runs edges and tiles (a refused start after the first
+       pixel word and after the first DEM header), resets (after discarded
+       words) and registers (in traffic), with MBIST_STATUS read back
    * - B3
      - A_BIST_EN left high. The collar flop that drives A_BIST_EN of line
        bank 2 powers up at 1, or ``rst_n`` cuts a test. The collar is clocked
@@ -473,8 +475,8 @@ outcome where no fix was made.
        asynchronously, the one exception to the idle-cycle rule. Both stay
        on the free-running clock, and the test clock gate stays open through
        the collars' last idle cycle (specification, sections 11.1 and 11.5).
-     - sign-off bench, self-test sequences (``rst_n`` in mid-test, followed
-       by traffic compared bit-exact), and the four-state start runs
+     - testbench runs reset_core and reset_both (``rst_n`` in mid-test,
+       followed by traffic compared bit-exact), and the four-state start runs
        (``make xcheck-rtl``, ``make xcheck-netlist``), in which every
        A_BIST_EN and A_BIST_MEN is known and low after ``rst_n`` from an
        unknown start
@@ -488,8 +490,8 @@ outcome where no fix was made.
      - ``refused``, ``done``, the word-seen flags and the BIST enables stay
        on the free-running clock with hold multiplexers. Only the sequencer,
        the failure record and the collars' data registers are gated.
-     - sign-off bench, self-test sequences (the refused starts, which read
-       ``refused`` set and ``done`` clear)
+     - testbench runs edges, tiles and registers (the refused starts, which
+       read ``refused`` set and ``done`` clear)
    * - B5
      - A_BIST_BM polarity. A_BIST_BM enables the write of a bit when 1, so
        the wrapper's tie to 0 blocks every BIST write.
@@ -531,8 +533,10 @@ outcome where no fix was made.
        software reads MBIST_STATUS before it repeats it, and a repeat that
        meets the running test is refused and leaves it as it is
        (specification, section 11.5).
-     - sign-off bench, self-test sequences (``rst_n`` and ``reg_rst_n`` in
-       mid-test, and a start in the first cycle after a reset)
+     - testbench runs reset_core (a start during ``rst_n``, ``rst_n`` in
+       mid-test, a start in the first cycle after it), reset_reg (a start
+       cut by ``reg_rst_n`` at 25 offsets, ``reg_rst_n`` in mid-test) and
+       reset_both
    * - B9
      - Second clock pin. A_BIST_CLK on the ``clk`` net adds a clock pin to
        every macro. A tree that buffers each clock pin on its own can give

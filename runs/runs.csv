@@ -25,3 +25,9 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 22,"signoff (make signoff --record, empty build)",2840,61691,45.77,0.981,0.000,5.432,0.070,0,0 router; 0 drc; lvs clean,1.077,21_release_1_2.rst
 23,release signoff,2840,61691,45.77,0.981,0.000,5.432,0.070,0,0 router; 0 drc; lvs clean,1.077,21_release_1_2.rst
 24,"flow trial, capture-mode setup repair before the scan-enable tree (dropped)",2840,,,,,,,,,,21_release_1_2.rst
+25,"place, collar strips at the SRAM halo",2840,,,0.679,0.000,5.321,-0.652,1,not routed,,22_release_1_3.rst
+26,"place, collar strips set back 30 um",2840,,46.11,0.654,0.000,5.407,-0.576,1,not routed,,22_release_1_3.rst
+27,"global route, stopped at one track of overflow at the notch corner",2840,,,0.913,0.000,,0.100,1,not routed,,22_release_1_3.rst
+28,"route, cell keep-out at the notch corner (timing, power and gate checks)",2840,61351,46.16,1.102,0.000,5.554,0.103,0,0 router; 0 drc; lvs clean,1.204,22_release_1_3.rst
+29,"signoff (make signoff --record, empty build)",2840,61351,46.16,1.102,0.000,5.554,0.103,0,0 router; 0 drc; lvs clean,1.204,22_release_1_3.rst
+30,release signoff,2840,61351,46.16,1.102,0.000,5.554,0.103,0,0 router; 0 drc; lvs clean,1.204,22_release_1_3.rst
