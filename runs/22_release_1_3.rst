@@ -157,8 +157,8 @@ the test clocks, and hold +0.516 ns at the fast corner.
 
 The testbench is no longer held equal to a locked copy. Every run, check
 and assertion of release 1.2 stays, and the self-test is tested within the
-same twelve runs (Monoceros-GC testbench, section 2). Sixteen lines of the
-1.2 files changed, each to connect the new sequences:
+same twelve runs (Monoceros-GC testbench, section 2). Of the 1.2 files, 22
+lines were changed or removed, for the reasons below:
 
 - ``rst_n`` and ``reg_rst_n`` of the bench gain the sequences' own reset
   terms (``& memory_rst_n``, ``& memory_reg_rst_n``), as the reset sweep
@@ -173,7 +173,90 @@ same twelve runs (Monoceros-GC testbench, section 2). Sixteen lines of the
   ``master_reg_*``); with no sequence running the ports are as before.
 - The error total gains the sequences' errors.
 - One sentence of the README was reworded, since the bench now also holds
-  the self-test outcomes that the specification states.
+  the self-test outcomes that the specification states, and the long-run
+  table gives the outcomes of the rewritten mutant patches.
+- The lock's row of ``tb/pending`` is withdrawn with the lock of the
+  testbench.
+
+``git diff 2fba635 HEAD -- tb/`` adds 1,118 lines and removes 22, among
+them the new ``tb/tb_memory_test.sv`` (850 lines). Every hunk that removes a
+line is listed below, with its replacement::
+
+    tb/README.rst
+    @@ -16 +16,2 @@ by the reference model, so the bench holds no expected value of its own
+    -beyond the limits and reset values that the specification states.
+    +beyond the limits, reset values and self-test outcomes that the specification
+    +states.
+    tb/README.rst
+    @@ -309 +446,4 @@ The two patches are mutants that the sign-off mutant check left alive,
+    -because no run of section 2 reaches them. The outcomes are listed below.
+    +because no run of section 2 reaches them. Both were written again for the
+    +RTL of release 1.3, since the clock-gated counters had moved the lines that
+    +they change, and were played again on it. The design as written was played
+    +in release 1.2. The outcomes are listed below.
+    tb/README.rst
+    @@ -318 +458 @@ reg_file_look_clamp_wrap.patch      look clamp count wraps instead of  LONG RUN
+    -                                    saturating                         24 s: WAIT_COUNT reads
+    +                                    saturating                         33 s: WAIT_COUNT reads
+    tb/README.rst
+    @@ -321,3 +461,2 @@ geometry_line_bit15.patch           bit 15 of the geometry's next      LONG RUN
+    -                                    line stuck at 0                    390 s: late records counted,
+    -                                                                       SNAPSHOT_LINE reads 0 and words of
+    -                                                                       line 32,768 differ
+    +                                    line stuck at 0                    589 s: late records counted and
+    +                                                                       SNAPSHOT_LINE reads 0
+    tb/monoceros_gc_tb.sv
+    @@ -38,2 +40,2 @@ module monoceros_gc_tb;
+    -  assign rst_n     = control_rst_n & sweep_rst_n;
+    -  assign reg_rst_n = control_reg_rst_n & sweep_reg_rst_n;
+    +  assign rst_n     = control_rst_n & sweep_rst_n & memory_rst_n;
+    +  assign reg_rst_n = control_reg_rst_n & sweep_reg_rst_n & memory_reg_rst_n;
+    tb/monoceros_gc_tb.sv
+    @@ -93 +96 @@ module monoceros_gc_tb;
+    -    .test_mode     (1'b0),
+    +    .test_mode     (test_mode),
+    tb/monoceros_gc_tb.sv
+    @@ -115 +119 @@ module monoceros_gc_tb;
+    -  assign go = powered & prologue_done;
+    +  assign go = powered & prologue_done & memory_test_done;
+    tb/monoceros_gc_tb.sv
+    @@ -180 +207 @@ module monoceros_gc_tb;
+    -    .valid        (pix_in_valid),
+    +    .valid        (source_pix_in_valid),
+    tb/monoceros_gc_tb.sv
+    @@ -182,2 +209,2 @@ module monoceros_gc_tb;
+    -    .data         (pix_in_data),
+    -    .start        (pix_in_sol),
+    +    .data         (source_pix_in_data),
+    +    .start        (source_pix_in_sol),
+    tb/monoceros_gc_tb.sv
+    @@ -214 +241 @@ module monoceros_gc_tb;
+    -    .valid        (dem_valid),
+    +    .valid        (source_dem_valid),
+    tb/monoceros_gc_tb.sv
+    @@ -216,2 +243,2 @@ module monoceros_gc_tb;
+    -    .data         (dem_data),
+    -    .start        (dem_start),
+    +    .data         (source_dem_data),
+    +    .start        (source_dem_start),
+    tb/monoceros_gc_tb.sv
+    @@ -243,4 +284,4 @@ module monoceros_gc_tb;
+    -    .reg_req     (reg_req),
+    -    .reg_write   (reg_write),
+    -    .reg_addr    (reg_addr),
+    -    .reg_wdata   (reg_wdata),
+    +    .reg_req     (master_reg_req),
+    +    .reg_write   (master_reg_write),
+    +    .reg_addr    (master_reg_addr),
+    +    .reg_wdata   (master_reg_wdata),
+    tb/monoceros_gc_tb.sv
+    @@ -385 +463 @@ module monoceros_gc_tb;
+    -         + register_errors + output_errors + protocol_errors;
+    +         + register_errors + output_errors + protocol_errors + memory_errors;
+    tb/pending
+    @@ -1 +0,0 @@
+    -*    any item may stand open while the testbench is held fixed
+
 
 The sign-off function checks on the final bench (build of the working
 checkout)::
