@@ -147,7 +147,10 @@ Check                            Result
 The scan-enable tree was built by ``flow/scan_enable_tree.tcl`` to the
 Liberty fanout limit of 8 at every level, by location from the leaves:
 1,304 sg13g2_buf_2, 163 sg13g2_buf_4, 21 and 3 sg13g2_buf_8 and the port's
-root buffer, 1,492 cells held from later repair (1,451 in 1.2). Its worst
+root buffer, 1,492 cells held from later repair (1,451 in 1.2). It has no
+slew rule of its own: the cell grows by level from the leaves, and the
+sign-off electrical check holds every one of its pins to Liberty's slew and
+capacitance limits like any net (28 of 28 items passed). Its worst
 slack at the loads in capture is +6.225 ns against ``clk`` and +4.278 ns
 against ``reg_clk`` at the slow corner, both set by the 20 ns bound across
 the test clocks, and hold +0.516 ns at the fast corner.
