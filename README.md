@@ -146,11 +146,11 @@ Open items, none of which the sign-off command judges:
 | `views/` | hand-off views of the release: LEF abstract, slow and fast Liberty of the function and capture modes, SDC by mode, pin order |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact Python reference model and the case generator |
-| `tests/` | generated cases, model check, scan, reset and fetch benches |
+| `tests/` | generated cases, model check, scan, reset, fetch and crossing benches, the memory self-test's fault bench, the self-test's power bench |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) |
 | `flow/` | layout stages: floorplan, grid, scan, placement, clock tree, routing, finish, GDS, views, ECO |
-| `scripts/` | own checks and reports: utilization, floorplan and scan targets, chains, clock skew, scan-enable tree, worst paths, release excerpt |
+| `scripts/` | own checks and reports: utilization, floorplan and scan targets, chains, clock skew, scan-enable tree, SRAM pins, self-test power, worst paths, release excerpt |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tool layer: commands, synthesis and equivalence scripts, versions |
