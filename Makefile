@@ -144,6 +144,7 @@ clean:
 include flow/backend.mk
 include tests/mbist/mbist.mk
 include flow/memory_checks.mk
+include flow/spare_checks.mk
 
 # Endpoints that each timing exception covers on the routed design, one mode
 # a session, and their sum over all modes
@@ -177,7 +178,7 @@ bench:
 early-check: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
-test: model-check bench bench-sim xcheck-rtl fetch-check crossing-check mbist-faults mbist-kit-model place check-place targets sram-pins equiv early-check
+test: model-check bench bench-sim xcheck-rtl fetch-check crossing-check mbist-faults mbist-kit-model place check-place targets spare-check-place sram-pins equiv early-check
 
 # ---------------------------------------------------------------------------
 # Scan shift, reset unknowns and fetch latency
@@ -341,7 +342,7 @@ compare-views: views pin-order
 	$(PYTHON) scripts/compare_views.py runs/release_1.0 $(BUILD)/views --design $(DESIGN)
 
 own-checks: handoff
-	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check mbist-faults mbist-kit-model sram-pins test-power review-runs mutant-induction clock-skew check-handoff-sdc worst-paths long-run compare-views
+	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check mbist-faults mbist-kit-model sram-pins spare-check test-power review-runs mutant-induction clock-skew check-handoff-sdc worst-paths long-run compare-views
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
