@@ -850,7 +850,10 @@ accepted request keeps them low until the test ends, exactly 22,535 ``clk``
 cycles in all, counted from the first cycle in which they are low. In the
 cycle after the last of these cycles the test results are in MBIST_STATUS and
 MBIST_FAIL, ``busy`` is clear and ``done`` is set, and the ready outputs are
-high again.
+high again. With the first cycle of the low ready outputs numbered 1, the
+macros make the first access of the test (the write of element 0 at address
+0, with A_BIST_EN and A_BIST_MEN high) in cycle 5 and the last (the read of
+element 12 at address 1023) in cycle 22,532.
 
 During a test the arrays are written with test data. The line store and the
 DEM store are untouched otherwise, and since no word moved before the start

@@ -28,7 +28,7 @@ mbist-faults:
 	    cases=$$((cases + 1)); log=$(MBIST_DIR)/$$name.log; \
 	    timeout 300 $(MBIST_DIR)/obj/bench +case=$$name +expect_status=$$status +expect_fail=$$fail $$faults \
 	        > $$log 2>&1 < /dev/null; \
-	    code=$$?; grep "^$$name: read\|^ERROR" $$log; grep "MBIST PASS\|MBIST FAIL" $$log | tail -1; \
+	    code=$$?; grep "^$$name: read\|^$$name: macro 0\|^ERROR" $$log; grep "MBIST PASS\|MBIST FAIL" $$log | tail -1; \
 	    if [ $$code -ne 0 ] || ! grep -q "^MBIST PASS $$name$$" $$log; then failed=$$((failed + 1)); fi; \
 	done < $(MBIST_CASES); \
 	if [ $$cases -eq 0 ] || [ $$failed -ne 0 ]; then echo "MBIST FAULTS FAIL: $$failed of $$cases cases"; exit 1; fi; \

@@ -13,6 +13,9 @@ module mbist_fault_tb;
   localparam int          PORT_RESET    = 4;
   localparam int          ACK_TIMEOUT   = 64;
   localparam int          TEST_CYCLES   = 22_535;
+  localparam int          ACCESSES      = 22_528;
+  localparam int          FIRST_ACCESS  = 5;
+  localparam int          LAST_ACCESS   = 22_532;
   localparam real         TIME_LIMIT    = 1_000_000.0;
 
   localparam logic [7:0]  ADDR_CONTROL  = 8'h44;
@@ -154,6 +157,43 @@ module mbist_fault_tb;
   int low_cycles     = 0;
   int ready_mismatch = 0;
 
+  // =========================================================================
+  // BIST accesses of each macro
+  // =========================================================================
+
+  // Cycles are numbered from 1, the first cycle with the ready outputs low,
+  // and the pins are sampled at the edge that ends each cycle.
+  wire [5:0] bist_enable = {dut.u_dem_store.g_bank[1].u_sram.u_macro.A_BIST_EN,
+                            dut.u_dem_store.g_bank[0].u_sram.u_macro.A_BIST_EN,
+                            dut.u_line_store.g_bank[3].u_sram.u_macro.A_BIST_EN,
+                            dut.u_line_store.g_bank[2].u_sram.u_macro.A_BIST_EN,
+                            dut.u_line_store.g_bank[1].u_sram.u_macro.A_BIST_EN,
+                            dut.u_line_store.g_bank[0].u_sram.u_macro.A_BIST_EN};
+  wire [5:0] bist_memory_enable = {dut.u_dem_store.g_bank[1].u_sram.u_macro.A_BIST_MEN,
+                                   dut.u_dem_store.g_bank[0].u_sram.u_macro.A_BIST_MEN,
+                                   dut.u_line_store.g_bank[3].u_sram.u_macro.A_BIST_MEN,
+                                   dut.u_line_store.g_bank[2].u_sram.u_macro.A_BIST_MEN,
+                                   dut.u_line_store.g_bank[1].u_sram.u_macro.A_BIST_MEN,
+                                   dut.u_line_store.g_bank[0].u_sram.u_macro.A_BIST_MEN};
+  wire [5:0] bist_write = {dut.u_dem_store.g_bank[1].u_sram.u_macro.A_BIST_WEN,
+                           dut.u_dem_store.g_bank[0].u_sram.u_macro.A_BIST_WEN,
+                           dut.u_line_store.g_bank[3].u_sram.u_macro.A_BIST_WEN,
+                           dut.u_line_store.g_bank[2].u_sram.u_macro.A_BIST_WEN,
+                           dut.u_line_store.g_bank[1].u_sram.u_macro.A_BIST_WEN,
+                           dut.u_line_store.g_bank[0].u_sram.u_macro.A_BIST_WEN};
+  wire [9:0] bist_address [6] = '{dut.u_line_store.g_bank[0].u_sram.u_macro.A_BIST_ADDR,
+                                  dut.u_line_store.g_bank[1].u_sram.u_macro.A_BIST_ADDR,
+                                  dut.u_line_store.g_bank[2].u_sram.u_macro.A_BIST_ADDR,
+                                  dut.u_line_store.g_bank[3].u_sram.u_macro.A_BIST_ADDR,
+                                  dut.u_dem_store.g_bank[0].u_sram.u_macro.A_BIST_ADDR,
+                                  dut.u_dem_store.g_bank[1].u_sram.u_macro.A_BIST_ADDR};
+
+  int test_cycle = 0;
+  int first_access [6];
+  int last_access [6];
+  int access_count [6] = '{default: 0};
+  bit first_is_write_zero [6];
+
   always @(posedge clk) begin
     if (armed && !high_again) begin
       if (pix_in_ready !== dem_ready) ready_mismatch++;
@@ -162,6 +202,19 @@ module mbist_fault_tb;
         low_cycles++;
       end else if (low_seen) begin
         high_again = 1'b1;
+      end
+    end
+
+    if (low_seen) test_cycle++;
+
+    for (int m = 0; m < 6; m++) begin
+      if (bist_enable[m] === 1'b1 && bist_memory_enable[m] === 1'b1) begin
+        if (access_count[m] == 0) begin
+          first_access[m]        = test_cycle;
+          first_is_write_zero[m] = bist_write[m] === 1'b1 && bist_address[m] === 10'd0;
+        end
+        last_access[m] = test_cycle;
+        access_count[m]++;
       end
     end
   end
@@ -233,6 +286,19 @@ module mbist_fault_tb;
     check(high_again && low_cycles == TEST_CYCLES,
           $sformatf("ready outputs low for %0d clk cycles, expected %0d", low_cycles, TEST_CYCLES));
     check(ready_mismatch == 0, $sformatf("pix_in_ready and dem_ready differ in %0d cycles of the test", ready_mismatch));
+
+    // Accesses in lock step
+    $display("%s: macro 0 accessed in cycles %0d to %0d, %0d accesses", case_name, first_access[0], last_access[0],
+             access_count[0]);
+    for (int m = 0; m < 6; m++) begin
+      check(access_count[m] == ACCESSES,
+            $sformatf("macro %0d: %0d BIST accesses, expected %0d", m, access_count[m], ACCESSES));
+      check(access_count[m] != 0 && first_access[m] == FIRST_ACCESS && first_is_write_zero[m],
+            $sformatf("macro %0d: first BIST access in cycle %0d (write at address 0: %0d), expected the write in cycle %0d",
+                      m, first_access[m], first_is_write_zero[m], FIRST_ACCESS));
+      check(access_count[m] != 0 && last_access[m] == LAST_ACCESS,
+            $sformatf("macro %0d: last BIST access in cycle %0d, expected %0d", m, last_access[m], LAST_ACCESS));
+    end
 
     if (errors != 0) $fatal(1, "MBIST FAIL %s: %0d errors", case_name, errors);
     $display("MBIST PASS %s", case_name);
