@@ -15,6 +15,10 @@ LAYOUT       = LAYOUT_HOOK=tools/layout_hook.tcl laypnr -exit
 # Pictures: OpenROAD without a display
 PICTURE      = QT_QPA_PLATFORM=offscreen openroad -exit
 
+# Parasitics of each corner: OpenROAD on the final DEF, because laypnr has
+# no adjust_rc to scale an extraction, and OpenROAD can't read laypnr's odb
+EXTRACT      = openroad -no_splash -exit
+
 # Simulation and equivalence; the equivalence script writes its own job file.
 # VERILATE builds a compiled two-state bench from Verilator's options.
 SIMULATE     = poppy sim
