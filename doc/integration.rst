@@ -55,12 +55,26 @@ constraints         ``monoceros_gc.func.sdc``,                 ``views``       s
 pin order           ``pin_order.txt``                          ``views``       section 3.2
 =================== ========================================== =============== ==============================
 
-The kit holds one extraction rule set, which is nominal, so the slow and fast
-parasitics are the same file under two names. The sign-off command scaled
-wire capacitance by 1.12 at the slow corner and by 0.88 at the fast corner,
-and a chip timing run should apply the same scaling. The timing models are
-written from the build's own parasitics. They leave out the block's internal
-crossing bounds and may therefore be slightly tighter than the block itself.
+The kit holds one extraction rule set, which is nominal. Each corner's
+parasitics are extracted from the routed layout with it in a run of their
+own, and every wire capacitance, coupling included, is then scaled as the
+sign-off command scales it for these rules. Resistance is not scaled. The
+extraction, the rules and the scaling are those of the sign-off command, so
+each file gives every net the parasitics that sign-off timed at its corner,
+and a chip timing run must read the files without further scaling. The table
+gives the scaling of each corner.
+
+======== ============================ ================= ==============
+Corner   File                         Capacitance       Resistance
+======== ============================ ================= ==============
+slow     ``monoceros_gc.slow.spef``   1.12 x nominal    nominal
+fast     ``monoceros_gc.fast.spef``   0.88 x nominal    nominal
+======== ============================ ================= ==============
+
+Each corner's timing models, of the function and the capture mode, are
+written from that corner's parasitics, in a session that loads that corner
+alone. They leave out the block's internal crossing bounds and may therefore
+be slightly tighter than the block itself.
 
 2. Outline and notch
 ====================
@@ -262,27 +276,30 @@ port register from that mean. The spread over all registers of the clock
 comes from the project's clock skew script. The table lists both clocks at
 the slow and fast corners.
 
-======== ====== ============ ============================ ======== ===============
-Clock    Corner Mean (ns)    Registers min / mean / max   Skew     Port registers
-                             (ns)                         (ns)     off mean (ns)
-======== ====== ============ ============================ ======== ===============
-clk      slow   2.281        2.048 / 2.163 / 2.303        0.255    0.096
-clk      fast   0.999        0.900 / 0.947 / 1.005        0.105    0.061
-reg_clk  slow   0.410        0.387 / 0.389 / 0.391        0.004    0.002
-reg_clk  fast   0.171        0.167 / 0.168 / 0.168        0.001    0.002
-======== ====== ============ ============================ ======== ===============
+======== ====== ============ =============================== =============================== ===============
+Clock    Corner Mean (ns)    Registers min / mean / max      Skew (ns)                       Port registers
+                             (ns)                                                            off mean (ns)
+======== ====== ============ =============================== =============================== ===============
+clk      slow   2.281        [figure from the release build] [figure from the release build] 0.096
+clk      fast   0.999        [figure from the release build] [figure from the release build] 0.061
+reg_clk  slow   0.410        [figure from the release build] [figure from the release build] 0.002
+reg_clk  fast   0.171        [figure from the release build] [figure from the release build] 0.002
+======== ====== ============ =============================== =============================== ===============
 
-The two means differ by 0.118 ns at the slow corner and 0.052 ns at the fast
-corner because the sign-off command extracts its own parasitics, while the
-script reads those of the build, which are also the hand-off parasitics and
-the source of the timing models. The SRAMs are clocked early on purpose.
+The script reads the build's parasitics, which are also the hand-off
+parasitics and the source of the timing models. They carry the sign-off
+command's scaling (section 1.1), and the two means differ by
+[figure from the release build] at the slow corner and
+[figure from the release build] at the fast corner. The SRAMs are clocked early
+on purpose.
 Each SRAM has two clock pins on one net, A_CLK and A_BIST_CLK. The script
 takes the SRAM pins from the timer's register clock pins, which hold A_CLK
 alone because only A_CLK launches the read data, so it counts six SRAM clock
 pins, one for each macro, and leaves A_BIST_CLK out. Their mean arrival is
-1.883 ns at the slow corner and 0.819 ns at the fast corner. The largest
-clock-pin slew at the typical corner is 53 ps. Counts are 10,114 registers
-on ``clk`` and 84 on ``reg_clk``, and the sign-off command counted 1,286
+[figure from the release build] at the slow corner and
+[figure from the release build] at the fast corner. The largest clock-pin
+slew at the typical corner is 53 ps. Counts are 10,114 registers on ``clk``
+and 84 on ``reg_clk``, and the sign-off command counted 1,286
 port registers on ``clk`` and 77 on ``reg_clk``. The figures are the same in
 the three modes.
 
@@ -292,8 +309,9 @@ the three modes.
 The chip should treat each instance's ``clk`` and ``reg_clk`` pins as sinks
 with the mean arrival of section 5.1 as their insertion delay, taken at each
 corner separately. A chip timing run on the hand-off parasitics or timing
-models will see the script's mean instead, from which the hand-off
-constraints count (section 6.2). The chip registers that talk to the block are then
+models sees the same mean, within the difference given in section 5.1,
+because they carry the sign-off command's scaling. The hand-off constraints
+count from it (section 6.2). The chip registers that talk to the block are then
 clocked at the same time as the block's registers, and the budgets of
 section 6.1 are available to the chip as they stand. Note that the insertion
 delay of ``clk`` changes by 1.28 ns between the slow and fast corners, so a
@@ -354,18 +372,18 @@ a 10.0 ns budget; in function they carry only the bounds of section 6.1. All
 three modes use the same reference pins, which are listed below with their
 arrival against the mean, from the release 1.3 build.
 
-======== ==================================================================== ======= ======= ======= =======
-Clock    Reference pin                                                        Slow    Slow    Fast    Fast
-                                                                              mean    pin     mean    pin
-                                                                              (ns)    (ns)    (ns)    (ns)
-======== ==================================================================== ======= ======= ======= =======
-clk      ``u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK``   2.1626  2.1615  0.9474  0.9488
-reg_clk  ``u_reg_port.reg_rdata[6]$_DFFE_PP0P_/CLK``                          0.3889  0.3889  0.1676  0.1676
-======== ==================================================================== ======= ======= ======= =======
+======== =============================== ====== =============================== ===============================
+Clock    Reference pin                   Corner Mean (ns)                       Pin (ns)
+======== =============================== ====== =============================== ===============================
+clk      [figure from the release build] slow   [figure from the release build] [figure from the release build]
+clk      [figure from the release build] fast   [figure from the release build] [figure from the release build]
+reg_clk  [figure from the release build] slow   [figure from the release build] [figure from the release build]
+reg_clk  [figure from the release build] fast   [figure from the release build] [figure from the release build]
+======== =============================== ====== =============================== ===============================
 
-The pin of ``clk`` lies 1.13 ps before the mean at the slow corner and
-1.39 ps after it at the fast corner, and that of ``reg_clk`` 0.02 ps after
-it and 0.04 ps before it.
+The pin of ``clk`` lies [figure from the release build] from the mean at the
+slow corner and [figure from the release build] at the fast corner, and that of
+``reg_clk`` [figure from the release build] and [figure from the release build].
 Each file also holds the clock uncertainties, 5% early and late derates, the
 reset and crossing bounds with their reasons, the drive and load of the
 ports, and the ``bank_to_tap`` path group.

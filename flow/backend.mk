@@ -18,12 +18,13 @@ KLAYOUT        ?= klayout
 CTS_INPUTS    := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(BACKEND_COMMON)
 TEST_REPAIR_INPUTS := $(BUILD)/cts/$(DESIGN).odb flow/test_repair.tcl $(BACKEND_COMMON)
 ROUTE_INPUTS  := $(BUILD)/test_repair/$(DESIGN).odb flow/route.tcl $(BACKEND_COMMON)
-FINAL_INPUTS  := $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/final_mode.tcl $(BACKEND_COMMON)
+FINAL_INPUTS  := $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/parasitics.tcl flow/final_mode.tcl $(BACKEND_COMMON)
+FINAL_SPEF    := $(BUILD)/final/$(DESIGN).slow.spef $(BUILD)/final/$(DESIGN).fast.spef
 GDS_INPUTS    := $(BUILD)/final/$(DESIGN).def flow/gds.py
 HANDOFF_MODES := func shift capture
 HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff/$(DESIGN).$(mode).sdc)
-HANDOFF_INPUTS := $(BUILD)/final/$(DESIGN).odb flow/handoff_sdc.tcl $(BACKEND_COMMON)
-VIEWS_INPUTS  := $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SDC) flow/views.tcl $(BACKEND_COMMON)
+HANDOFF_INPUTS := $(BUILD)/final/$(DESIGN).odb $(FINAL_SPEF) flow/handoff_sdc.tcl $(BACKEND_COMMON)
+VIEWS_INPUTS  := $(BUILD)/final/$(DESIGN).odb $(FINAL_SPEF) $(HANDOFF_SDC) flow/views.tcl $(BACKEND_COMMON)
 ECO_INPUTS    := $(BUILD)/final/$(DESIGN).odb flow/eco.tcl $(BACKEND_COMMON)
 
 $(eval $(call inputs_hash,cts,$(CTS_INPUTS)))
@@ -45,11 +46,16 @@ $(BUILD)/test_repair/$(DESIGN).odb: $(BUILD)/test_repair/inputs.sha256
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -20 $(BUILD)/route/route.log; exit 1)
 
-# The functional mode is timed with the finish, the shift and capture modes
-# each in a session of its own.
-$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def &: $(BUILD)/final/inputs.sha256
+# Each corner's parasitics are extracted from the saved DEF in a session of
+# their own, and each mode is then timed in one of its own.
+$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def $(FINAL_SPEF) &: $(BUILD)/final/inputs.sha256
 	$(LAYOUT) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || (tail -20 $(BUILD)/final/finish.log; exit 1)
-	for mode in shift capture; do \
+	for corner in slow fast; do \
+	    PARASITICS_CORNER=$$corner $(EXTRACT) flow/parasitics.tcl > $(BUILD)/final/parasitics_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/final/parasitics_$$corner.log; exit 1; }; \
+	    grep "^PARASITICS" $(BUILD)/final/parasitics_$$corner.log; \
+	done
+	for mode in func shift capture; do \
 	    SDC_FILE=constraints/$(DESIGN).$$mode.sdc $(LAYOUT) flow/final_mode.tcl > $(BUILD)/final/$$mode.log 2>&1 \
 	        || { tail -20 $(BUILD)/final/$$mode.log; exit 1; }; \
 	done
@@ -82,6 +88,24 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha256
 	        > $(BUILD)/views/views_$$mode.$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/views/views_$$mode.$$corner.log; exit 1; }; \
 	done; done
+
+# Timing models from unscaled parasitics, in a scratch folder, against the
+# hand-off ones, arc by arc in each mode and corner
+NOMINAL_VIEWS := $(BUILD)/compare_timing_models
+NOMINAL_SPEF  := $(NOMINAL_VIEWS)/$(DESIGN).nominal.spef
+
+.PHONY: compare-timing-models
+compare-timing-models: $(BUILD)/views/$(DESIGN).lef
+	mkdir -p $(NOMINAL_VIEWS)
+	BUILD_DIR=$(BUILD) PARASITICS_CORNER=nominal PARASITICS_FILE=$(NOMINAL_SPEF) $(EXTRACT) flow/parasitics.tcl \
+	    > $(NOMINAL_VIEWS)/parasitics.log 2>&1 || { tail -20 $(NOMINAL_VIEWS)/parasitics.log; exit 1; }
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
+	    BUILD_DIR=$(BUILD) SDC_FILE=constraints/$(DESIGN).$$mode.sdc VIEW_CORNER=$$corner \
+	        VIEW_DIR=$(NOMINAL_VIEWS) VIEW_PARASITICS=$(NOMINAL_SPEF) $(LAYOUT) flow/views.tcl \
+	        > $(NOMINAL_VIEWS)/views_$$mode.$$corner.log 2>&1 \
+	        || { tail -20 $(NOMINAL_VIEWS)/views_$$mode.$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/compare_timing_models.py $(NOMINAL_VIEWS) $(BUILD)/views --design $(DESIGN)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)

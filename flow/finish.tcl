@@ -1,5 +1,5 @@
 # ===========================================================================
-# finish.tcl -- fill, final database, parasitics and timing
+# finish.tcl -- fill, final database and netlists
 # ===========================================================================
 
 source [file join [file dirname [info script]] backend.tcl]
@@ -23,36 +23,8 @@ check_placement -verbose
 # Database, DEF and netlist
 # ---------------------------------------------------------------------------
 
-# Extraction drops the router's patches, so the layout is written first.
+# The layout is saved ahead of extraction, which drops the router's patches.
+# Parasitics and timing follow in sessions of their own.
 save_stage final
 write_verilog -remove_cells $fill_cells $final/$design.netlist.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $final/$design.power.v
-
-# ---------------------------------------------------------------------------
-# Parasitics
-# ---------------------------------------------------------------------------
-
-# The kit's rules hold one extraction model, so both corners' files come
-# from the same extraction.
-extract_parasitics -ext_model_file $rcx_rules
-foreach corner $corners {
-    write_spef $final/$design.$corner.spef
-}
-foreach corner $corners {
-    read_spef -corner $corner $final/$design.$corner.spef
-}
-
-# ---------------------------------------------------------------------------
-# Timing by corner
-# ---------------------------------------------------------------------------
-
-report_stage final
-report_corners $reports/func
-
-# ---------------------------------------------------------------------------
-# Constraints by mode
-# ---------------------------------------------------------------------------
-
-# This session holds the functional mode; final_mode.tcl writes the others
-# in sessions of their own.
-write_sdc -map_hpins $final/$design.func.sdc

@@ -5,8 +5,12 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 set corner $::env(VIEW_CORNER)
-set views  $build_dir/views
+set views  [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
 file mkdir $views
+
+# A run that names its own folder and parasitics writes the timing model
+# alone, for a comparison, and leaves the hand-off folder as it is.
+set handoff_views [expr {![info exists ::env(VIEW_DIR)]}]
 
 # One corner alone in the session: with both loaded, the fast view took the
 # slow corner's clock-to-output and would hide hold misses at the top.
@@ -28,8 +32,9 @@ close $target
 
 # The loads are set ahead of the parasitics, since a load set after them is
 # not timed until they are read again.
+set spef [expr {[info exists ::env(VIEW_PARASITICS)] ? $::env(VIEW_PARASITICS) : "$build_dir/final/$design.$corner.spef"}]
 read_sdc $view_sdc
-read_spef $build_dir/final/$design.$corner.spef
+read_spef $spef
 
 # The function mode's views keep their names; a test mode's name it.
 set view_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
@@ -55,7 +60,7 @@ name_generator $views/$view_name.lib "/*" "*/"
 # Hand-off constraints
 # ---------------------------------------------------------------------------
 
-if {$corner eq "slow" && $mode eq "func"} {
+if {$handoff_views && $corner eq "slow" && $mode eq "func"} {
     foreach mode_name $modes {
         file copy -force $build_dir/handoff/$design.$mode_name.sdc $views
     }
@@ -67,7 +72,7 @@ if {$corner eq "slow" && $mode eq "func"} {
 
 # The abstract depends on neither corner nor mode, so the slow session of the
 # function mode writes it.
-if {$corner eq "slow" && $mode eq "func"} {
+if {$handoff_views && $corner eq "slow" && $mode eq "func"} {
     write_abstract_lef $views/$design.raw.lef
 
     # The notch belongs to the compressor. Its routing obstructions only keep
