@@ -23,16 +23,20 @@ spare-check-place:
 	$(SPARE_CHECK) $(BUILD)/place/$(DESIGN).def --stage place --output $(SPARE_DIR)/place
 
 # ---------------------------------------------------------------------------
-# Bad copies of the placed layout
+# Bad copies of the layout
 # ---------------------------------------------------------------------------
+
+# The placed layout by default, SPARE_FAULT_STAGE=final for the routed one
+SPARE_FAULT_STAGE ?= place
+SPARE_FAULT_DEF    = $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def
+SPARE_FAULT_ARGS   = $(if $(filter final,$(SPARE_FAULT_STAGE)),--stage route --placed $(BUILD)/place/$(DESIGN).def,--stage place)
+SPARE_FAULT_DIR    = $(SPARE_DIR)/faults/$(SPARE_FAULT_STAGE)
 
 # The removed group stands in the street among the resampler's cells,
 # several hundred of which have no other group within the radius. Group
 # numbers follow the grid points that found a free place, so this one moves
 # when the grid does.
 SPARE_REMOVED_GROUP ?= 046
-SPARE_FAULT_DEF     := $(BUILD)/place/$(DESIGN).def
-SPARE_FAULT_DIR     := $(SPARE_DIR)/faults
 
 # Moves every load of revision bit 2 onto the net of bit 1's tie cell and
 # leaves bit 2's tie cell alone on its net.
@@ -62,7 +66,7 @@ export revision_fault
 # figure, taken from the report by the sed expression, above that of the
 # unchanged layout.
 define expect_failure
-	$(SPARE_CHECK) $(SPARE_FAULT_DIR)/$(1).def --stage place --output $(SPARE_FAULT_DIR)/$(1) \
+	$(SPARE_CHECK) $(SPARE_FAULT_DIR)/$(1).def $(SPARE_FAULT_ARGS) --output $(SPARE_FAULT_DIR)/$(1) \
 	    > $(SPARE_FAULT_DIR)/$(1).log 2>&1; \
 	    status=$$?; \
 	    before=$$(sed -n '$(3)' $(SPARE_FAULT_DIR)/unchanged.log | head -1); \
@@ -76,7 +80,7 @@ endef
 spare-check-fails:
 	rm -rf $(SPARE_FAULT_DIR)
 	mkdir -p $(SPARE_FAULT_DIR)
-	-$(SPARE_CHECK) $(SPARE_FAULT_DEF) --stage place --output $(SPARE_FAULT_DIR)/unchanged > $(SPARE_FAULT_DIR)/unchanged.log 2>&1
+	-$(SPARE_CHECK) $(SPARE_FAULT_DEF) $(SPARE_FAULT_ARGS) --output $(SPARE_FAULT_DIR)/unchanged > $(SPARE_FAULT_DIR)/unchanged.log 2>&1
 	awk -v group=spare_g$(SPARE_REMOVED_GROUP)_ ' \
 	    /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	    inside && $$1 == "-" && index($$2, group) == 1 { removed++; next } \
