@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/revision_cells.sv",
     "rtl/gated_register.sv",
     "rtl/sram_1024x64.sv",
     "rtl/cubic_weights.sv",

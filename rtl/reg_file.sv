@@ -77,7 +77,7 @@ module reg_file
   localparam logic [7:0]  ADDR_MBIST_CONTROL = 8'h44;
   localparam logic [7:0]  ADDR_MBIST_STATUS  = 8'h45;
   localparam logic [7:0]  ADDR_MBIST_FAIL    = 8'h46;
-  localparam logic [31:0] ID_VALUE      = 32'h4D47_4301;
+  localparam logic [23:0] ID_BASE       = 24'h4D_4743;
   localparam logic [31:0] MBIST_KEY     = 32'h4D42_0001;
 
   // =========================================================================
@@ -407,6 +407,13 @@ module reg_file
   // Read mux
   // =========================================================================
 
+  // ID's low byte is the metal revision of the base layers.
+  logic [7:0] revision;
+
+  revision_cells u_revision (
+    .revision (revision)
+  );
+
   // The largest count is registered a cycle after the last one, so a read in
   // that cycle takes the larger of the two.
   logic [15:0] geom_cycles_largest;
@@ -415,7 +422,7 @@ module reg_file
 
   always_comb begin
     case (address)
-      ADDR_ID:       read_data = ID_VALUE;
+      ADDR_ID:       read_data = {ID_BASE, revision};
       ADDR_STATUS:   read_data = {26'd0, line_active, geometry_busy, tile_pending, tile_active, write_dropped, commit_pending};
       ADDR_APPLIED:  read_data = {16'd0, applied_line};
       ADDR_LINES:    read_data = {lines_in, lines_out};
