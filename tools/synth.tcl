@@ -66,6 +66,12 @@ link_design $design
 # found constant.
 set_dont_touch [get_cells -hierarchical *.u_cell]
 
+# The revision field's tie cells and their nets stay as written, so that a
+# metal-only change finds a cell of its own for each bit and the opposite
+# cell beside it.
+set_dont_touch [get_cells -hierarchical *.u_revision.*]
+set_dont_touch [get_nets -hierarchical *.u_revision.level*]
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # ---------------------------------------------------------------------------
