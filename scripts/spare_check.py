@@ -105,6 +105,7 @@ class Layout:
 
     def read(self, path, with_nets):
         section, statement, net, routing = None, "", None, False
+        needed = {"COMPONENTS", "PINS", "NETS"} if with_nets else {"COMPONENTS", "PINS"}
         with open(path) as handle:
             for line in handle:
                 stripped = line.strip()
@@ -114,16 +115,15 @@ class Layout:
                         continue
                     if words[0] == "UNITS":
                         self.units = float(words[3])
-                    elif words[0] in ("COMPONENTS", "PINS"):
+                    elif words[0] in needed:
                         section = words[0]
                     elif words[0] == "NETS":
-                        if not with_nets:
-                            return
-                        section = "NETS"
+                        break
                     continue
                 if stripped == f"END {section}":
                     if statement or net is not None:
                         raise ReadError(f"{path}: {section} ends inside a statement")
+                    needed.discard(section)
                     section = None
                     continue
 
@@ -164,6 +164,8 @@ class Layout:
                     self.add_component(words)
                 else:
                     self.add_port(words)
+        if needed:
+            raise ReadError(f"{path}: no complete {' or '.join(sorted(needed))} section")
 
     def add_component(self, words):
         name, master = plain(words[1]), words[2]
@@ -717,7 +719,7 @@ def main():
         cells = read_lef(utilization.LEF_FILES)
         layout = Layout(options.def_file, cells)
     except (OSError, KeyError, ValueError, IndexError, ReadError) as error:
-        record("inputs", [f"cannot read: {error!r}"], "")
+        record("inputs", [f"cannot read: {type(error).__name__}: {error}"], "")
         layout = None
 
     if layout is not None:
