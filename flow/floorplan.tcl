@@ -9,6 +9,13 @@ read_verilog $build_dir/synth/$design.v
 link_design $design
 load_constraints
 
+# The revision field's tie cells and nets are held from here on, since the
+# tie repair at placement would give each load a new tie and remove these.
+set revision_cells [get_cells $revision_pattern]
+if {[llength $revision_cells] != 16} { error "[llength $revision_cells] revision cells, not 16" }
+set_dont_touch $revision_cells
+set_dont_touch [get_nets $revision_net_pattern]
+
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------

@@ -190,6 +190,10 @@ if {$count == 0} { error "no cell matches $mbist_ctrl_pattern" }
 puts [format "self-test sequencer: %d cells about the register file at %.1f %.1f" \
           $count [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 
+# Spare groups and the revision field's place, both fixed before the
+# incremental pass, which places the rest around them
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # The chains follow the placement, so they are stitched after a first pass
 # and the placer then settles the scan wires.
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -155,3 +155,55 @@ set collar_strip_depth      40.0
 set mbist_ctrl_pattern      {u_mbist_ctrl.*}
 set register_file_pattern   {u_reg_port.u_reg_file.*}
 set mbist_ctrl_region_size  160.0
+
+# ---------------------------------------------------------------------------
+# Spare cells and revision field
+# ---------------------------------------------------------------------------
+
+# Cells of one group by kind, master and count. Every input and each flop's
+# D is tied low, at most eight loads a tie.
+set spare_kinds {
+    nand2 sg13g2_nand2_1    2
+    nor2  sg13g2_nor2_1     2
+    inv   sg13g2_inv_2      2
+    a21oi sg13g2_a21oi_1    1
+    o21ai sg13g2_o21ai_1    1
+    a22oi sg13g2_a22oi_1    1
+    xnor2 sg13g2_xnor2_1    1
+    mux2  sg13g2_mux2_1     1
+    buf   sg13g2_buf_4      1
+    flop  sg13g2_sdfrbpq_1  2
+    diode sg13g2_antennanp  2
+}
+set spare_tie_cell        sg13g2_tielo
+set spare_tie_fanout      8
+
+# Grid over the L, and how far a group may move off a grid point that falls
+# in a keep-out
+set spare_group_pitch     200.0
+set spare_search_distance 170.0
+set spare_group_clearance 10.0
+set spare_group_rows      3
+
+# Keep-outs besides the macro halos, blockages and port strips: the capture
+# rows and collar strip in front of each SRAM pin edge
+set spare_pin_edge_depth  80.0
+
+# Extra groups beside the control units, and one on reg_clk
+set spare_units {
+    geometry      {u_geometry.*}
+    register_file {u_reg_port.u_reg_file.*}
+    pix_out       {u_pix_out.*}
+    mbist_ctrl    {u_mbist_ctrl.*}
+}
+
+# Distance within which every functional cell finds a spare of each kind,
+# and the band along the pin edges of the outline, where the port strips
+# keep groups out, with its own radius
+set spare_radius          150.0
+set spare_edge_depth      150.0
+set spare_edge_radius     150.0
+
+# Revision field, held from the floorplan on
+set revision_pattern      {u_reg_port.u_reg_file.u_revision.*}
+set revision_net_pattern  {u_reg_port.u_reg_file.u_revision.level*}

@@ -48,6 +48,21 @@ detailed_placement
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+
+# The chains, the scan_en tree, the clock tree and its repairs have connected
+# the spare flops, so they are held from here on like the other spare cells.
+set spare_flops [get_cells spare_g*_flop_*]
+if {![llength $spare_flops]} { error "no spare flops" }
+foreach cell $spare_flops {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[$inst getPlacementStatus] ne "FIRM"} { error "spare flop [$inst getName] is [$inst getPlacementStatus]" }
+}
+set_dont_touch $spare_flops
+puts "spare flops held: [llength $spare_flops]"
+
+# ---------------------------------------------------------------------------
 # Save and report
 # ---------------------------------------------------------------------------
 
