@@ -20,6 +20,9 @@ $(error design.json names no RTL files)
 endif
 
 SDC_FILES   := $(wildcard constraints/*.sdc)
+
+# Models of the kit cells that the RTL instantiates, for the compiled benches
+CELL_MODELS := tb/clock_gate_cell.sv tests/models/tie_cells.sv
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
 
 # ---------------------------------------------------------------------------
@@ -42,7 +45,7 @@ SYNTH_INPUTS     := $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl runs/release_1.0/pin_order.txt $(FLOW_COMMON)
 SCAN_INPUTS      := $(BUILD)/floorplan/$(DESIGN).odb flow/scan_swap.tcl $(FLOW_COMMON)
 GRID_INPUTS      := $(BUILD)/scan/$(DESIGN).odb flow/pdn.tcl $(FLOW_COMMON)
-PLACE_INPUTS     := $(BUILD)/grid/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON)
+PLACE_INPUTS     := $(BUILD)/grid/$(DESIGN).odb flow/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON)
 
 $(eval $(call inputs_hash,synth,$(SYNTH_INPUTS)))
 $(eval $(call inputs_hash,floorplan,$(FLOORPLAN_INPUTS)))
@@ -219,7 +222,7 @@ mutant-induction:
 LONG_RUN_MUTANT ?=
 LONG_RUN_JOBS   ?= 2
 LONG_RUN_DIR    := $(BUILD)/long_run/$(if $(LONG_RUN_MUTANT),$(basename $(notdir $(LONG_RUN_MUTANT))),rtl)
-LONG_RUN_FILES  := tb/tb_pkg.sv tb/tb_source.sv tb/tb_port_checks.sv tb/clock_gate_cell.sv tb/long_run_tb.sv
+LONG_RUN_FILES  := tb/tb_pkg.sv tb/tb_source.sv tb/tb_port_checks.sv $(CELL_MODELS) tb/long_run_tb.sv
 SRAM_MODELS     := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
                        RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_1024x64_c2_bm_bist.v)
 
@@ -250,7 +253,7 @@ line-end:
 	$(if $(LINE_END_MUTANT),patch -d $(LINE_END_DIR) -p1 < $(LINE_END_MUTANT))
 	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	    --x-assign unique --x-initial unique -j $(LONG_RUN_JOBS) --Mdir $(LINE_END_DIR)/obj --top-module monoceros_gc_tb -o bench \
-	    -I$(LINE_END_DIR)/rtl $(SRAM_MODELS) $(addprefix $(LINE_END_DIR)/,$(RTL_FILES)) tb/clock_gate_cell.sv $(TB_FILES) \
+	    -I$(LINE_END_DIR)/rtl $(SRAM_MODELS) $(addprefix $(LINE_END_DIR)/,$(RTL_FILES)) $(CELL_MODELS) $(TB_FILES) \
 	    > $(LINE_END_DIR)/build.log 2>&1 || (tail -20 $(LINE_END_DIR)/build.log; exit 1)
 	timeout 300 $(LINE_END_DIR)/obj/bench +test=j_line_end +seed=1 +period_ns=10 > $(LINE_END_DIR)/run.log 2>&1; \
 	    status=$$?; grep -v "^- " $(LINE_END_DIR)/run.log | tail -5; \
@@ -270,7 +273,7 @@ REVIEW_MUTANT ?=
 REVIEW_DIR    := $(BUILD)/review/$(if $(REVIEW_MUTANT),$(basename $(notdir $(REVIEW_MUTANT))),rtl)
 REVIEW_BUILD   = verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
                      --x-assign unique --x-initial unique -j $(LONG_RUN_JOBS) -o bench -I$(REVIEW_DIR)/rtl $(SRAM_MODELS) \
-                     $(addprefix $(REVIEW_DIR)/,$(RTL_FILES)) tb/clock_gate_cell.sv $(TB_FILES)
+                     $(addprefix $(REVIEW_DIR)/,$(RTL_FILES)) $(CELL_MODELS) $(TB_FILES)
 
 .PHONY: review-runs
 review-runs:
