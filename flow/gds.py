@@ -96,5 +96,10 @@ print(f"pins {pins}, labels added {labels}")
 # Write
 # ---------------------------------------------------------------------------
 
-layout.write(out)
+# The stream carries fixed dates in place of the time of writing, so that a
+# rebuild from the same sources gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"wrote {out}")
