@@ -296,17 +296,17 @@ cycles of A_WEN and A_REN as if they were independent, which undercounts a
 test in which every cycle is a read or a write. The access view, written at
 run time from the kit's view, gives each access its own energy.
 
-======================= ============ =============== ======== ========= ==========
-Timer, SRAM view        sequential   combinational   clock    macro     total
-======================= ============ =============== ======== ========= ==========
-laypnr, kit view        5.176        1.582           8.169    53.422    68.350 mW
-laypnr, access view     5.176        1.582           8.169    66.117    81.044 mW
-OpenROAD, kit view      8.938        1.522           8.170    53.357    71.987 mW
-OpenROAD, access view   8.938        1.522           8.170    66.051    84.681 mW
-======================= ============ =============== ======== ========= ==========
+========================= ============ =============== ======== ========= ==========
+Timer, SRAM view          sequential   combinational   clock    macro     total
+========================= ============ =============== ======== ========= ==========
+Layout tool, kit view     5.176        1.582           8.169    53.422    68.350 mW
+Layout tool, access view  5.176        1.582           8.169    66.117    81.044 mW
+OpenROAD, kit view        8.938        1.522           8.170    53.357    71.987 mW
+OpenROAD, access view     8.938        1.522           8.170    66.051    84.681 mW
+========================= ============ =============== ======== ========= ==========
 
 On the release 1.2 layout with the workload's activity the same method gave
-46.222 mW with OpenROAD and 41.143 mW with laypnr, against the sign-off
+46.222 mW with OpenROAD and 41.143 mW with the layout tool, against the sign-off
 figure of 46.346 mW (``make workload-power``). The integration notes
 therefore give 84.7 mW, from OpenROAD with the access view, as an analysis
 figure of the release build. It rests on the kit's typical SRAM model.
