@@ -383,7 +383,7 @@ foreach target $targets {
     }
     for {set k 0} {$k < $tie_count} {incr k} {
         set tie [odb::dbInst_create $block $tie_master "${prefix}_tie_$k"]
-        set net [odb::dbNet_create $block "${prefix}_tie_$k"]
+        set net [odb::dbNet_create $block "${prefix}_low_$k"]
         [$tie findITerm L_LO] connect $net
         foreach iterm [lrange $loads [expr {$k * $spare_tie_fanout}] [expr {($k + 1) * $spare_tie_fanout - 1}]] {
             $iterm connect $net
