@@ -32,11 +32,11 @@ SPARE_FAULT_DEF    = $(BUILD)/$(SPARE_FAULT_STAGE)/$(DESIGN).def
 SPARE_FAULT_ARGS   = $(if $(filter final,$(SPARE_FAULT_STAGE)),--stage route --placed $(BUILD)/place/$(DESIGN).def,--stage place)
 SPARE_FAULT_DIR    = $(SPARE_DIR)/faults/$(SPARE_FAULT_STAGE)
 
-# The removed group stands in the street among the resampler's cells,
+# The removed group stands at the street's east end among the resampler's cells,
 # several hundred of which have no other group within the radius. Group
 # numbers follow the grid points that found a free place, so this one moves
 # when the grid does.
-SPARE_REMOVED_GROUP ?= 046
+SPARE_REMOVED_GROUP ?= 048
 
 # Moves every load of revision bit 2 onto the net of bit 1's tie cell and
 # leaves bit 2's tie cell alone on its net.
@@ -90,3 +90,16 @@ spare-check-fails:
 	$(PYTHON) -c "$$revision_fault" $(SPARE_FAULT_DEF) $(SPARE_FAULT_DIR)/revision_shared.def $(REVISION_CELLS)
 	@$(call expect_failure,group_removed,distance,s/^FAIL  distance  *\([0-9]*\) of [0-9]* functional cells lack.*/\1/p)
 	@$(call expect_failure,revision_shared,revision,s/^FAIL  revision  *bit 2: .* reaches no functional logic.*/1/p)
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+# The spare groups (yellow) and the revision cells (red) over the placed
+# layout, drawn from the DEF
+SPARE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(KIT_DIR)/libs.ref/sg13g2_sram/lef/$(SRAM_CELL).lef
+
+.PHONY: spare-picture
+spare-picture:
+	mkdir -p $(SPARE_DIR)
+	$(PYTHON_EXE) scripts/spare_picture.py $(BUILD)/place/$(DESIGN).def $(SPARE_DIR)/$(DESIGN)_spares.png --lef $(SPARE_LEFS)
