@@ -11,8 +11,9 @@ Monoceros-GC design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. The specification was then reviewed twice
-in the same way, and the memory self-test of release 1.3 was reviewed before
-its design work (section 5). Each finding below gives the failing case, its severity, the
+in the same way, and the memory self-test of release 1.3 (section 5) and the
+ECO readiness of release 1.4 (section 6) were reviewed before their design
+work. Each finding below gives the failing case, its severity, the
 fix or the reason for none, and the run that covers it. Severity is serious
 where the block hangs, misses a requirement or gives output that differs from
 the model, moderate where a legal sequence gives an outcome that a master or
@@ -546,3 +547,114 @@ outcome where no fix was made.
        keep the SRAM clock advance (floorplan description, section 8).
      - the clock tree script (``flow/cts.tcl``, one buffer per bank for both
        clock pins), and the SRAM pin check (``make sram-pins``)
+
+6. Review of the ECO readiness
+==============================
+
+The plan of the spare cells and the revision field of release 1.4 was
+reviewed before its design work against the requirements, the plan, the
+released 1.3 design and the layout tool's own notes, by working concrete
+cases through it. The floorplan description (section 9) and the
+specification (section 4.4) settle each finding as listed. The findings are
+covered by the runs of the release 1.4 build (Runs 23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Held spare flops. Spare flops placed and held (dont_touch) after
+       global placement make the scan stitch fail when it connects a flop's
+       scan input, and the scan-enable tree and the clock trunk fail when
+       they reconnect its pins. Inserted after the clock tree instead, the
+       flops join no chain and load leaves that are already at the fanout
+       limit of 8.
+     - serious
+     - Spare gates and ties are held as soon as they are placed. Spare
+       flops are created with them but stay free until the scan stitch, the
+       scan-enable tree, the clock tree and the capture mode's repairs have
+       connected them, and are held at the end of that stage (floorplan
+       description, section 9.3).
+     - spare check on the routed layout (``make spare-check``: every spare
+       flop in a chain, on its domain's free-running tree and reset, master
+       and place unchanged since placement), the scan shift simulation
+       through all chains (``make scan-sim``) and the chain target
+       (``make targets``)
+   * - E2
+     - Tie repair and the revision field. The tie repair at the start of
+       placement gives every tie load its own new cell and removes each tie
+       that is not held, and later repairs merge ties. The eight ties of
+       revision 0x01 are replaced by cells named after the read multiplexer's
+       gates, and bits 1 to 7 can end on one tie, so a later change of one
+       bit must split a net.
+     - serious
+     - The 16 revision cells and their nets are held in synthesis and from
+       the floorplan stage on, ahead of the tie repair, and are fixed in one
+       block beside the read multiplexer. Spare gates and their ties are
+       created after the tie repair.
+     - spare check on the routed layout (each bit from its own named tie
+       cell on its own net, the opposite cell present and unconnected), and
+       testbench runs registers and reset_reg, which read ID
+   * - E3
+     - Rerouting a metal-only change. The router also reroutes neighbouring
+       wires and legs of the clock trunk, whatever their wire type or hold.
+       With 1.3's skew of 0.255 ns against the own bound of 0.30 ns and hold
+       at +0.103 ns, one moved trunk leg can fail both, and a metal-only
+       change cannot add delay cells.
+     - serious
+     - A metal-only change routes only its changed nets, with every other
+       net held as special wiring from the 1.4 DEF, splices their wires in,
+       and checks clock skew and hold again (integration notes, section 10).
+     - Not covered in this release, which makes no such change. The later
+       change's own sign-off run, with its base layers frozen, its clock
+       skew check and its hold figures, covers it.
+   * - E4
+     - Spare flop power. About 200 spare flops on the free-running clock
+       take about 2.1 uW each in the cell, and their clock pins and leaves
+       add more, so the workload's power rises by 0.5 to 0.7 mW, not by
+       0.2 to 0.4 mW.
+     - minor
+     - The rise is measured on the release build against 1.3's 46.36 mW,
+       and must stay within 1 mW.
+     - sign-off power of the release build, and its record (Runs 23)
+   * - E5
+     - Ties and utilization. A group's 28 tied inputs need 4 ties at the
+       fanout limit of 8, so a group is about 20 cells and 280 um2, about
+       0.5 points of utilization. Inserted before the tie repair, every pin
+       would get its own tie and the band's edge would be reached.
+     - minor
+     - Four ties a group, each with at most 8 loads, created after the tie
+       repair. A group is 20 cells and 286.7 um2 (floorplan description,
+       section 9.1).
+     - spare check (inventory, ties only on their own group's inputs) and
+       the utilization check (``make utilization``)
+   * - E6
+     - ID value. ID reads 0x4D47_4301 in releases 1.3 and 1.4, so its low
+       byte can only be the revision of the 1.4 base.
+     - minor
+     - ID[7:0] is the metal revision of the 1.4 base layers, 0x01, and each
+       metal-only change increments it (specification, section 4.4).
+     - testbench runs registers and reset_reg, which read ID, and the
+       revision item of the spare check
+   * - E7
+     - Antenna diodes. A rerouted spare input can collect more metal than
+       the antenna ratio allows before its driver joins, and a metal-only
+       change cannot add a diode.
+     - minor
+     - Each group carries two unconnected sg13g2_antennanp.
+     - spare check (inventory, diodes open, and the distance of every
+       functional cell to the nearest diode)
+   * - E8
+     - Port strip radius. The 150 um deep port strips keep groups about
+       176 um from the port registers near the west edge.
+     - minor
+     - Groups stand inside the port strips, 100 um from the edge and behind
+       the register rows, so one radius of 150 um holds everywhere
+       (floorplan description, section 9.2).
+     - spare check (distance, with the band along the outline's pin edges
+       reported on its own)

@@ -314,3 +314,151 @@ tap and the SRAM branch again on extracted wires after detailed routing, by
 whole delay buffers of about 0.10 ns each, routed in place. The own skew check
 (``make clock-skew``) bounds the spread of register clock arrivals at 0.30 ns
 and that of the port registers at 0.20 ns at each corner.
+
+9. Spare cells and revision field
+=================================
+
+From release 1.4 the layout carries spare cells and a metal revision field,
+so that a fault found after the masks are made can be fixed by a change of
+the metal layers alone. Section 10 of the specification's plan for ECO
+readiness gives the intent, and the integration notes give the procedure of
+such a change. The outline, pins, pin order and macros stay those of
+release 1.0.
+
+9.1 Group
+---------
+
+A group is the smallest set of cells from which the usual late fixes can be
+built by rewiring: a counter bit, an equality compare, a register field with
+its enable, and one more input of a read multiplexer. The synthesized
+netlist of release 1.4 is mostly two-input gates and and-or-invert cells
+(8,376 A22OI, 3,781 NAND2, 3,746 O21AI, 2,805 NOR2, 2,349 A21OI and 2,312
+XNOR2 among 50,192 cells), so the group follows that mix. The table gives a
+group's cells and the reason for each.
+
+============ ================== ===== ============================================
+Kind         Cell               Count Reason
+============ ================== ===== ============================================
+nand2        sg13g2_nand2_1     2     decode, enables, any two-input function
+nor2         sg13g2_nor2_1      2     decode, enables, any two-input function
+inv          sg13g2_inv_2       2     polarity, and a buffer of two stages
+a21oi        sg13g2_a21oi_1     1     counter carry, set or clear term
+o21ai        sg13g2_o21ai_1     1     the dual of A21OI
+a22oi        sg13g2_a22oi_1     1     one bit of a two-way select, the
+                                      commonest cell of the netlist
+xnor2        sg13g2_xnor2_1     1     compare bit, counter sum
+mux2         sg13g2_mux2_1      1     read multiplexer input, register hold
+buf          sg13g2_buf_4       1     a rerouted net of several hundred um
+flop         sg13g2_sdfrbpq_1   2     a register bit, scan flop with reset like
+                                      every flop of the design
+diode        sg13g2_antennanp   2     antenna repair of a rerouted net, which a
+                                      metal-only change cannot add
+tie          sg13g2_tielo       4     28 tied inputs at the fanout limit of 8
+============ ================== ===== ============================================
+
+Every gate input and the D pin of each flop are tied low by the group's own
+ties, and gate outputs and diodes are left open. A group is 20 cells and
+286.7 um2, placed as one block of three rows about 26 um wide, so that every
+kind of a group lies within 13 um of its centre. A flop that a change takes
+as an enabled register builds its enable with the group's MUX2 on its own
+output, since no spare clock gate is provided.
+
+9.2 Grid and keep-outs
+----------------------
+
+The groups stand on a grid of 200 um pitch over the rows of the L, starting
+100 um inside the core's south-west corner. The diagonal of a grid cell is
+283 um, so a point of the L is at most 141 um from a grid point, and the
+radius within which every functional cell must find a spare of each kind is
+150 um. Groups keep out of the following, so that the placement of the port,
+capture and collar registers that sets F3, F4 and ``bank_to_tap`` is that of
+release 1.3:
+
+====================== =====================================================
+Keep-out               Box
+====================== =====================================================
+macro halo             the SRAM plus 10 um on each side and 4 um at top and
+                       bottom
+pin edge               80 um in front of each SRAM pin edge, which holds the
+                       capture rows and the collar strip (4 + 30 + 40 um)
+bank channels          the 75.5 um gap between the banks of a row, and its
+                       mouths 80 um into the street
+blockages              the notch, and the keep-outs at its inner corner and
+                       beside line bank 0
+other groups           10 um around each group
+====================== =====================================================
+
+A grid point that falls in a keep-out moves to the nearest free place on the
+rows within 170 um, searched in steps of two rows. The first layouts kept
+groups out of the 150 um deep port strips along the west and south edges and
+the notch, and moved them only 120 um. Cells at the pins then lay up to
+269 um from a spare, and cells in front of the pin edges of line bank 1 and
+DEM bank 1 up to 168 um and 154 um. Groups now stand inside the port strips, 100 um from the edge and
+behind the rows of port registers, and the longer move brings a group to the
+pin edge of every bank. The port strips therefore need no radius of their
+own. The check still reports the 150 um band along the outline's pin edges
+on its own line.
+
+Extra groups stand beside the control units that a late change is most
+likely to touch: the geometry unit, the register file, the pixel output and
+the self-test sequencer, each at the median of its cells after the first
+global placement. One group is on ``reg_clk``, among the register port's
+flops, and its flops take that domain's clock and reset.
+
+=============================================== ===============
+Quantity                                        Value
+=============================================== ===============
+grid points in the L                            147
+grid points without a free place within 170 um  9
+groups on the grid                              138
+groups beside control units and on reg_clk      5
+groups                                          143
+spare cells                                     2,860
+of which flops                                  286
+spare cell area                                 0.0410 mm2
+utilization over the L, placed (1.3 / 1.4)      46.16% / 46.87%
+share of the spare cells                        0.71 points
+=============================================== ===============
+
+9.3 Insertion and holding
+-------------------------
+
+The groups are created by ``flow/spare_cells.tcl`` after the first global
+placement, which follows the tie repair, and stand fixed (FIRM) from then on,
+so the incremental placement flows around them. The tie repair gives every
+tie load its own cell and removes a tie that is not held, so a group made
+before it would lose its ties. Gates, diodes and ties are held (dont_touch)
+as soon as they are placed. The flops stay free until the scan stitch, the
+scan-enable tree, the clock tree and the hold and removal repairs of the
+capture mode have connected them, because a held cell refuses these edits.
+They are held at the end of that repair stage. Each spare flop is a sink of
+its domain's free-running tree, takes the reset net of the nearest
+functional flop with the domain's synchronized reset, and is stitched into
+the chains by location with its D tied low. The chains stay seven on clk of
+equal length and one on reg_clk.
+
+9.4 Revision field
+------------------
+
+The eight low bits of the ID register come from ``revision_cells``, one tie
+cell a bit, with the opposite tie cell beside each, unconnected. The 16
+cells and their nets are held from synthesis on and from the floorplan stage
+on, ahead of the tie repair at placement. After the first global placement
+they are moved to the free place nearest the median of the read
+multiplexer's gates that take the bits, two rows of eight pairs, and fixed
+there. A metal-only change rewrites a bit by moving the bit's net from one
+cell of its pair to the other.
+
+9.5 Check
+---------
+
+``scripts/spare_check.py`` (``make spare-check`` on the routed layout,
+``make spare-check-place`` on the placed one) reports the inventory by kind
+and, for every functional standard cell, the distance to the nearest spare of
+each kind. It fails when a cell has none within the radius, when a spare
+output drives a functional pin, when a spare flop is out of its chain, off
+its domain's free-running tree or off its reset, when a spare cell's master
+or place differs between placement and routing, or when a revision bit does
+not come from its own tie cell with the opposite cell present and
+unconnected. ``make spare-check-fails`` shows it failing on a layout with
+group 048 removed and on one whose revision bits 1 and 2 share a tie.

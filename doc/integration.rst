@@ -562,7 +562,69 @@ pins A_MEN, A_WEN, A_REN, A_ADDR and A_DIN, or their wires from the last scan
 flip-flop. Only functional traffic through the block's ports exercises them,
 so a test of them at the chip is a functional pattern through the ports.
 
-10. Instances and orientation
+10. Spare cells and metal-only changes
+======================================
+
+From release 1.4 the layout carries 143 groups of spare cells over the
+standard-cell area and a metal revision field, so that a fault found after
+the masks are made can be fixed by a change of the metal layers alone. The
+table gives the inventory. Every functional cell of the routed layout has a
+spare of each kind within 150 um (``make spare-check``).
+
+============ ================== ========= ==========================================
+Kind         Cell               Cells     Connection
+============ ================== ========= ==========================================
+nand2        sg13g2_nand2_1     286       inputs tied low, output open
+nor2         sg13g2_nor2_1      286       inputs tied low, output open
+inv          sg13g2_inv_2       286       input tied low, output open
+a21oi        sg13g2_a21oi_1     143       inputs tied low, output open
+o21ai        sg13g2_o21ai_1     143       inputs tied low, output open
+a22oi        sg13g2_a22oi_1     143       inputs tied low, output open
+xnor2        sg13g2_xnor2_1     143       inputs tied low, output open
+mux2         sg13g2_mux2_1      143       inputs tied low, output open
+buf          sg13g2_buf_4       143       input tied low, output open
+flop         sg13g2_sdfrbpq_1   286       D tied low, on the clock tree, reset and
+                                          scan chain of its domain
+diode        sg13g2_antennanp   286       open
+tie          sg13g2_tielo       572       four a group, at most 8 loads each
+============ ================== ========= ==========================================
+
+A metal-only change uses these cells by rewiring alone. No cell is added,
+moved, resized or removed, fill included, so the base layers stay those of
+the 1.4 GDS. The change is written as an RTL patch, synthesized for
+reference, and mapped onto the routed 1.4 database with spare cells only. A
+spare gate's input is taken off its group's tie net and onto the new net,
+and its output joins the logic that it drives. A spare flop is already
+clocked, reset and scan-tested; its D is taken off the tie, and an enabled
+register builds its enable with the group's MUX2 on the flop's own output,
+since no spare clock gate is provided. A rerouted net that breaks the
+antenna rule gets one of its group's two diodes.
+
+The router reroutes neighbouring wires and legs of the clock trunk along
+with the changed nets, whatever their wire type or hold, and no metal-only
+change can rebalance a moved trunk leg. The change therefore routes only its
+changed nets, with every other net held as special wiring read from the 1.4
+DEF, and splices their wires into the layout. Clock skew and hold are then
+checked again against the figures of section 5. The change has its own
+sign-off configuration, with the same limits and with base layers, pins, pin
+order and outline frozen against the 1.4 database, and its equivalence is
+proved against the patched RTL.
+
+Spare flops are on the scan chains and are reached by scan, so a flop that a
+change takes into use is tested like the others. Spare gates are not reached
+by scan, since their inputs are tied, and their 1,716 gates and 572 ties are
+outside the fault list of a pattern generator until a change connects them.
+The 286 spare flops load the free-running clock tree, and their share of the
+workload's power is given in section 4.
+
+The ID register's bits 7:0 are the metal revision: 0x01 for the base layers
+of release 1.4, which release 1.3 also reads. Each bit comes from its own
+tie cell, with the opposite tie cell beside it and unconnected, all 16 cells
+in one block beside the register file's read multiplexer. A metal-only
+change moves the net of each bit that it changes to the other cell of its
+pair and increments the revision.
+
+11. Instances and orientation
 =============================
 
 The four instances are identical and use the same views. Each has its own
@@ -597,7 +659,7 @@ set in the chip floorplan. A reflected instance keeps the pin-order view in
 the block's coordinates, and the chip must transform them. The chip DRC and
 LVS of the merged layout are the check of any orientation other than R0.
 
-11. Not checked
+12. Not checked
 ===============
 
 The items below were not checked in the sign-off run, and the chip must
@@ -623,4 +685,4 @@ cover them.
   and the static drop was analysed at the workload's power only.
 - ``test_mode`` is static in every mode and has no timing arc in either
   timing model.
-- No orientation other than R0 was built or checked (section 10).
+- No orientation other than R0 was built or checked (section 11).

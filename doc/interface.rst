@@ -407,7 +407,7 @@ saturates at its largest value and is cleared only by ``rst_n``.
 ======= ============== ===== ========== =========== ==============================================
 Address Name           Type  Format     Reset       Function
 ======= ============== ===== ========== =========== ==============================================
-0x00    ID             RO               0x4D474301  block identifier
+0x00    ID             RO    2 fields   0x4D474301  31:8 block code 0x4D4743, 7:0 metal revision
 0x10    LOOK_X0        RW    Q2.30      0           look vector of ray 0, x (body frame)
 0x11    LOOK_Y0        RW    Q2.30      0           look vector of ray 0, y
 0x12    LOOK_Z0        RW    Q2.30      0           look vector of ray 0, z (towards nadir)
@@ -454,6 +454,11 @@ only as described in section 9.4. ATT_W to ATT_Z read 0 until the first
 snapshot, although the estimate itself starts at (1.0, 0, 0, 0). GEOM_CYCLES
 counts from the snapshot to the last ray table write. LINE_COUNT saturates like
 every other count and is not a line number.
+
+ID bits 7:0 are the metal revision of the layout: 0x01 for the base layers
+of release 1.4, which release 1.3 also reads, and one more for each change of
+the metal layers alone on that base. Software that tells the block by its
+identifier compares bits 31:8 only.
 
 9.3 STATUS
 ----------

@@ -250,7 +250,7 @@ is what the geometry and the attitude filter use.
 ======= ============== ===== ========== ===============================================
 Address Name           Type  Format     Function
 ======= ============== ===== ========== ===============================================
-0x00    ID             RO               0x4D47_4301
+0x00    ID             RO               0x4D47_4301: 31:8 block code, 7:0 metal revision (4.4)
 0x10    LOOK_X0        RW    Q2.30      look vector of ray 0, x
 0x11    LOOK_Y0        RW    Q2.30      look vector of ray 0, y
 0x12    LOOK_Z0        RW    Q2.30      look vector of ray 0, z
@@ -329,6 +329,16 @@ committed set from tearing.
 The active set is used by the geometry of line ``j`` and every later line, and
 by every attitude record applied after the snapshot of line ``j`` (effective
 line ``j + 1`` and later).
+
+4.4 Metal revision
+------------------
+
+ID bits 7:0 hold the metal revision of the layout, and bits 31:8 the block
+code 0x4D4743. The revision is 0x01 for the base layers of release 1.4, and
+release 1.3 reads the same value, so both releases behave identically at
+every port. Each change of the metal layers alone on the 1.4 base layers
+increments it. Each bit comes from a tie cell of its own, with the opposite
+tie cell beside it, so that such a change can rewrite any bit by metal.
 
 5. Attitude filter
 ==================
