@@ -189,6 +189,12 @@ set spare_group_rows      3
 # rows and collar strip in front of each SRAM pin edge
 set spare_pin_edge_depth  80.0
 
+# Spare flops in each grid group by its place in a checkerboard, and in each
+# other group. A spare flop on the free-running tree costs about 9 uW at the
+# workload, so two in every group would break the power budget.
+set spare_grid_flops      {1 0}
+set spare_unit_flops      2
+
 # Extra groups beside the control units, and one on reg_clk
 set spare_units {
     geometry      {u_geometry.*}
@@ -203,6 +209,10 @@ set spare_units {
 set spare_radius          150.0
 set spare_edge_depth      150.0
 set spare_edge_radius     150.0
+
+# Flops stand in half the grid groups, a checkerboard whose points lie at
+# most 200 um from any place, so they have a radius of their own.
+set spare_flop_radius     240.0
 
 # Revision field, held from the floorplan on
 set revision_pattern      {u_reg_port.u_reg_file.u_revision.*}

@@ -240,15 +240,21 @@ puts [format "revision cells at %.1f %.1f, %d loads about %.1f %.1f" [um [lindex
 set core  [$block getCoreArea]
 set pitch [dbu $spare_group_pitch]
 set notch_low [dbu [expr {$die_size / 2.0 - $core_margin}]]
+# Grid groups carry flops in a checkerboard, the other groups all of theirs.
 set targets {}
+set row 0
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    set column 0
     for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-        if {$x > $notch_low && $y > $notch_low} continue
-        lappend targets [list grid clk $x $y]
+        if {$x <= $notch_low || $y <= $notch_low} {
+            lappend targets [list grid clk $x $y [lindex $spare_grid_flops [expr {($row + $column) % 2}]]]
+        }
+        incr column
     }
+    incr row
 }
 foreach {unit pattern} $spare_units {
-    lappend targets [list $unit clk {*}[centre_of_cells $pattern]]
+    lappend targets [list $unit clk {*}[centre_of_cells $pattern] $spare_unit_flops]
 }
 
 # Flops by clock port: the clock nets are still the ports' own, so the
@@ -301,7 +307,8 @@ dict for {clock net} $clock_nets {
     puts "spare flops on $clock take the reset behind $best ($most of [llength $flops] free-running flops)"
     if {$clock eq "reg_clk"} {
         set middle [expr {[llength $xs] / 2}]
-        lappend targets [list reg_clk reg_clk [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+        lappend targets [list reg_clk reg_clk [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle] \
+                             $spare_unit_flops]
     }
 }
 
@@ -350,7 +357,7 @@ set dropped 0
 set held_cells {}
 set held_nets  {}
 foreach target $targets {
-    lassign $target purpose clock x y
+    lassign $target purpose clock x y flop_count
     set place [free_place $x $y $width $spare_group_rows [dbu $spare_search_distance]]
     if {![llength $place]} {
         if {$purpose ne "grid"} { error "no place for the $purpose group" }
@@ -363,6 +370,7 @@ foreach target $targets {
     set insts {}
     set loads {}
     foreach {kind cell count} $spare_kinds {
+        if {$kind eq "flop"} { set count $flop_count }
         for {set k 0} {$k < $count} {incr k} {
             set inst [odb::dbInst_create $block [$db findMaster $cell] "${prefix}_${kind}_$k"]
             lappend insts $inst
@@ -393,7 +401,7 @@ foreach target $targets {
         lappend held_nets $net
     }
     place_block $insts $place $width
-    puts [format "%s %-13s %-7s at %7.1f %7.1f" $prefix $purpose $clock [um [lindex $place 1]] [um [lindex $place 0]]]
+    puts [format "%s %-13s %-7s %d flops at %7.1f %7.1f" $prefix $purpose $clock $flop_count [um [lindex $place 1]] [um [lindex $place 0]]]
     incr number
 }
 puts "spare groups: $number placed, $dropped grid points without a free place within $spare_search_distance um"

@@ -14,7 +14,9 @@ import numpy
 import utilization
 from check_targets import read_settings
 
-# One spare group: kind, master and count
+# One spare group: kind, master and count. A group holds as many flops as
+# the settings give its place (spare_grid_flops, spare_unit_flops), up to
+# the count here.
 GROUP = [
     ("nand2", "sg13g2_nand2_1", 2),
     ("nor2", "sg13g2_nor2_1", 2),
@@ -315,10 +317,14 @@ def spare_groups(layout):
     return groups
 
 
-def check_inventory(layout, groups):
+def check_inventory(layout, groups, flop_counts):
     faults, counts, area = [], Counter(), 0.0
     for group, members in sorted(groups.items()):
-        expected = {(kind, index) for kind, _, count in GROUP for index in range(count)}
+        flops = sum(1 for kind, _ in members if kind == "flop")
+        if flops not in flop_counts:
+            faults.append(f"group {group}: {flops} flops, not one of {sorted(flop_counts)}")
+        expected = {(kind, index) for kind, _, count in GROUP for index in range(count)
+                    if kind != "flop" or index < flops}
         missing = sorted(expected - set(members))
         extra = sorted(set(members) - expected)
         if missing or extra:
@@ -351,6 +357,7 @@ def edge_band(x, y, settings):
 
 def check_distances(layout, groups, settings, output_dir, lines):
     radius = {"open": float(settings["spare_radius"]), "edge": float(settings["spare_edge_radius"])}
+    flop_radius = float(settings["spare_flop_radius"])
     # Antenna diodes of the router's repair count as functional cells, fill
     # and decap cells do not.
     spare_names = {name for members in groups.values() for name in members.values()}
@@ -365,7 +372,11 @@ def check_distances(layout, groups, settings, output_dir, lines):
     centres = numpy.array([layout.centre(name) for name in functional])
     x, y = centres[:, 0], centres[:, 1]
     edge = edge_band(x, y, settings)
-    limits = numpy.where(edge, radius["edge"], radius["open"])
+    region_limits = numpy.where(edge, radius["edge"], radius["open"])
+    # Spare flops stand in fewer groups than the gates and have a radius of
+    # their own, in every region.
+    kind_limits = {kind: (numpy.full(len(functional), flop_radius) if kind == "flop" else region_limits)
+                   for kind in KINDS}
 
     distances, nearest = {}, {}
     for kind in KINDS:
@@ -390,7 +401,7 @@ def check_distances(layout, groups, settings, output_dir, lines):
     table = os.path.join(output_dir, "distances.txt")
     with open(table, "w") as handle:
         handle.write(f"# centre-to-centre distance in um to the nearest spare of each kind; radius open "
-                     f"{radius['open']:g}, edge band {radius['edge']:g}\n")
+                     f"{radius['open']:g}, edge band {radius['edge']:g}, flops {flop_radius:g}\n")
         handle.write(f"{'cell':60s} {'master':20s} {'x':>8s} {'y':>8s} region "
                      + " ".join(f"{kind:>7s}" for kind in KINDS) + "\n")
         for row, name in enumerate(functional):
@@ -408,15 +419,16 @@ def check_distances(layout, groups, settings, output_dir, lines):
                 continue
             values = numpy.where(mask, distances[kind], -1.0)
             worst = int(values.argmax())
-            over = int(((distances[kind] > limits) & mask).sum())
-            lines.append(f"INFO  distance    {kind:6s} {region:6s} {radius[region]:7.0f} {values[worst]:7.1f} "
+            over = int(((distances[kind] > kind_limits[kind]) & mask).sum())
+            limit = flop_radius if kind == "flop" else radius[region]
+            lines.append(f"INFO  distance    {kind:6s} {region:6s} {limit:7.0f} {values[worst]:7.1f} "
                          f"{over:6d}  {functional[worst]}")
             if over:
-                faults.append(f"{over} {region} cells have no {kind} within {radius[region]:g} um "
+                faults.append(f"{over} {region} cells have no {kind} within {limit:g} um "
                               f"(worst {values[worst]:.1f} um at {functional[worst]})")
 
     # The cells furthest over, each with every kind that it misses
-    excess = numpy.max([distances[kind] - limits for kind in KINDS], axis=0)
+    excess = numpy.max([distances[kind] - kind_limits[kind] for kind in KINDS], axis=0)
     if faults:
         faults.insert(0, f"{int((excess > 0).sum())} of {len(functional)} functional cells lack a spare of some "
                          f"kind within their radius")
@@ -424,8 +436,9 @@ def check_distances(layout, groups, settings, output_dir, lines):
         if excess[row] <= 0:
             break
         missed = ", ".join(f"{kind} {distances[kind][row]:.1f} ({nearest[kind][row]})" for kind in KINDS
-                           if distances[kind][row] > limits[row])
-        faults.append(f"{functional[row]} at ({x[row]:.1f}, {y[row]:.1f}), radius {limits[row]:g}: {missed}")
+                           if distances[kind][row] > kind_limits[kind][row])
+        faults.append(f"{functional[row]} at ({x[row]:.1f}, {y[row]:.1f}), radius {region_limits[row]:g} "
+                      f"(flops {flop_radius:g}): {missed}")
     return faults
 
 
@@ -711,8 +724,11 @@ def main():
 
     try:
         settings = read_settings(options.settings)
-        for name in ("spare_radius", "spare_edge_depth", "spare_edge_radius", "die_size", "core_margin"):
+        for name in ("spare_radius", "spare_edge_depth", "spare_edge_radius", "spare_flop_radius",
+                     "spare_unit_flops", "die_size", "core_margin"):
             float(settings[name])
+        flop_counts = {int(value) for value in settings["spare_grid_flops"].strip("{} ").split()}
+        flop_counts.add(int(settings["spare_unit_flops"]))
         revision = int(options.revision, 0)
         if not 0 <= revision <= 0xFF:
             raise ValueError(f"revision {options.revision} does not fit ID[7:0]")
@@ -729,7 +745,7 @@ def main():
         if not groups:
             record("inventory", ["no spare cells (no cell named spare_gNNN_<kind>_<k>)"], "")
         else:
-            faults, counts, area = check_inventory(layout, groups)
+            faults, counts, area = check_inventory(layout, groups, flop_counts)
             numbers = sorted(groups)
             lines.append(f"INFO  inventory   {'kind':6s} {'master':18s} {'cells':>6s}")
             for kind, master, _ in GROUP:
@@ -739,7 +755,8 @@ def main():
             try:
                 record("distance", check_distances(layout, groups, settings, options.output, lines), "every "
                        f"functional cell has a spare of each kind within {float(settings['spare_radius']):g} um "
-                       f"(edge band {float(settings['spare_edge_radius']):g} um)")
+                       f"(edge band {float(settings['spare_edge_radius']):g} um, flops "
+                       f"{float(settings['spare_flop_radius']):g} um)")
             except ValueError as error:
                 record("distance", [f"cannot measure: {error}"], "")
             record("outputs", check_connections(layout, groups),
