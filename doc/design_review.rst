@@ -619,9 +619,13 @@ covered by the runs of the release 1.4 build (Runs 23).
        add more, so the workload's power rises by 0.5 to 0.7 mW, not by
        0.2 to 0.4 mW.
      - minor
-     - The rise is measured on the release build against 1.3's 46.36 mW,
-       and must stay within 1 mW.
-     - sign-off power of the release build, and its record (Runs 23)
+     - Measured, a spare flop costs about 9 uW with its share of the
+       clock tree, so two flops in each of 143 groups raised the power by
+       2.52 mW. The grid groups carry one flop in a checkerboard and the
+       groups beside the control units two, 78 in all, with a flop radius
+       of 240 um (floorplan description, section 9.1).
+     - sign-off power of the release build against 1.3's 46.36 mW, and its
+       record (Runs 23)
    * - E5
      - Ties and utilization. A group's 28 tied inputs need 4 ties at the
        fanout limit of 8, so a group is about 20 cells and 280 um2, about

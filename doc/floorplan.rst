@@ -349,19 +349,33 @@ a22oi        sg13g2_a22oi_1     1     one bit of a two-way select, the
 xnor2        sg13g2_xnor2_1     1     compare bit, counter sum
 mux2         sg13g2_mux2_1      1     read multiplexer input, register hold
 buf          sg13g2_buf_4       1     a rerouted net of several hundred um
-flop         sg13g2_sdfrbpq_1   2     a register bit, scan flop with reset like
-                                      every flop of the design
+flop         sg13g2_sdfrbpq_1   0 - 2 a register bit, scan flop with reset like
+                                      every flop of the design (section 9.2)
 diode        sg13g2_antennanp   2     antenna repair of a rerouted net, which a
                                       metal-only change cannot add
 tie          sg13g2_tielo       4     28 tied inputs at the fanout limit of 8
 ============ ================== ===== ============================================
 
 Every gate input and the D pin of each flop are tied low by the group's own
-ties, and gate outputs and diodes are left open. A group is 20 cells and
-286.7 um2, placed as one block of three rows about 26 um wide, so that every
-kind of a group lies within 13 um of its centre. A flop that a change takes
-as an enabled register builds its enable with the group's MUX2 on its own
-output, since no spare clock gate is provided.
+ties, and gate outputs and diodes are left open. A group is 18 to 20 cells
+and 159.7 to 286.7 um2, placed as one block of three rows 28.3 um wide that
+has room for two flops, so that every kind of a group lies within about
+14 um of its centre. A flop that a change takes as an enabled register
+builds its enable with the group's MUX2 on its own output, since no spare
+clock gate is provided.
+
+Spare flops are not spread like the gates, because a flop on the
+free-running tree draws power in every cycle while a tied gate draws only
+leakage. The first layout put two flops in each of the 143 groups. Sign-off
+power at the workload then read 48.87 mW, 2.52 mW over release 1.3, of which
+1.24 mW came from the 286 flops themselves (4.3 uW each) and 1.38 mW from the
+clock tree that reached them, against the 1 mW that the release allows. The
+grid groups therefore carry one flop in a checkerboard, every other group
+along a row and a column, and the groups beside the control units and on
+``reg_clk``, where a late register is most likely, carry two. That gives 78
+flops and a rise of 0.79 mW (section 9.2). A point of the L lies at most
+200 um from a checkerboard point, so the flops have a radius of 240 um of
+their own.
 
 9.2 Grid and keep-outs
 ----------------------
@@ -413,11 +427,12 @@ grid points without a free place within 170 um  9
 groups on the grid                              138
 groups beside control units and on reg_clk      5
 groups                                          143
-spare cells                                     2,860
-of which flops                                  286
-spare cell area                                 0.0410 mm2
-utilization over the L, placed (1.3 / 1.4)      46.16% / 46.87%
-share of the spare cells                        0.71 points
+spare cells                                     2,652
+spare flops (68 on the grid, 10 in the rest)    78
+spare cell area                                 0.0278 mm2
+utilization over the L, placed (1.3 / 1.4)      46.16% / 46.63%
+share of the spare cells                        0.48 points
+largest distance to a spare gate / flop         147 / 223 um
 =============================================== ===============
 
 9.3 Insertion and holding

@@ -569,7 +569,10 @@ From release 1.4 the layout carries 143 groups of spare cells over the
 standard-cell area and a metal revision field, so that a fault found after
 the masks are made can be fixed by a change of the metal layers alone. The
 table gives the inventory. Every functional cell of the routed layout has a
-spare of each kind within 150 um (``make spare-check``).
+spare gate of each kind within 150 um and a spare flop within 240 um
+(``make spare-check``). Flops stand in half the grid groups and in the
+groups beside the control units, since each draws clock power in every
+cycle (floorplan description, section 9).
 
 ============ ================== ========= ==========================================
 Kind         Cell               Cells     Connection
@@ -583,7 +586,7 @@ a22oi        sg13g2_a22oi_1     143       inputs tied low, output open
 xnor2        sg13g2_xnor2_1     143       inputs tied low, output open
 mux2         sg13g2_mux2_1      143       inputs tied low, output open
 buf          sg13g2_buf_4       143       input tied low, output open
-flop         sg13g2_sdfrbpq_1   286       D tied low, on the clock tree, reset and
+flop         sg13g2_sdfrbpq_1   78        D tied low, on the clock tree, reset and
                                           scan chain of its domain
 diode        sg13g2_antennanp   286       open
 tie          sg13g2_tielo       572       four a group, at most 8 loads each
@@ -614,8 +617,8 @@ Spare flops are on the scan chains and are reached by scan, so a flop that a
 change takes into use is tested like the others. Spare gates are not reached
 by scan, since their inputs are tied, and their 1,716 gates and 572 ties are
 outside the fault list of a pattern generator until a change connects them.
-The 286 spare flops load the free-running clock tree, and their share of the
-workload's power is given in section 4.
+The 78 spare flops load the free-running clock tree, and their share of the
+workload's power is given in section 4.2.
 
 The ID register's bits 7:0 are the metal revision: 0x01 for the base layers
 of release 1.4, which release 1.3 also reads. Each bit comes from its own
