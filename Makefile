@@ -217,6 +217,12 @@ mutant-proofs:
 mutant-induction:
 	tests/proofs/mutant_induction.sh $(BUILD)/mutant_induction
 
+# Induction proof over both clocks of the self-test's seed-2 mutant, with its
+# controls, about 3 minutes
+.PHONY: mbist-status-induction
+mbist-status-induction:
+	tests/proofs/mbist_status_induction.sh $(BUILD)/mbist_status_induction
+
 # Long run across the line-number wrap, about 13 minutes in Verilator.
 # LONG_RUN_MUTANT=tests/mutants/NAME.patch runs it on a patched copy of the RTL.
 LONG_RUN_MUTANT ?=
@@ -345,7 +351,7 @@ compare-views: views pin-order
 	$(PYTHON) scripts/compare_views.py runs/release_1.0 $(BUILD)/views --design $(DESIGN)
 
 own-checks: handoff
-	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check mbist-faults mbist-kit-model sram-pins spare-check test-power review-runs mutant-induction clock-skew check-handoff-sdc worst-paths long-run compare-views
+	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check mbist-faults mbist-kit-model sram-pins spare-check test-power review-runs mutant-induction mbist-status-induction clock-skew check-handoff-sdc worst-paths long-run compare-views
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)

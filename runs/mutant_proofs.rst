@@ -463,3 +463,209 @@ The following is not shown by these proofs.
   section 2, and no netlist was proved.
 - The sign-off mutant check was not run again and still counts 24 and 26 as
   survivors, and ``make mutant-proofs`` still fails on them.
+
+8. Seed-2 survivor in the self-test sequencer
+=============================================
+
+A mutant check with another draw (``signoff run signoff/monoceros_gc.toml
+--only mutants --seed 2 -j 4`` on commit c3345ab, 313 s, ``PASS mutants 2
+of 2 items passed``) left mutant 7 in ``mbist_ctrl`` as a survivor. Its row
+of ``mutants/mutants.csv`` is::
+
+    7,all,survived,,"rtl/mbist_ctrl.sv:328: bit 1 of a constant inverted in
+    'clear_pending ? 6'd0 : fail', in the logic of u_mbist_ctrl.fail_shown
+    (Yosys's $mux, pin B, bit 1 of 6)"
+
+The mutant shows the fail bit of macro 1 (MBIST_STATUS bit 9) in the one
+cycle after a start is accepted, while ``clear_pending`` is set, in place of
+the cleared fail bits. ``tests/mutants/mbist_ctrl_clear_bit1.patch`` makes
+the same change. The run also left mutants 10 (``reg_file``,
+``commit_pending`` stuck at 0 in a shadow register's enable) and 98
+(``geometry``, the match of ``matrix_done`` inverted), which this section
+does not answer.
+
+The proof below shows the mutant equivalent at the ports of the register
+port and the sequencer over both clocks, as long as the resets keep their
+minimum lengths. ``make mbist-status-induction`` runs it with its controls
+in about three and a half minutes.
+
+8.1 Where a read could see it
+-----------------------------
+
+MBIST_STATUS reaches ``reg_rdata`` only through ``read_hold``, which loads
+in a cycle with ``access`` set. The start is written in a cycle ``n`` and
+``clear_pending`` is set in cycle ``n + 3``. A read executed in ``n + 3``
+needs ``ack_level`` low there, so ``request_seen`` low in ``n + 1`` or
+``n + 2`` and high again in ``n + 3``. The request level would then be
+sampled low at no more than two consecutive ``clk`` edges between the two
+accesses. The handshake lowers it only after the acknowledge has crossed
+back, and raises it again only after the acknowledge is seen low. A
+``reg_rst_n`` holds it low for the whole reset, and in function mode for
+two more ``reg_clk`` edges of the synchronizer. With ``reg_rst_n`` at its
+minimum of four ``reg_clk`` cycles it is low at three ``clk`` edges or
+more.
+The proof checks this argument over every order of the two clocks' edges.
+
+8.2 Model
+---------
+
+The miter (``tests/proofs/mbist_status_miter.sv``) holds ``reg_port``, with
+``reg_file`` inside it, and ``mbist_ctrl`` twice, the second copy with the
+patched sequencer renamed ``mbist_ctrl_mutant``. They are wired as in
+``monoceros_gc``, behind one copy of its two reset synchronizers. Every
+output of the two units is compared in every step. MBIST_STATUS and
+MBIST_FAIL go to the register file alone, so the rest of the block sees the
+mutation only through these outputs. The job file is
+``tests/proofs/mbist_ctrl_clear_bit1.sby``, and
+``tests/proofs/mbist_status_induction.sh`` builds the mutant, reads the
+kit's models of the two tie cells of the revision field and checks each
+outcome.
+
+Each step of the model is one event of the two asynchronous clocks: a
+rising edge of ``clk``, of ``reg_clk``, or of both at once. Both clocks are
+the step clock through a clock gate with the cell model of section 7.1,
+enabled by a free input each. ``formalff -declockgate`` then moves every
+flop onto the step clock, in two passes because the gates inside the units
+are fed by the gated ``clk``. A check confirms that one clock is left. The
+resets stay inputs with their asynchronous assertion, rather than being held
+high after one cycle as in section 7, because a cut start is the case in
+question. All other inputs of the two units are free in every step, and
+``scan_en`` is held low as for mutant 26.
+
+The inputs keep the rules below, which come from the specification,
+section 10.
+
+================================ ============================================
+Rule                             Reason
+================================ ============================================
+An edge in every step            A step without an edge would repeat a state
+Between two ``reg_clk`` edges, a ``reg_clk`` is 20 ns against 10 ns in
+``clk`` edge in a step of its    function mode and of the same period in test
+own                              mode, so it is never the faster clock
+``reg_rst_n`` low over at least  Its minimum length
+4 ``reg_clk`` edges
+``rst_n`` low over at least 8    Its minimum length, long enough for the
+``clk`` and 3 ``reg_clk`` edges  reg_clk side to see it
+``test_mode`` constant, low in   The two modes
+``proof`` and high in
+``proof_test``
+Both resets low in the first     The block starts from reset. Registers
+step                             without reset (the holding registers and
+                                 ``read_hold``) start equal in both copies
+================================ ============================================
+
+8.3 Invariants
+--------------
+
+The invariants are listed below. Each holds in the unmutated copy, and C2 is
+the claim of section 8.1.
+
+==== ============================================ ============================================
+No.  Invariant                                    Why it holds
+==== ============================================ ============================================
+C1   Every register of the two units is equal in  The copies differ only in MBIST_STATUS
+     both copies                                  while ``clear_pending`` is set, which C2
+                                                  keeps out of ``read_hold``
+C2   ``access`` is never set while                Section 8.1
+     ``clear_pending`` is set
+C3   ``mbist_start`` implies ``ack_level``,       Each follows the one before it by one
+     ``start_pending`` implies no test running,   ``clk`` edge, and all are cleared by the
+     and ``clear_pending`` implies ``busy`` and   core reset
+     the lead phase
+C4   ``busy`` is set exactly while the sequencer  An accepted start sets both, and the end
+     is out of its idle phase                     of a test clears both
+C5   The second stage of each reset synchronizer  The stages fill with ones from the first
+     is set only if the first is
+C6   While ``rst_n`` is low, ``core_rst_n``,      The core reset clears the core side at
+     ``ack_level``, ``core_alive`` and            once, and the reg_clk side samples the
+     ``request_seen`` are low, and the            cleared levels at its next two edges
+     reg_clk side's synchronizer stages of
+     ``ack_level`` and ``core_alive`` are low
+     after one and two ``reg_clk`` edges
+==== ============================================ ============================================
+
+C3 to C6 exclude start states of the induction that no reset reaches, such
+as a start pending during a test, or an acknowledge seen on the reg_clk side
+after a core reset long enough to have cleared it.
+
+8.4 Results
+-----------
+
+The table lists the last run of ``make mbist-status-induction`` (198 s in
+all), with SymbiYosys 0.68, Yosys 0.69, smtbmc on z3 4.13.3 for the
+induction and ``abc bmc3`` for the two searches, one solver process at a
+time. A first search with smtbmc on Yices needed three and a half minutes
+to reach step 16, so the searches use ``abc bmc3``.
+
+=========================== ================== ========= =========== =========
+Job                         Task               Expected  Outcome     Wall time
+=========================== ================== ========= =========== =========
+``mbist_ctrl_clear_bit1``   proof              pass      pass        24 s
+``mbist_ctrl_clear_bit1``   proof_test         pass      pass        21 s
+``mbist_ctrl_clear_bit1``   control_short      fail      fail        27 s
+``mbist_ctrl_clear_bit1``   reach_start        fail      fail        12 s
+``mbist_ctrl_clear_bit1``   drop_start         unknown   unknown     27 s
+``mbist_ctrl_clear_bit1``   drop_phase         unknown   unknown     30 s
+``mbist_ctrl_clear_bit1``   drop_sync_fill     unknown   unknown     29 s
+``mbist_ctrl_clear_bit1``   drop_core_reset    unknown   unknown     28 s
+=========================== ================== ========= =========== =========
+
+Both proofs pass at an induction depth of 14 steps, with the base case from
+reset::
+
+    summary: engine_0 (smtbmc z3) returned pass for basecase
+    summary: engine_0 (smtbmc z3) returned pass for induction
+    summary: successful proof by k-induction.
+    DONE (PASS, rc=0)
+
+8.5 Controls and dropped invariants
+-----------------------------------
+
+``control_short`` lets ``reg_rst_n`` rise after one ``reg_clk`` edge in test
+mode, where it bypasses its synchronizer, and compares the ports alone. It
+gives a trace from reset in 16 steps, with ``reg_clk`` at half the rate of
+``clk``. A start is cut by ``reg_rst_n`` after the core has executed it, the
+repeated read of MBIST_STATUS is executed in the cycle after the start is
+accepted, and ``reg_rdata`` then reads 0x0000_0001 in the design and
+0x0000_0201 with the mutant::
+
+    summary: engine_0 (abc bmc3) returned FAIL
+    summary:   failed assertion ... at mbist_status_miter.sv:315.5-315.54 step 16
+
+``reach_start`` asserts that ``clear_pending`` is never set, under the rules
+of function mode. It fails at step 19, after both resets and a start, so the
+rules leave a start reachable. Without C3 the induction fails at C2, and
+likewise without C5 or C6. Without C4 it fails at C3.
+
+The checks of the model were each seen to stop a run: a job with one pass of
+``formalff -declockgate`` left two clocks and stopped at the clock check,
+and the script fails every row when its time limit is set to 1 s.
+
+Two more searches were run once from a copy of the miter that is not kept.
+With the one-edge ``reg_rst_n`` of ``control_short`` and the edge counts of
+the two clocks kept within one of each other (the same rate), ``abc bmc3`` found a trace at step 33 that also passes
+through a core reset. In function mode, with the one-edge ``reg_rst_n``
+behind its synchronizer, it reached step 21 without a trace and was stopped
+after about three minutes, so that case is undecided. A simulation in the
+capture timing of the specification (both clocks at 40 ns, ``reg_rst_n``
+low for one ``reg_clk`` cycle, written for this study and not kept) saw the
+read executed in the cycle after acceptance, but the port returned the data
+of the cut write (0x0000_0000) in place of MBIST_STATUS, because the
+acknowledge of the cut write had not yet fallen when the read was requested.
+
+8.6 Not shown
+-------------
+
+- With ``reg_rst_n`` shorter than four ``reg_clk`` cycles in test mode, the
+  mutant does change ``reg_rdata`` (``control_short``). The specification
+  gives the minimum lengths without naming a mode, and lets a capture
+  pattern assert and release the resets within the scan ports' budget. If
+  that is meant to allow shorter pulses, the mutant is observable in capture
+  mode, and no own test for that case was written.
+- In test mode, edges of the two clocks that coincide are covered only in
+  the order in which the ``clk`` edge comes first.
+- ``scan_en`` is held low, as for mutant 26.
+- Metastable samples are covered only as either order of two edges, and the
+  timing of reset release is not modelled.
+- The sign-off mutant check was not run again with this proof, and it still
+  counts mutant 7 as a survivor with ``--seed 2``.
