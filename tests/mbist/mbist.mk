@@ -9,7 +9,7 @@
 MBIST_MUTANT ?=
 MBIST_JOBS   ?= 4
 MBIST_DIR    := $(BUILD)/mbist/$(if $(MBIST_MUTANT),$(basename $(notdir $(MBIST_MUTANT))),rtl)
-MBIST_FILES  := tb/clock_gate_cell.sv tests/mbist/sram_fault_model.sv tests/mbist/mbist_fault_tb.sv
+MBIST_FILES  := $(CELL_MODELS) tests/mbist/sram_fault_model.sv tests/mbist/mbist_fault_tb.sv
 MBIST_CASES  := tests/cases/mbist_faults/cases.txt
 
 .PHONY: mbist-faults
