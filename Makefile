@@ -302,6 +302,32 @@ review-runs:
 	if [ $$failed -ne 0 ]; then echo "REVIEW RUNS FAIL"; exit 1; fi; \
 	echo "REVIEW RUNS PASS"
 
+# Case m_dropped_writes, in which every configuration register and COMMIT is
+# written while a commit is pending, in Verilator in under a minute.
+# DROPPED_WRITES_MUTANT=tests/mutants/NAME.patch runs it on a patched copy of
+# the RTL. tests/dropped_writes/gen_dropped_writes.py writes the case.
+DROPPED_WRITES_MUTANT ?=
+DROPPED_WRITES_DIR    := $(BUILD)/dropped_writes/$(if $(DROPPED_WRITES_MUTANT),$(basename $(notdir $(DROPPED_WRITES_MUTANT))),rtl)
+
+.PHONY: dropped-writes dropped-writes-case
+dropped-writes:
+	rm -rf $(DROPPED_WRITES_DIR)
+	mkdir -p $(DROPPED_WRITES_DIR)
+	cp -r rtl $(DROPPED_WRITES_DIR)/rtl
+	$(if $(DROPPED_WRITES_MUTANT),patch -d $(DROPPED_WRITES_DIR) -p1 < $(DROPPED_WRITES_MUTANT))
+	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	    --x-assign unique --x-initial unique -j $(LONG_RUN_JOBS) --Mdir $(DROPPED_WRITES_DIR)/obj --top-module monoceros_gc_tb -o bench \
+	    -I$(DROPPED_WRITES_DIR)/rtl $(SRAM_MODELS) $(addprefix $(DROPPED_WRITES_DIR)/,$(RTL_FILES)) $(CELL_MODELS) $(TB_FILES) \
+	    > $(DROPPED_WRITES_DIR)/build.log 2>&1 || (tail -20 $(DROPPED_WRITES_DIR)/build.log; exit 1)
+	timeout 120 $(DROPPED_WRITES_DIR)/obj/bench +test=m_dropped_writes +seed=1 +period_ns=10 > $(DROPPED_WRITES_DIR)/run.log 2>&1; \
+	    status=$$?; grep "^ERROR\|^MISMATCH" $(DROPPED_WRITES_DIR)/run.log | head -6; grep -v "^- " $(DROPPED_WRITES_DIR)/run.log | tail -3; \
+	    if [ $$status -ne 0 ] || grep -q "BENCH FAIL\|%Error" $(DROPPED_WRITES_DIR)/run.log || [ "$$(grep -v "^- " $(DROPPED_WRITES_DIR)/run.log | tail -1)" != "BENCH PASS" ]; then \
+	        echo "DROPPED WRITES FAIL"; exit 1; fi; \
+	    echo "DROPPED WRITES PASS"
+
+dropped-writes-case:
+	$(PYTHON) tests/dropped_writes/gen_dropped_writes.py
+
 # Held register-port data across the clock crossing, in the four-state
 # simulator in under a second. CROSSING_MUTANT=tests/mutants/NAME.patch runs
 # it on a patched copy of the RTL, and CROSSING_ARGS passes plusargs such as
