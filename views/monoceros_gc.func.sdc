@@ -49,55 +49,55 @@ set_timing_derate -late 1.05 -net_delay
 # Budgets on clk count from the arrival at the pin below, the register
 # clock pin nearest the mean arrival over the clk registers (SRAMs and
 # clock gates aside) at both corners.
-#   u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK
+#   u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK
 #   corner    mean_ns   pin_ns  offset_ps
-#   slow        2.163    2.161      -1.13
-#   fast        0.947    0.949       1.39
+#   slow        2.693    2.692      -0.78
+#   fast        1.171    1.171       0.01
 
 # Budgets on reg_clk count from the arrival at the pin below, the register
 # clock pin nearest the mean arrival over the reg_clk registers (SRAMs and
 # clock gates aside) at both corners.
-#   u_reg_port.reg_rdata[6]$_DFFE_PP0P_/CLK
+#   u_reg_port.hold_wdata[24]$_DFFE_PP_/CLK
 #   corner    mean_ns   pin_ns  offset_ps
-#   slow        0.389    0.389       0.02
-#   fast        0.168    0.168      -0.04
+#   slow        0.507    0.507      -0.08
+#   fast        0.209    0.209       0.00
 
 # Pixels in
-set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -max 5.0 [get_ports {pix_in_valid pix_in_data[*] pix_in_sol}]
-set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {pix_in_valid pix_in_data[*] pix_in_sol}]
-set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -max 5.0 [get_ports pix_in_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -min 0.0 [get_ports pix_in_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -max 5.0 [get_ports {pix_in_valid pix_in_data[*] pix_in_sol}]
+set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -min 0.0 [get_ports {pix_in_valid pix_in_data[*] pix_in_sol}]
+set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -max 5.0 [get_ports pix_in_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -min 0.0 [get_ports pix_in_ready]
 
 # Pixels out
-set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -max 5.0 [get_ports pix_out_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -min 0.0 [get_ports pix_out_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -max 3.5 [get_ports {pix_out_valid pix_out_data[*] pix_out_sol pix_out_block}]
-set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {pix_out_valid pix_out_data[*] pix_out_sol pix_out_block}]
+set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -max 5.0 [get_ports pix_out_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -min 0.0 [get_ports pix_out_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -max 3.5 [get_ports {pix_out_valid pix_out_data[*] pix_out_sol pix_out_block}]
+set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -min 0.0 [get_ports {pix_out_valid pix_out_data[*] pix_out_sol pix_out_block}]
 
 # Attitude and DEM
-set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -max 4.5 [get_ports {att_valid att_data[*] att_start dem_valid dem_data[*] dem_start}]
-set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {att_valid att_data[*] att_start dem_valid dem_data[*] dem_start}]
-set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -max 4.5 [get_ports {att_ready dem_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {att_ready dem_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -max 4.5 [get_ports {att_valid att_data[*] att_start dem_valid dem_data[*] dem_start}]
+set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -min 0.0 [get_ports {att_valid att_data[*] att_start dem_valid dem_data[*] dem_start}]
+set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -max 4.5 [get_ports {att_ready dem_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -min 0.0 [get_ports {att_ready dem_ready}]
 
 # Register port
-set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.reg_rdata[6]$_DFFE_PP0P_/CLK}] -max 9.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.reg_rdata[6]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.reg_rdata[6]$_DFFE_PP0P_/CLK}] -max 9.0 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.reg_rdata[6]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.hold_wdata[24]$_DFFE_PP_/CLK}] -max 9.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.hold_wdata[24]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.hold_wdata[24]$_DFFE_PP_/CLK}] -max 9.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.hold_wdata[24]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan chains, seven on clk and the last on reg_clk
 # In function mode the scan ports are static, and they get the budget of the
 # stream ports so that every chain head stays a timed endpoint. In shift and
 # capture they carry the test budget.
-set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -max 4.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -max 4.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[1].g_entry[18].entry_line[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.reg_rdata[6]$_DFFE_PP0P_/CLK}] -max 4.5 [get_ports {scan_in[7]}]
-set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.reg_rdata[6]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.reg_rdata[6]$_DFFE_PP0P_/CLK}] -max 4.5 [get_ports {scan_out[7]}]
-set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.reg_rdata[6]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -max 4.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -max 4.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.hold_wdata[24]$_DFFE_PP_/CLK}] -max 4.5 [get_ports {scan_in[7]}]
+set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.hold_wdata[24]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.hold_wdata[24]$_DFFE_PP_/CLK}] -max 4.5 [get_ports {scan_out[7]}]
+set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.hold_wdata[24]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
 
 # Scan enable in capture. It reaches the scan flops and clock-gate test pins
 # of both clocks, and the tester changes it within the test budget after the
