@@ -377,7 +377,7 @@ compare-views: views pin-order
 	$(PYTHON) scripts/compare_views.py runs/release_1.0 $(BUILD)/views --design $(DESIGN)
 
 own-checks: handoff
-	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check mbist-faults mbist-kit-model sram-pins spare-check test-power review-runs mutant-induction mbist-status-induction clock-skew check-handoff-sdc worst-paths long-run compare-views
+	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check mbist-faults mbist-kit-model sram-pins spare-check spare-check-fails test-power review-runs dropped-writes mutant-induction mbist-status-induction clock-skew check-handoff-sdc worst-paths long-run compare-views
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
