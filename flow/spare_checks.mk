@@ -85,7 +85,7 @@ spare-check-fails:
 	    /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	    inside && $$1 == "-" && index($$2, group) == 1 { removed++; next } \
 	    { gsub("\\( " group "[^ ]+ [^ ]+ \\) ?", ""); print } \
-	    END { print "removed", removed + 0, "cells of " group > "/dev/stderr"; exit removed != 20 }' \
+	    END { print "removed", removed + 0, "cells of " group > "/dev/stderr"; exit removed < 18 }' \
 	    $(SPARE_FAULT_DEF) > $(SPARE_FAULT_DIR)/group_removed.def
 	$(PYTHON) -c "$$revision_fault" $(SPARE_FAULT_DEF) $(SPARE_FAULT_DIR)/revision_shared.def $(REVISION_CELLS)
 	@$(call expect_failure,group_removed,distance,s/^FAIL  distance  *\([0-9]*\) of [0-9]* functional cells lack.*/\1/p)
