@@ -1,16 +1,16 @@
 name,figure,value
 monoceros_gc,bench_geom_cycles_max,1643
 monoceros_gc,bench_line_cycles_max,2056
-monoceros_gc,cell_area_um2,1.20427e+06
+monoceros_gc,cell_area_um2,1.23789e+06
 monoceros_gc,core_area_um2,7.83171e+06
 monoceros_gc,die_area_um2,8.0656e+06
-monoceros_gc,excepted_endpoints,45826
+monoceros_gc,excepted_endpoints,46138
 monoceros_gc,exceptions,13
-monoceros_gc,hold_slack_ns,0.102976
+monoceros_gc,hold_slack_ns,0.090321
 monoceros_gc,max_delays_ns,30
 monoceros_gc,period_ns,10
-monoceros_gc,power_mw,46.3557
-monoceros_gc,setup_slack_ns,1.10231
-monoceros_gc,synth_cells,49886
-monoceros_gc,timed_endpoints,83472
-monoceros_gc,wire_length_um,4.95317e+06
+monoceros_gc,power_mw,47.1414
+monoceros_gc,setup_slack_ns,1.18799
+monoceros_gc,synth_cells,50186
+monoceros_gc,timed_endpoints,84018
+monoceros_gc,wire_length_um,4.89394e+06
