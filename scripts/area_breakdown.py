@@ -46,6 +46,7 @@ LAYOUT_KINDS = [
 BUFFER_KINDS = {"hold buffers", "repair buffers", "port buffers", "scan-out buffers", "scan-enable tree",
                 "removal delays"}
 SYNTH_NAME = re.compile(r"^_\d+_$")
+SPARE_NAME = re.compile(r"^spare_g\d+_")
 
 # Flop and gate pins that end a data cone; reset, scan and clock pins do not
 DATA_END_PINS = {"D", "GATE"}
@@ -564,6 +565,8 @@ def unit_of(name, prefixes):
 
 
 def layout_kind(name, cell):
+    if SPARE_NAME.match(name):
+        return "spare cells"
     if cell["kind"] == "tie":
         return "ties"
     for kind, pattern in LAYOUT_KINDS:
@@ -573,6 +576,8 @@ def layout_kind(name, cell):
 
 
 def power_class(name, cell, kind):
+    if kind == "spare cells":
+        return "spare cells"
     if cell["kind"] == "flop":
         return "registers"
     if cell["kind"] == "gate":
