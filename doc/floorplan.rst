@@ -320,10 +320,9 @@ and that of the port registers at 0.20 ns at each corner.
 
 From release 1.4 the layout carries spare cells and a metal revision field,
 so that a fault found after the masks are made can be fixed by a change of
-the metal layers alone. Section 10 of the specification's plan for ECO
-readiness gives the intent, and the integration notes give the procedure of
-such a change. The outline, pins, pin order and macros stay those of
-release 1.0.
+the metal layers alone. The integration notes (section 10) give the
+procedure of such a change. The outline, pins, pin order and macros stay
+those of release 1.0.
 
 9.1 Group
 ---------
@@ -333,7 +332,8 @@ built by rewiring: a counter bit, an equality compare, a register field with
 its enable, and one more input of a read multiplexer. The synthesized
 netlist of release 1.4 is mostly two-input gates and and-or-invert cells
 (8,376 A22OI, 3,781 NAND2, 3,746 O21AI, 2,805 NOR2, 2,349 A21OI and 2,312
-XNOR2 among 50,192 cells), so the group follows that mix. The table gives a
+XNOR2 among the 50,192 cells of the synthesis report), so the group follows
+that mix. The table gives a
 group's cells and the reason for each.
 
 ============ ================== ===== ============================================
@@ -353,7 +353,8 @@ flop         sg13g2_sdfrbpq_1   0 - 2 a register bit, scan flop with reset like
                                       every flop of the design (section 9.2)
 diode        sg13g2_antennanp   2     antenna repair of a rerouted net, which a
                                       metal-only change cannot add
-tie          sg13g2_tielo       4     28 tied inputs at the fanout limit of 8
+tie          sg13g2_tielo       4     26 to 28 tied inputs at the fanout limit
+                                      of 8
 ============ ================== ===== ============================================
 
 Every gate input and the D pin of each flop are tied low by the group's own

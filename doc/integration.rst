@@ -16,14 +16,16 @@ to the compressor, which takes the corrected pixels at the notch's inner
 edges. Signals stay on Metal1 to Metal5. The supply grid ends in vertical
 TopMetal1 straps, which are the block's supply pins, and TopMetal2 is left to
 the chip. From release 1.3 the block tests its six SRAMs with a built-in
-self-test, which is run through the register port (section 9).
+self-test, which is run through the register port (section 9), and from
+release 1.4 it carries spare cells and a metal revision field for changes of
+the metal layers alone (section 10).
 
 Unless a section names another source, the figures in this document come
-from the release 1.3 build, on the routed layout of commit dadd5c4 (Runs 22,
-section 5). They are taken either from the sign-off command's report of the
+from the release 1.4 build, on the routed layout of commit 622978c (Runs 23,
+section 6). They are taken either from the sign-off command's report of the
 ``make signoff`` run on that build, which passed, or from the project's own
-checks on the same build. The release run on that build (commit 6225923)
-reads the same layout. Corners are named as in the timing views: slow
+checks on the same build. The release run on that build (commit
+b621436) reads the same layout. Corners are named as in the timing views: slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 1.1 Hand-off views
@@ -34,7 +36,7 @@ the timing models, the constraints and the pin order are kept in the
 repository folder ``views/``, and the sign-off run found each of them equal
 to the view rebuilt from the layout. The layout, the netlists and the
 parasitics stay in the build folder (``build/final``), and the release record
-(Runs 22, section 5) lists their sizes and checksums. The table lists the views.
+(Runs 23, section 6) lists their sizes and checksums. The table lists the views.
 
 =================== ========================================== =============== ==============================
 View                File                                       Folder          Use
@@ -238,9 +240,11 @@ with it in the chip's share. A chip grid that does not reach the short VDD
 shapes leaves them fed through the rails alone, and that case was not
 analysed.
 
-The sign-off power of the block at the sustained workload is 46.4 mW at the
+The sign-off power of the block at the sustained workload is 47.1 mW at the
 typical corner (about 39 mA at 1.20 V), with activity from a simulation
-without cell delays. The power during a memory self-test is given in
+without cell delays. Of this, 0.34 mW is drawn by the 78 spare flops in
+their clock pins and about 0.53 mW by the clock tree that reaches them
+(section 10). The power during a memory self-test is given in
 section 9.3.
 
 4.3 Static IR drop
@@ -254,8 +258,8 @@ pin shapes and VSS over its 37, and gave the figures below.
 ====== ========= ========= ============================== ==============
 Rail   Drop      Drop      Worst point (um)               Left to chip
 ====== ========= ========= ============================== ==============
-VDD    0.230%    2.76 mV   292.56, 1,720.41               2.77%
-VSS    0.202%    2.43 mV   405.48, 158.38                 2.80%
+VDD    0.214%    2.56 mV   300.27, 1,621.98               2.79%
+VSS    0.233%    2.79 mV   1,402.32, 900.03               2.77%
 ====== ========= ========= ============================== ==============
 
 5. Clocks
@@ -276,32 +280,34 @@ port register from that mean. The spread over all registers of the clock
 comes from the project's clock skew script. The table lists both clocks at
 the slow and fast corners.
 
-======== ====== ============ =============================== =============================== ===============
-Clock    Corner Mean (ns)    Registers min / mean / max      Skew (ns)                       Port registers
-                             (ns)                                                            off mean (ns)
-======== ====== ============ =============================== =============================== ===============
-clk      slow   2.281        [figure from the release build] [figure from the release build] 0.096
-clk      fast   0.999        [figure from the release build] [figure from the release build] 0.061
-reg_clk  slow   0.410        [figure from the release build] [figure from the release build] 0.002
-reg_clk  fast   0.171        [figure from the release build] [figure from the release build] 0.002
-======== ====== ============ =============================== =============================== ===============
+======== ====== ============ =============================== ========== ===============
+Clock    Corner Mean (ns)    Registers min / mean / max (ns) Skew (ns)  Port registers
+                                                                        off mean (ns)
+======== ====== ============ =============================== ========== ===============
+clk      slow   2.693        2.559 / 2.693 / 2.802           0.242      0.080
+clk      fast   1.171        1.109 / 1.171 / 1.238           0.129      0.036
+reg_clk  slow   0.507        0.505 / 0.507 / 0.509           0.004      0.003
+reg_clk  fast   0.209        0.208 / 0.209 / 0.210           0.002      0.001
+======== ====== ============ =============================== ========== ===============
 
 The script reads the build's parasitics, which are also the hand-off
 parasitics and the source of the timing models. They carry the sign-off
-command's scaling (section 1.1), and the two means differ by
-[figure from the release build] at the slow corner and
-[figure from the release build] at the fast corner. The SRAMs are clocked early
+command's scaling (section 1.1), and the two means agree to 1 ps at both
+corners. The SRAMs are clocked early
 on purpose.
 Each SRAM has two clock pins on one net, A_CLK and A_BIST_CLK. The script
 takes the SRAM pins from the timer's register clock pins, which hold A_CLK
 alone because only A_CLK launches the read data, so it counts six SRAM clock
 pins, one for each macro, and leaves A_BIST_CLK out. Their mean arrival is
-[figure from the release build] at the slow corner and
-[figure from the release build] at the fast corner. The largest clock-pin
-slew at the typical corner is 53 ps. Counts are 10,114 registers on ``clk``
-and 84 on ``reg_clk``, and the sign-off command counted 1,286
-port registers on ``clk`` and 77 on ``reg_clk``. The figures are the same in
-the three modes.
+2.294 ns at the slow corner and 0.988 ns at the fast corner, 0.400 ns and
+0.183 ns ahead of the registers. The largest clock-pin slew at the typical
+corner is 52 ps. Counts are 10,190 registers on ``clk``, 78 of them spare
+flops, and 86 on ``reg_clk``, and the sign-off command counted 1,286 port
+registers on ``clk`` and 78 on ``reg_clk`` in the function mode. The
+insertion delay of ``clk`` is 0.41 ns longer than in release 1.3 (2.281 ns
+at the slow corner). The spare flops that reach the empty east end of the
+street made the southeast tap the latest, and the route stage's balancing
+of the taps, in two rounds, delayed the others to meet it.
 
 5.2 Balancing at the chip
 -------------------------
@@ -314,7 +320,7 @@ because they carry the sign-off command's scaling. The hand-off constraints
 count from it (section 6.2). The chip registers that talk to the block are then
 clocked at the same time as the block's registers, and the budgets of
 section 6.1 are available to the chip as they stand. Note that the insertion
-delay of ``clk`` changes by 1.28 ns between the slow and fast corners, so a
+delay of ``clk`` changes by 1.52 ns between the slow and fast corners, so a
 chip tree that balances at one corner must be checked at the other. The four
 instances share one layout, and they have the same insertion delay.
 
@@ -333,7 +339,7 @@ clock over the block's registers (section 5.1), not from the clock pin. In
 function mode the sign-off command holds the port registers within 0.5 ns
 of that mean on ``clk`` and 0.6 ns on ``reg_clk``. For example, at the slow
 corner an input of the pixel port must be stable at its pin 5.0 ns after the
-clock edge reaches the block's registers, which is 7.28 ns after the edge at
+clock edge reaches the block's registers, which is 7.69 ns after the edge at
 the ``clk`` pin. Minimum external delays are 0 ns, referenced to the same
 arrival. Each ready and acknowledge output comes straight from a flip-flop.
 
@@ -369,22 +375,25 @@ capture  ``monoceros_gc.capture.sdc`` 40 ns / 40 ns   timed, 10.0 ns against    
 
 In shift and capture the resets are inputs of their domain's test clock with
 a 10.0 ns budget; in function they carry only the bounds of section 6.1. All
-three modes use the same reference pins, which are listed below with their
-arrival against the mean, from the release 1.3 build.
+three modes use the same reference pins, from the release 1.4 build:
 
-======== =============================== ====== =============================== ===============================
-Clock    Reference pin                   Corner Mean (ns)                       Pin (ns)
-======== =============================== ====== =============================== ===============================
-clk      [figure from the release build] slow   [figure from the release build] [figure from the release build]
-clk      [figure from the release build] fast   [figure from the release build] [figure from the release build]
-reg_clk  [figure from the release build] slow   [figure from the release build] [figure from the release build]
-reg_clk  [figure from the release build] fast   [figure from the release build] [figure from the release build]
-======== =============================== ====== =============================== ===============================
+- ``clk``: ``u_coord_interp.g_half[0].g_entry[25].entry_column[15]$_DFF_P_/CLK``
+- ``reg_clk``: ``u_reg_port.hold_wdata[24]$_DFFE_PP_/CLK``
 
-The pin of ``clk`` lies [figure from the release build] from the mean at the
-slow corner and [figure from the release build] at the fast corner, and that of
-``reg_clk`` [figure from the release build] and [figure from the release build].
-Each file also holds the clock uncertainties, 5% early and late derates, the
+Their arrivals against the mean are listed below.
+
+======== ====== ========== ==========
+Clock    Corner Mean (ns)  Pin (ns)
+======== ====== ========== ==========
+clk      slow   2.6929     2.6922
+clk      fast   1.1709     1.1709
+reg_clk  slow   0.5072     0.5071
+reg_clk  fast   0.2094     0.2095
+======== ====== ========== ==========
+
+The pin of ``clk`` lies 0.78 ps before the mean at the slow corner and
+0.01 ps after it at the fast corner, and that of ``reg_clk`` 0.08 ps before
+it and on it. Each file also holds the clock uncertainties, 5% early and late derates, the
 reset and crossing bounds with their reasons, the drive and load of the
 ports, and the ``bank_to_tap`` path group.
 
@@ -442,25 +451,26 @@ sign-off run itself.
 The block is full scan. Every flip-flop is a scan flip-flop, in eight chains
 stitched by place, seven on ``clk`` and one on ``reg_clk``, so that no chain
 crosses between the clocks. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``, and each output is driven by a buffer. The chains of the
-routed layout are listed below.
+``scan_out[n]``, and each output is driven by a buffer. The 78 spare flops
+stand in the chains like the others (76 on ``clk``, 2 on ``reg_clk``). The
+chains of the routed layout are listed below.
 
 ====== ========= ======== ==========================
 Chain  Clock     Flops    Ports
 ====== ========= ======== ==========================
-0      clk       1,444    scan_in[0], scan_out[0]
-1      clk       1,445    scan_in[1], scan_out[1]
-2      clk       1,445    scan_in[2], scan_out[2]
-3      clk       1,445    scan_in[3], scan_out[3]
-4      clk       1,445    scan_in[4], scan_out[4]
-5      clk       1,445    scan_in[5], scan_out[5]
-6      clk       1,445    scan_in[6], scan_out[6]
-7      reg_clk   84       scan_in[7], scan_out[7]
+0      clk       1,455    scan_in[0], scan_out[0]
+1      clk       1,456    scan_in[1], scan_out[1]
+2      clk       1,456    scan_in[2], scan_out[2]
+3      clk       1,455    scan_in[3], scan_out[3]
+4      clk       1,456    scan_in[4], scan_out[4]
+5      clk       1,456    scan_in[5], scan_out[5]
+6      clk       1,456    scan_in[6], scan_out[6]
+7      reg_clk   86       scan_in[7], scan_out[7]
 ====== ========= ======== ==========================
 
 Shift needs ``test_mode`` and ``scan_en`` high, both resets high, and both
 clocks at 25 MHz. ``test_mode`` also holds the SRAMs disabled. The scan shift
-simulation of the routed netlist shifted 2,954 cycles at 40 ns through all
+simulation of the routed netlist shifted 2,976 cycles at 40 ns through all
 eight chains, with no mismatch and no unknown bit. The budget of the scan
 ports is 10.0 ns on each side in shift and capture. In function both pins
 must be held low.
@@ -470,7 +480,7 @@ Capture needs ``test_mode`` high and both clocks at 25 MHz. The tester lowers
 changing it only between 0 and 10.0 ns after a rising edge of each test
 clock, counted from that clock's mean arrival at the registers; at 40 ns it
 is therefore settled at the pins at least 30 ns before the capture edge.
-Inside the block ``scan_en`` reaches all 10,198 scan flip-flops and 234
+Inside the block ``scan_en`` reaches all 10,276 scan flip-flops and 234
 clock-gate test pins through a buffer tree of its own, and its budget
 against each clock, its crossing between the clocks (bounded to 20 ns) and
 the gates' setup and hold checks on their test pins are timed in the capture
@@ -533,14 +543,16 @@ procedure adds ``rst_n`` and its register accesses, each of 8 to 14
 ---------
 
 During a test all six macros are accessed in every cycle. The block's power
-during the test is estimated at 84.7 mW at the typical corner. The figure
+during the test is estimated at 85.5 mW at the typical corner. The figure
 comes from ``make test-power`` in the ``make signoff`` run of the release
 build, which runs OpenROAD's ``report_power`` on the routed design with the
 activity of one self-test (22,535 cycles, 225.35 us) and with an SRAM view in
-which each access takes its own energy. The kit's SRAM view weighs its power
+which each access takes its own energy. The parasitics are the slow corner's,
+whose wire capacitance is 1.12 times the typical, so the figure is on the
+high side by part of the 5.1 mW of switching power. The kit's SRAM view weighs its power
 conditions as if A_WEN and A_REN were independent, which undercounts a test
-in which every cycle is a read or a write, and gives 72.0 mW. The router's
-own power report gives 68.4 mW with the kit's view, because it prices the
+in which every cycle is a read or a write, and gives 72.8 mW. The router's
+own power report gives 69.0 mW with the kit's view, because it prices the
 internal power of the flip-flops about a third lower than OpenROAD and the
 sign-off command do.
 
@@ -548,7 +560,7 @@ The figure is an estimate, since it rests on the kit's typical SRAM model.
 It is an analysis figure and not a sign-off figure, since the sign-off power
 of section 4.2 is taken at the workload. The chip may test its four blocks
 at once, in which case its supply carries four times this figure, about
-339 mW, for the length of the test.
+342 mW, for the length of the test.
 
 9.4 Coverage
 ------------
@@ -668,9 +680,10 @@ LVS of the merged layout are the check of any orientation other than R0.
 The items below were not checked in the sign-off run, and the chip must
 cover them.
 
-- The kit's extra DRC rules were left out, as they are for a release of more
-  than 10,000 cells, because they take more than an hour on this die. The
-  main deck ran in full (590 rules) with no marker.
+- The kit's extra DRC rules were left out of the release run, as they are
+  for a release of more than 10,000 cells, because they take more than four
+  hours on this die. The main deck ran in full (590 rules) with no marker.
+  The extra rules were run separately on the same GDS (Runs 23, section 7).
 - Density was not checked, and the block holds no metal fill. Fill and the
   density check over the block are left to the chip.
 - The SRAMs were black boxes in DRC and LVS, and are taken as the kit drew
@@ -689,3 +702,6 @@ cover them.
 - ``test_mode`` is static in every mode and has no timing arc in either
   timing model.
 - No orientation other than R0 was built or checked (section 11).
+- The spare gates are outside scan until a change connects them, and no
+  metal-only change has been made, so the procedure of section 10 is
+  untried (section 10).

@@ -31,3 +31,8 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 28,"route, cell keep-out at the notch corner (timing, power and gate checks)",2840,61351,46.16,1.102,0.000,5.554,0.103,0,0 router; 0 drc; lvs clean,1.204,22_release_1_3.rst
 29,"signoff (make signoff --record, empty build)",2840,61351,46.16,1.102,0.000,5.554,0.103,0,0 router; 0 drc; lvs clean,1.204,22_release_1_3.rst
 30,release signoff,2840,61351,46.16,1.102,0.000,5.554,0.103,0,0 router; 0 drc; lvs clean,1.204,22_release_1_3.rst
+31,"route, spare groups kept out of the port strips, 120 um search (cells up to 269 um from a spare)",2840,,46.80,0.798,0.000,,0.094,,,,23_release_1_4.rst
+32,"route, groups in the port strips, channel mouths kept free, 170 um search, two flops a group (48.87 mW)",2840,,46.87,0.738,0.000,,0.088,0,,,23_release_1_4.rst
+33,"route, one flop a grid group in a checkerboard (working build, sign-off but for rebuilt and record)",2840,64790,46.63,1.188,0.000,5.173,0.090,0,0 router; 0 drc; lvs clean,1.238,23_release_1_4.rst
+34,"signoff (make signoff --record, empty build)",2840,64790,46.63,1.188,0.000,5.173,0.090,0,0 router; 0 drc; lvs clean,1.238,23_release_1_4.rst
+35,release signoff,2840,64790,46.63,1.188,0.000,5.173,0.090,0,0 router; 0 drc; lvs clean,1.238,23_release_1_4.rst

@@ -13,25 +13,27 @@ quarter of its bounding square.
 
 ## Status
 
-Release 1.3 is the routed layout of commit dadd5c4, and its figures come from
+Release 1.4 is the routed layout of commit 622978c, and its figures come from
 that layout. `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
-passed every own check and ended `SIGNOFF PASS monoceros_gc: 29 passed`, and the release
-run, `signoff run signoff/monoceros_gc.toml --release` on that build from
-commit 6225923, ended `SIGNOFF PASS monoceros_gc: 31 passed` with nothing open, in three
-timed modes: `func`, `shift` and `capture` (`runs/22_release_1_3.rst`,
-`runs/signoff/run8_release_excerpt.txt`). The outline, notch, pin order, pin
-layers and supply pins equal those of release 1.0, shown by
+passed every own check and ended `SIGNOFF PASS monoceros_gc: 30 passed`, and the release run,
+`signoff run signoff/monoceros_gc.toml --release` on that build from commit
+b621436, ended `SIGNOFF PASS monoceros_gc: 31 passed` with nothing open, in three timed
+modes: `func`, `shift` and `capture` (`runs/23_release_1_4.rst`,
+`runs/signoff/run9_release_excerpt.txt`). The kit's extra DRC rules were
+started on the same GDS (SHA-256 `764794e7...`) in a run of their own, which
+had not ended when this status was written (below). The outline, notch, pin
+order, pin layers and supply pins equal those of release 1.0, shown by
 `make compare-views` against the 1.0 abstract in `runs/release_1.0`. The
-testbench is no longer held to a locked copy; `signoff lock` compares the
-limits alone and passes, and `tb/pending` keeps one own row (the failing
+testbench is held to the locked copy of release 1.3 and passes unchanged;
+`signoff lock` passes, and `tb/pending` keeps one own row (the failing
 `make mutant-proofs`, below). The table gives the targets of the
-specification against what the 1.3 layout measured, from the release build.
+specification against what the 1.4 layout measured, from the release build.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 10 ns, WNS >= 0 | setup slack +1.102 ns (func), +1.220 ns (shift), +1.220 ns (capture, 40 ns) | sign-off slack |
-| Hold, every corner and mode | >= 0 | +0.103 ns in func, shift and capture (fast corner) | sign-off slack |
-| Recovery / removal of the resets in shift and capture | >= 0 | +21.687 ns (slow) / +0.263 ns (fast), at every reset pin | sign-off slack |
+| Clock, slow corner (1.08 V, 125 C) | 10 ns, WNS >= 0 | setup slack +1.188 ns (func), +2.025 ns (shift), +2.025 ns (capture, 40 ns) | sign-off slack |
+| Hold, every corner and mode | >= 0 | +0.090 ns in func, shift and capture (fast corner) | sign-off slack |
+| Recovery / removal of the resets in shift and capture | >= 0 | +19.937 ns (slow) / +0.245 ns (fast), at every reset pin | sign-off slack |
 | Setup / hold uncertainty | 0.30 / 0.05 ns core, 0.60 ns port | as the limits, in the SDC of each mode | sign-off sdc |
 | Port budgets by interface | as the limits | all met, from the mean clock arrival; `scan_en` 10.0 ns against each test clock in capture | sign-off sdc, slack |
 | Outline | at most 8,065,600 um2 | 2,840 um square, 8,065,600 um2, pins as in 1.0 | sign-off goals, `make compare-views` |
@@ -39,64 +41,81 @@ specification against what the 1.3 layout measured, from the release build.
 | Geometry program per line | <= 2,000 cycles | 1,643 cycles | testbench, GEOM_CYCLES |
 | Tap fetch | <= 5 cycles | 5 cycles for all 28,672 coordinates | `make fetch-check` |
 | Bit-exact to the model | every word | 12 runs in both simulators, and the long run | sign-off bench, `make bench-sim`, `make long-run` |
-| Starting utilization over the L | 46% | 46.16% placed at the fixed outline | `make targets` |
+| Starting utilization over the L | 46 +- 1% | 46.63% placed at the fixed outline, spare cells included | `make targets` |
 | Global-route overflow between the banks | 0 | 0 (0 on the whole die) | route judgement |
-| Static IR drop per rail | <= 3% | 0.23% (VDD), 0.20% (VSS) | sign-off ir |
-| Clock skew / port registers off mean | | 0.255 ns (slow), 0.105 ns (fast) / 0.096 ns (func, slow), 0.147 ns (shift and capture, slow) | `make clock-skew`, sign-off |
+| Static IR drop per rail | <= 3% | 0.21% (VDD), 0.23% (VSS) | sign-off ir |
+| Clock skew / port registers off mean | <= 0.30 ns own bound | 0.242 ns (slow), 0.129 ns (fast) / 0.080 ns (func, slow), 0.134 ns (shift and capture, slow) | `make clock-skew`, sign-off |
 | DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antennas | sign-off drc, lvs, antenna |
 | Coverage | 90% lines and branches | 99.3% / 99.1% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
-| Scan | full scan, 8 chains | 10,198 flops in 7 + 1 chains of equal length, shift simulated; capture timed | `make scan-sim`, sign-off slack |
-| Memory self-test | every cell of the six SRAMs | March C- with two backgrounds and a mask element, 22,535 cycles; 14 fault cases reported exactly | sign-off bench, `make mbist-faults` |
-| Power at the workload | | 46.4 mW typical (46.3 mW in 1.2) | sign-off power |
-| Size | about 32,000 cells | 49,886 after synthesis, 57,975 placed, 61,351 routed | sign-off size |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
+| Scan | full scan, 8 chains | 10,276 flops (78 of them spare) in 7 + 1 chains of equal length, shift simulated; capture timed | `make scan-sim`, sign-off slack |
+| Memory self-test | every cell of the six SRAMs | March C- with two backgrounds and a mask element, 22,535 cycles; 14 fault cases reported exactly, first access in cycle 5 | sign-off bench, `make mbist-faults` |
+| Spare cells | a spare of each kind near every cell | 143 groups, 2,652 cells; every functional cell within 147 um of each spare gate kind and 223 um of a spare flop (radii 150 and 240 um) | `make spare-check` |
+| Metal revision | ID[7:0] from its own tie cells | 0x01, 8 tie cells on 8 nets, opposite cells beside them | `make spare-check`, testbench `registers` |
+| Power at the workload | within 1 mW of 1.3's 46.36 mW | 47.14 mW typical, +0.79 mW | sign-off power |
+| Size | about 32,000 cells | 50,186 after synthesis, 60,867 placed, 64,790 routed | sign-off size |
 
-Changed from release 1.2 (`runs/22_release_1_3.rst`): a memory built-in
-self-test reaches every cell of the six SRAMs through each macro's own BIST
-port (specification, section 11). `mbist_ctrl` runs a March C- pass with a
-solid and a checkerboard background and a bit-mask element, 22,528 accesses
-in 22,535 cycles, on all six macros in lock step, and `mbist_collar` at each
-macro drives its BIST pins from registers and compares the read data in the
-capture register that already takes them, so the functional pins and the
-read path are unchanged. It is started at MBIST_CONTROL (0x44) after `rst_n`
-and before any pixel or DEM word moves, and read at MBIST_STATUS (0x45) and
-MBIST_FAIL (0x46). The collars stand in strips behind the capture registers
-along each SRAM's pin edge and the sequencer beside the register file, both
-placed by query; a cell keep-out inside the notch's inner corner cleared the
-one track of global-route overflow that the first layout showed there. The
-sign-off bench tests the self-test within its twelve runs, and an own fault
-bench with a fault-injecting SRAM model shows every fault class reported
-with the right macro, address and element. The power of a self-test, an
-analysis figure, is 84.7 mW at typical (`doc/integration.rst`, section 9.3).
-The 1.2 record now says which build its documented clock skew came from
-(`runs/21_release_1_2.rst`, section 7).
+Changed from release 1.3 (`runs/23_release_1_4.rst`): the layout carries
+143 groups of spare cells and a metal revision field, so that a fault found
+after the masks are made can be fixed in the metal layers alone (floorplan
+description, section 9; integration notes, section 10). Each group holds
+NAND2, NOR2, inverters, A21OI, O21AI, A22OI, XNOR2, MUX2, a BUF4, two
+antenna diodes and four ties, with every input tied low, on a 200 um grid
+over the standard-cell area and beside the geometry, the register file, the
+pixel output and the self-test sequencer, one on `reg_clk`. The grid groups
+carry one scan flop in a checkerboard and the other groups two, 78 flops on
+the free-running clock tree, the reset and the scan chains of their domain;
+two flops in every group raised the workload's power by 2.52 mW, over the
+1 mW allowed. ID[7:0] comes from `revision_cells`, one tie cell a bit with
+the opposite cell beside it, held from synthesis on and fixed beside the
+read multiplexer (specification, section 4.4). The slow and fast SPEF and
+timing models now carry sign-off's corner scaling of wire capacitance
+(x1.12, x0.88), the GDS is written with fixed dates so that a rebuild gives
+the same checksum, and the specification gives the self-test's first and
+last access (cycles 5 and 22,532).
 
 Open items, none of which the sign-off command judges:
 
-- Size: the block is 56% over the planned 32,000 cells at `KERNEL_COLUMNS = 4`.
+- Size: the block is 57% over the planned 32,000 cells at `KERNEL_COLUMNS = 4`.
   Flops take 56% of the standard-cell area and arithmetic another 19%, and
   both follow from the specification's structure (`runs/16_area_recovery.rst`,
   section 6). The locked limits allow 64,000 cells, looser than the
   requirement's 32,000; the limit is noted, not changed.
 - Density rules were not checked; they belong to the chip's fill. The
-  kit's extra DRC rules, which the release run leaves out above 10,000
-  cells, passed on the 1.0 and 1.1 layouts (862 rules, 0 markers, 273 min,
-  `runs/17_release_1_1.rst`, section 4). They have no recorded result on the
-  1.2 layout. On the 1.3 layout they were started on the working build's
-  GDS, whose stream equals the release build's but for its dates, and had
-  not finished when this status was written (`runs/22_release_1_3.rst`,
-  section 7).
+  kit's extra DRC rules passed on the 1.0 and 1.1 layouts. On the 1.4
+  release GDS they were started with `signoff run
+  signoff/monoceros_gc_full_drc.toml --only drc -j 4` and take over four
+  hours; until their result is recorded here, they stand unchecked on the
+  1.4 layout. They have no result on the 1.2 and 1.3 layouts, whose runs
+  were stopped by the end of their sessions.
+- Spare gates are not reached by scan, since their inputs are tied; spare
+  flops are. No metal-only change has been made, so the method of the
+  integration notes (section 10), which routes only the changed nets with
+  every other net held, is untried, and the clock skew and hold after such a
+  change are unknown.
+- The spare flops stand in half the grid groups, so their radius (240 um)
+  is larger than the gates' (150 um).
 - The memory self-test does not reach the SRAMs' functional pins A_MEN,
   A_WEN, A_REN, A_ADDR, A_DIN and A_CLK or their wires from the last scan
   flop, and neither does scan, since the macro's own multiplexer selects its
   BIST pins and `test_mode` disables both ports; only functional traffic
   through the block's ports exercises them (specification, section 11.7). In
   capture a pattern generator treats the macros' read data as unknown.
-- The fault bench's SRAM model has no row and column layout, so no run shows
-  what address bits 0 and 1 in the checkerboard gain. One mutant of another
-  draw (`--seed 2`) survives: it changes MBIST_STATUS only in the cycle after
-  a start is accepted, where no register read can land
-  (`runs/22_release_1_3.rst`, section 3).
+- The own fault bench (`make mbist-faults`) checks at every macro that the
+  self-test's first access falls exactly in cycle 5 and its last in cycle
+  22,532, counted from the first cycle with the ready outputs low. The
+  locked sign-off testbench still accepts a first access from one cycle
+  before to seven after that cycle. The fault bench's SRAM model has no row
+  and column layout, so no run shows what address bits 0 and 1 in the
+  checkerboard gain.
+- A mutant draw with `--seed 2` leaves three survivors. Mutant 7 (the
+  self-test's cleared fail bits) is proved equivalent over both clocks by
+  `make mbist-status-induction` for resets of their minimum lengths; a
+  `reg_rst_n` of one edge in test mode shows it. Mutant 10 (a shadow
+  register written while a commit is pending) is caught by the own case of
+  `make dropped-writes`, outside the locked bench. Mutant 98 (the geometry's
+  iteration count) changes no port by reasoning and a simulation assertion,
+  without a proof (`runs/23_release_1_4.rst`, section 4).
 - `test_mode` is static in every mode and has no timing arc in either pair
   of Liberty views. The capture views time `scan_en`, the scan ports and the
   resets at the test clock; `scan_en` crosses between the two test clocks
@@ -129,14 +148,18 @@ Open items, none of which the sign-off command judges:
   without a reset reached a result (`runs/20_random_start.rst`). Two RTL
   assertions (`a_single_read`, `a_buffer_room`) have no reset clause, and
   netlist runs from a random start were not played.
-- The RTL equivalence in the sign-off run rests on random cycles for 366 of
-  32,380 compare points in the attitude filter.
+- The RTL equivalence in the sign-off run is not a full proof: some compare
+  points in the attitude filter rest on 20,000 random cycles. Their number
+  is not fixed, since it depends on how far the proofs get, which varies
+  with the machine's load. The release run and the `make signoff` run of
+  its build each gave 367 of 32,380, the working build's run of the same
+  layout 367, and the 1.3 release run 366.
 - The SRAM models are the kit's, so figures that rest on them (the read
   cycle, power) carry the kit's characterization. The self-test's power is
   an estimate from the typical view, with each access at its own energy
   (`runs/22_release_1_3.rst`, section 4).
 - The netlist, SPEF and GDS stay in the build; their sizes and checksums are
-  in `runs/signoff/run8_release_excerpt.txt`.
+  in `runs/signoff/run9_release_excerpt.txt`.
 
 ## Layout of the repository
 
@@ -146,11 +169,11 @@ Open items, none of which the sign-off command judges:
 | `views/` | hand-off views of the release: LEF abstract, slow and fast Liberty of the function and capture modes, SDC by mode, pin order |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact Python reference model and the case generator |
-| `tests/` | generated cases, model check, scan, reset, fetch and crossing benches, the memory self-test's fault bench, the self-test's power bench |
+| `tests/` | generated cases, model check, scan, reset, fetch and crossing benches, the memory self-test's fault bench, the self-test's power bench, the dropped-writes case, induction proofs, mutant patches, tie cell models of the compiled benches |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) |
-| `flow/` | layout stages: floorplan, grid, scan, placement, clock tree, routing, finish, GDS, views, ECO |
-| `scripts/` | own checks and reports: utilization, floorplan and scan targets, chains, clock skew, scan-enable tree, SRAM pins, self-test power, worst paths, release excerpt |
+| `flow/` | layout stages: floorplan, grid, scan, placement with the spare groups, clock tree, routing, finish, corner parasitics, GDS, views, ECO |
+| `scripts/` | own checks and reports: utilization, floorplan and scan targets, chains, clock skew, scan-enable tree, SRAM pins, spare cells and revision field, self-test power, worst paths, timing model comparison, spare picture, release excerpt |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tool layer: commands, synthesis and equivalence scripts, versions |
@@ -161,13 +184,14 @@ The project needs the sign-off command `signoff` (version 1.6d), whose
 verdict `SIGNOFF PASS` alone is a sign-off, and the synthesis, layout,
 simulation and equivalence tools that `tools/README.rst` lists with their
 versions and steps. OpenROAD draws the layout pictures and gives the
-self-test's power a second reading, ImageMagick the
-congestion map from the route stage's gcell report, KLayout merges the GDS,
-OpenSTA reads the hand-off SDC in its check, Verilator runs the long run
-and the review runs, SymbiYosys with z3 runs the induction proofs of two
-mutants, and
-Python 3 runs the model and the scripts (NumPy for the congestion map). The IHP SG13G2 kit is
-read in place from `$PDK_ROOT`.
+self-test's power a second reading, and extracts the corner parasitics of
+the hand-off, ImageMagick the congestion map from the route stage's gcell
+report, KLayout merges the GDS and draws the spare groups, OpenSTA reads the
+hand-off SDC in its check, Verilator runs the long run, the review runs and
+the dropped-writes case, SymbiYosys with z3 runs the induction proofs of
+three mutants, and Python 3 runs the model and the scripts (NumPy for the
+congestion map and the spare check). The IHP SG13G2 kit is read in place
+from `$PDK_ROOT`.
 
 ## Use
 
@@ -176,22 +200,27 @@ model check, the testbench with coverage and mutants, the four-state
 simulator runs, the reset, fetch and clock-crossing benches, the memory
 self-test's fault bench, synthesis to the placed and stitched design with
 its checks (constraints in all three modes, macros, supplies, floorplan and
-scan targets, SRAM pins), equivalence of the placed netlist with the RTL,
-and the early sign-off of the placed design in all three modes. It took
-5 min 28 s in a fresh clone of commit dadd5c4 with an empty `HOME`.
+scan targets, SRAM pins, spare cells and revision field), equivalence of the
+placed netlist with the RTL, and the early sign-off of the placed design in
+all three modes. It took 7 min 24 s in a fresh clone of commit c65fa20 with
+an empty `HOME`.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 project's own checks (placed-design checks, targets, equivalence, scan
 shift, reset unknowns, fetch latency, the clock crossing, the self-test's
-fault bench, SRAM pins and test power, the review runs S5 and S7, the
-induction proofs of two mutants, clock skew, the hand-off SDC check,
-the worst-path report in every mode, the long run and the views comparison
-with release 1.0) and then the whole sign-off; it took 61 minutes from an
-empty build folder for release 1.3. `make handoff`
-builds the hand-off views alone: the GDS, routed DEF, netlists and SPEF in
-`build/final`, and in `build/views` the LEF abstract (notch left free, pins
-clear), the slow and fast Liberty views of the function mode and of the
-capture mode, the stand-alone SDC of each mode and the pin order, which
-`views/` keeps for the release. `make scan-enable-report` reports the
-`scan_en` tree in the capture mode at both corners. `make mutant-proofs`
-runs the equivalence proofs of the mutants that change no port.
+fault bench, SRAM pins, the spare check and its bad copies, test power, the
+review runs S5 and S7, the dropped-writes case, the induction proofs of
+three mutants, clock skew, the hand-off SDC check, the worst-path report in
+every mode, the long run and the views comparison with release 1.0) and then
+the whole sign-off; it took 75 minutes from an empty build folder for release
+1.4. `make handoff` builds the hand-off views alone: the GDS, routed DEF,
+netlists and SPEF of each corner in `build/final`, and in `build/views` the
+LEF abstract (notch left free, pins clear), the slow and fast Liberty views
+of the function mode and of the capture mode, the stand-alone SDC of each
+mode and the pin order, which `views/` keeps for the release.
+`make compare-timing-models` writes the timing models again from unscaled
+parasitics and prints the change of every boundary arc. `make spare-picture`
+draws the spare groups over the placed layout. `make scan-enable-report`
+reports the `scan_en` tree in the capture mode at both corners.
+`make mutant-proofs` runs the equivalence proofs of the mutants that change
+no port.
