@@ -202,7 +202,7 @@ self-test's fault bench, synthesis to the placed and stitched design with
 its checks (constraints in all three modes, macros, supplies, floorplan and
 scan targets, SRAM pins, spare cells and revision field), equivalence of the
 placed netlist with the RTL, and the early sign-off of the placed design in
-all three modes. It took 7 min 24 s in a fresh clone of commit c65fa20 with
+all three modes. It took 7 min 30 s in a fresh clone of commit 512f9ea with
 an empty `HOME`.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
