@@ -683,7 +683,8 @@ cover them.
 - The kit's extra DRC rules were left out of the release run, as they are
   for a release of more than 10,000 cells, because they take more than four
   hours on this die. The main deck ran in full (590 rules) with no marker.
-  The extra rules were run separately on the same GDS (Runs 23, section 7).
+  The extra rules ran separately on the same GDS and passed with no marker
+  (Runs 23, section 7).
 - Density was not checked, and the block holds no metal fill. Fill and the
   density check over the block are left to the chip.
 - The SRAMs were black boxes in DRC and LVS, and are taken as the kit drew

@@ -259,10 +259,18 @@ build's own report.
 7. Extra DRC rules
 ==================
 
-``signoff run signoff/monoceros_gc_full_drc.toml --only drc -j 4`` was
-started at 12:15 on a copy of the working build's GDS, DEF and synthesized
-netlist, whose GDS has the SHA-256 of the release build's (``764794e7...``).
-Its result is recorded here when the run ends.
+``signoff run signoff/monoceros_gc_full_drc.toml --only drc -j 4`` ran from
+12:15 on a copy of the working build's GDS, DEF and synthesized netlist. That
+GDS has the SHA-256 of the release build's (``764794e7...``), so the run
+checked the release layout. It ended::
+
+    PASS  drc          3 of 3 items passed, 20173 s
+
+in 5 h 36 min of wall time. The deck ran in parts, each on one core, and the
+latch-up rules LU.c and LU.c1 took the longest part.
+``runs/signoff/run10_extra_drc_excerpt.txt`` holds the check's lines, the
+input checksums and the time of each part. The SRAMs were black boxes, and
+density was not checked.
 
 8. Before and after
 ===================
@@ -314,6 +322,7 @@ longest line, sustained run                2,056              2,056
 coverage, lines / branches                 99.3% / 99.1%      99.3% / 99.1%
 mutants all / control                      27 of 30, 19 of 20 27 of 30, 20 of 20
 DRC (main rules), LVS, antennas            0, clean, 0        0, clean, 0
+DRC, extra rules (862)                     no result          0
 GDS, bytes                                 132,751,544        133,106,786
 ========================================== ================== ==================
 

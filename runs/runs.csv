@@ -36,3 +36,4 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 33,"route, one flop a grid group in a checkerboard (working build, sign-off but for rebuilt and record)",2840,64790,46.63,1.188,0.000,5.173,0.090,0,0 router; 0 drc; lvs clean,1.238,23_release_1_4.rst
 34,"signoff (make signoff --record, empty build)",2840,64790,46.63,1.188,0.000,5.173,0.090,0,0 router; 0 drc; lvs clean,1.238,23_release_1_4.rst
 35,release signoff,2840,64790,46.63,1.188,0.000,5.173,0.090,0,0 router; 0 drc; lvs clean,1.238,23_release_1_4.rst
+36,"extra DRC rules on the release GDS (signoff_full_drc, -j 4, 5 h 36 min)",2840,64790,46.63,,,,,,0 drc (862 rules),,23_release_1_4.rst

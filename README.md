@@ -19,9 +19,9 @@ passed every own check and ended `SIGNOFF PASS monoceros_gc: 30 passed`, and the
 `signoff run signoff/monoceros_gc.toml --release` on that build from commit
 b621436, ended `SIGNOFF PASS monoceros_gc: 31 passed` with nothing open, in three timed
 modes: `func`, `shift` and `capture` (`runs/23_release_1_4.rst`,
-`runs/signoff/run9_release_excerpt.txt`). The kit's extra DRC rules were
-started on the same GDS (SHA-256 `764794e7...`) in a run of their own, which
-had not ended when this status was written (below). The outline, notch, pin
+`runs/signoff/run9_release_excerpt.txt`). The kit's extra DRC rules, run on
+the same GDS (SHA-256 `764794e7...`) in a run of their own, passed, 862 rules with no marker, in 5 h 36 min
+(`runs/signoff/run10_extra_drc_excerpt.txt`). The outline, notch, pin
 order, pin layers and supply pins equal those of release 1.0, shown by
 `make compare-views` against the 1.0 abstract in `runs/release_1.0`. The
 testbench is held to the locked copy of release 1.3 and passes unchanged;
@@ -45,7 +45,7 @@ specification against what the 1.4 layout measured, from the release build.
 | Global-route overflow between the banks | 0 | 0 (0 on the whole die) | route judgement |
 | Static IR drop per rail | <= 3% | 0.21% (VDD), 0.23% (VSS) | sign-off ir |
 | Clock skew / port registers off mean | <= 0.30 ns own bound | 0.242 ns (slow), 0.129 ns (fast) / 0.080 ns (func, slow), 0.134 ns (shift and capture, slow) | `make clock-skew`, sign-off |
-| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antennas | sign-off drc, lvs, antenna |
+| DRC, LVS, antennas | clean | 0 markers (main rules, and the 862 extra rules in a run of their own), LVS clean, 0 antennas | sign-off drc, lvs, antenna; extra rules `runs/signoff/run10_extra_drc_excerpt.txt` |
 | Coverage | 90% lines and branches | 99.3% / 99.1% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
 | Scan | full scan, 8 chains | 10,276 flops (78 of them spare) in 7 + 1 chains of equal length, shift simulated; capture timed | `make scan-sim`, sign-off slack |
@@ -82,12 +82,11 @@ Open items, none of which the sign-off command judges:
   section 6). The locked limits allow 64,000 cells, looser than the
   requirement's 32,000; the limit is noted, not changed.
 - Density rules were not checked; they belong to the chip's fill. The
-  kit's extra DRC rules passed on the 1.0 and 1.1 layouts. On the 1.4
-  release GDS they were started with `signoff run
-  signoff/monoceros_gc_full_drc.toml --only drc -j 4` and take over four
-  hours; until their result is recorded here, they stand unchecked on the
-  1.4 layout. They have no result on the 1.2 and 1.3 layouts, whose runs
-  were stopped by the end of their sessions.
+  kit's extra DRC rules, which the release run leaves out above 10,000
+  cells, passed on the 1.4 release GDS (`signoff run
+  signoff/monoceros_gc_full_drc.toml --only drc -j 4`, 5 h 36 min) as on the 1.0
+  and 1.1 layouts. They have no result on the 1.2 and 1.3 layouts, whose
+  runs were stopped by the end of their sessions.
 - Spare gates are not reached by scan, since their inputs are tied; spare
   flops are. No metal-only change has been made, so the method of the
   integration notes (section 10), which routes only the changed nets with
