@@ -148,6 +148,7 @@ include flow/backend.mk
 include tests/mbist/mbist.mk
 include flow/memory_checks.mk
 include flow/spare_checks.mk
+include eco/eco.mk
 
 # Endpoints that each timing exception covers on the routed design, one mode
 # a session, and their sum over all modes
