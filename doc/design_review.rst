@@ -11,10 +11,11 @@ Monoceros-GC design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. The specification was then reviewed twice
-in the same way, and the memory self-test of release 1.3 (section 5) and the
-ECO readiness of release 1.4 (section 6) were reviewed before their design
-work. Each finding below gives the failing case, its severity, the
-fix or the reason for none, and the run that covers it. Severity is serious
+in the same way, and the memory self-test of release 1.3 (section 5), the
+ECO readiness of release 1.4 (section 6) and the metal-only ECO of release
+1.4.1 (section 7) were reviewed before their design work. Each finding below
+gives the failing case, its severity, the fix or the reason for none, and the
+run that covers it. Severity is serious
 where the block hangs, misses a requirement or gives output that differs from
 the model, moderate where a legal sequence gives an outcome that a master or
 testbench cannot predict, and minor otherwise.
@@ -27,7 +28,8 @@ and every one of these checks passed in that build. The tap-fetch latency
 assertion of the RTL is live in every testbench run. A finding that no run
 exercises is marked not covered, with the reason. The findings of section
 5 are covered by the runs of the release 1.3 build (Runs 22, section 5),
-where every one of them passed.
+where every one of them passed. The runs that cover section 7 have not been
+made, as that section states.
 
 2. Review of the plan
 =====================
@@ -662,3 +664,136 @@ covered by the runs of the release 1.4 build (Runs 23).
        (floorplan description, section 9.2).
      - spare check (distance, with the band along the outline's pin edges
        reported on its own)
+
+7. Review of the metal-only ECO
+===============================
+
+The plan of release 1.4.1, metal revision 0x02, was reviewed before its
+design work against the requirements, the plan, the released 1.4 design and
+the sign-off command's notes on the frozen table, by working concrete cases
+through it. The review found no fault in the reset values (PERIOD and the
+fifth bit of the line count reset to 0, the only value that a spare flop
+gives), in the marks at PERIOD 0 (the count at word 0 of line ``k`` is ``k
+mod 16`` in its low four bits), in the address 0x40, or in the timing, hold
+and power budgets of the change. The specification (section 12), the
+interface description (section 9.6) and the integration notes (section 12)
+settle each finding as listed. None of the covering runs has been made yet,
+because the revision 0x02 layout and the bench's PERIOD cases do not exist
+yet, so every row below is open until those runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Frozen layers. The ECO's sign-off configuration lists Metal1 to
+       Metal5 and their vias as frozen layers. The new wire from the flop of
+       PERIOD bit 0 to its buffer on Metal2 and Metal3 is then a new wire on
+       a frozen layer, and the frozen check fails on every rerouted net of
+       every run.
+     - serious
+     - The frozen layers are those that must stay unchanged, TopMetal1 and
+       TopVia1. Metal1 to Metal5 are left out, and the goal on rerouted nets
+       bounds how much signal metal changes.
+     - the ECO's sign-off run with its frozen check, and the ECO's release
+       run. Not run yet.
+   * - C2
+     - Held cells refuse the edits. The ECO stage's first edit takes the
+       select input of a spare MUX2 off its tie net, but the cell and the net
+       have been held since release 1.4, so the layout tool refuses the edit
+       and the stage stops. Lifting every hold instead lets the script touch
+       spares that it does not use, and the revision step must change the
+       held cells of pairs 0 and 1 and the nets of bits 0 and 1.
+     - serious
+     - The ECO stage lifts the hold on exactly the cells and nets that it
+       changes (the used spares, the tie nets that they leave, revision pairs
+       0 and 1 and their nets), makes the edits and holds them again. A check
+       compares the changed cells and nets with that list.
+     - the ECO stage's own list check, and the frozen check of the ECO's
+       sign-off run. Not run yet.
+   * - C3
+     - PERIOD change not checkable bit-exact. PERIOD changes from 0 to 1
+       during line 40. Line 40 is marked only if the write's access comes
+       before its word 0 enters the output buffer, which the pins do not
+       show, and with ``pix_out_ready`` low that can follow the line's start
+       at the port by up to five words. In sustained traffic
+       ``line_active`` is low for 2 to 7 cycles between lines, and a STATUS
+       read followed by a write is about 25 cycles from access to access, so
+       the new period starts at line k + 1 or k + 2 by a one-cycle race. The
+       model has no cycle timing and the bench compares ``pix_out_block``
+       exactly.
+     - serious
+     - A BLOCK_LINES write is accepted only while no output line is active,
+       and then applies exactly from the next line to start. A write while a
+       line is active is acknowledged, changes nothing and sets
+       ``write_dropped``. Software changes the period with the pixel source
+       stopped (specification, sections 12.4 and 12.6).
+     - the bench's PERIOD cases: a change with the source stopped, compared
+       bit-exact against the model, and a write while a line is active,
+       dropped with ``write_dropped`` set. Not written yet.
+   * - C4
+     - Spare cells for PERIOD. The register side of PERIOD needs about 17
+       cells (two hold multiplexers, two buffers for the two nets of about
+       1.4 mm to the pixel output, two read-multiplexer inputs, the decode of
+       0x40 with the write strobe), while a group holds a single MUX2 and a
+       single BUF4, and only the group beside the register file was named.
+     - serious
+     - The ECO stage counts the cells of each kind that the patched logic
+       needs against named groups before any edit. It draws on the group
+       beside the register file, the group beside ``mbist_ctrl`` and the
+       nearest grid groups, with one MUX2 and one BUF4 for each PERIOD bit.
+     - the ECO stage's cell count, and the spare check's report of the used
+       spares. Not run yet.
+   * - C5
+     - Spare check against a correct change. On a correct 1.4.1 layout the
+       used spares drive functional nets and bits 0 and 1 of the revision
+       field come from the other cells of their pairs, so the 1.4 spare check
+       fails.
+     - minor
+     - The spare check gains a mode that takes the list of used spares.
+       Unused spares stay held to the 1.4 rules.
+     - the spare check in that mode on the revision 0x02 layout. Not run
+       yet.
+   * - C6
+     - No carry net. The 4-bit line count of release 1.4 has no carry-out
+       net to drive the fifth bit.
+     - minor
+     - The fifth bit toggles on the enabled carry (increment enable and bits
+       3:0 all ones), never on an ungated carry.
+     - equivalence of the ECO netlist with the patched RTL, and the bench's
+       PERIOD cases at 32 lines. Not run yet.
+   * - C7
+     - Mutants against cases outside the bench. Mutants are drawn against
+       the bench's runs only. PERIOD cases played outside them leave every
+       mutant in the new logic alive, with a margin of one survivor (27 of 30
+       against 26).
+     - minor
+     - The PERIOD cases are played inside the bench's runs, which stay at
+       most 12.
+     - the mutant check of the ECO's sign-off run. Not run yet.
+   * - C8
+     - Counting rerouted nets. The goal on rerouted nets is counted by net
+       name over all layers, including tie nets that lose pins, the scan nets
+       of the used flops and the revision nets, and a cap counted otherwise
+       fails a correct change.
+     - minor
+     - The goal's cap is the changed-net count, counted the same way.
+     - the goal on rerouted nets in the ECO's sign-off run. Not run yet.
+   * - C9
+     - Reference figures. Skew and hold of the change compared with release
+       1.3's figures (0.255 ns, +0.103 ns) measure against the wrong base.
+       Release 1.4's are 0.242 ns of skew at the slow corner and 0.129 ns at
+       the fast corner, with hold at +0.090 ns, and its worst hold path runs
+       from a spare flop's output to the next scan input, the kind of net
+       that the change touches.
+     - minor
+     - Clock skew and hold of revision 0x02 are checked against release
+       1.4's figures, and the paths from used spare flops to the next scan
+       input are reported by name.
+     - the clock skew check and the hold report of the ECO's sign-off run.
+       Not run yet.

@@ -18,7 +18,8 @@ TopMetal1 straps, which are the block's supply pins, and TopMetal2 is left to
 the chip. From release 1.3 the block tests its six SRAMs with a built-in
 self-test, which is run through the register port (section 9), and from
 release 1.4 it carries spare cells and a metal revision field for changes of
-the metal layers alone (section 10).
+the metal layers alone (section 10). Metal revision 0x02, release 1.4.1, is the
+first such change and makes the code-block period programmable (section 12).
 
 Unless a section names another source, the figures in this document come
 from the release 1.4 build, on the routed layout of commit 622978c (Runs 23,
@@ -637,7 +638,8 @@ of release 1.4, which release 1.3 also reads. Each bit comes from its own
 tie cell, with the opposite tie cell beside it and unconnected, all 16 cells
 in one block beside the register file's read multiplexer. A metal-only
 change moves the net of each bit that it changes to the other cell of its
-pair and increments the revision.
+pair and increments the revision. Revision 0x02 (section 12) connects bits
+0 and 1 to the opposite cells of their pairs.
 
 11. Instances and orientation
 =============================
@@ -674,7 +676,82 @@ set in the chip floorplan. A reflected instance keeps the pin-order view in
 the block's coordinates, and the chip must transform them. The chip DRC and
 LVS of the merged layout are the check of any orientation other than R0.
 
-12. Not checked
+12. Metal revision 0x02
+=======================
+
+Release 1.4.1 is metal revision 0x02 of the 1.4 base layers, the first change
+of the metal layers alone. It adds the register BLOCK_LINES (0x40), whose
+field PERIOD sets the code-block period of ``pix_out_block`` to 16, 8 or 32
+lines, so that the compressor can tile the image into code cubes of any of
+these heights. After ``rst_n`` the period is 16 lines, as in revision 0x01,
+so a chip that never writes BLOCK_LINES sees the two revisions differ in ID
+alone (0x4D47_4302 against 0x4D47_4301). The register and its rules are
+defined in the interface description, section 9.6, and the reason and the
+split between the revisions in the Monoceros-GC block specification, section
+12.
+
+The revision is built on the routed 1.4 database from spare cells alone. No
+cell is added, moved, resized or removed, and the outline, the pins and the
+pin order must stay those of release 1.4, which the revision's own sign-off
+configuration holds frozen against the 1.4 database. Its views, checks and
+figures come from its own layout, and none is given here until that layout
+is built.
+
+12.1 Changing the period
+------------------------
+
+After ``rst_n`` no output line is active, so software writes BLOCK_LINES with
+the rest of the configuration before it starts the pixel source, and the
+write is always accepted. A write is accepted only while STATUS.line_active
+(bit 5) is low, and between lines of sustained traffic that bit is low for a
+few cycles only, so a change in traffic needs the pixel source stopped:
+
+1. Stop the pixel source (``pix_in_valid`` low). The attitude and DEM
+   sources may keep running.
+2. Read STATUS (0x30) until ``line_active`` is low, and note
+   ``write_dropped`` (bit 1).
+3. Write BLOCK_LINES (0x40) with the new PERIOD in bits 1:0.
+4. Read BLOCK_LINES back, and read STATUS.
+5. If PERIOD reads back as written and ``write_dropped`` has not changed
+   from step 2, the write was accepted. Otherwise a line had started between
+   steps 2 and 3, the write was dropped, and the procedure goes back to
+   step 2.
+6. Restart the pixel source.
+
+Lines whose input is already stored can start while the source is stopped,
+which is why step 5 checks the outcome. The new period applies from the next
+output line to start. The line count is not restarted, so the first line
+marked after a change is the next line whose number is a multiple of the new
+period, counted from the last ``rst_n``. The compressor must therefore take
+the start of its next code cube from ``pix_out_block`` and not from the time
+of the change.
+
+``rst_n`` sets PERIOD back to 0, so software writes BLOCK_LINES again after a
+core reset. ``reg_rst_n`` alone leaves it as it is, and a BLOCK_LINES write
+cut by ``reg_rst_n`` is checked by reading the register back (interface
+description, section 10.3).
+
+12.2 Masks changed by revision 0x02
+-----------------------------------
+
+Only metal and via masks change in revision 0x02. No base layer (active,
+poly, implants, wells and contacts) and neither TopVia1 nor TopMetal1 may
+differ from the 1.4 GDS, and the mask comparison of the 1.4 and the 1.4.1 GDS
+checks this requirement. The metal and via layers with changed shapes are
+listed from that comparison in the table below. The figures are added when
+the revision 0x02 layout exists.
+
+============== ================= ==================== ====================
+Layer group    GDS layers        Changed shapes       Changed area (um2)
+============== ================= ==================== ====================
+Metal1         8                 (to be measured)     (to be measured)
+Via1, Metal2   19, 10            (to be measured)     (to be measured)
+Via2, Metal3   29, 30            (to be measured)     (to be measured)
+Via3, Metal4   49, 50            (to be measured)     (to be measured)
+Via4, Metal5   66, 67            (to be measured)     (to be measured)
+============== ================= ==================== ====================
+
+13. Not checked
 ===============
 
 The items below were not checked in the sign-off run, and the chip must
@@ -706,3 +783,5 @@ cover them.
 - The spare gates are outside scan until a change connects them, and no
   metal-only change has been made, so the procedure of section 10 is
   untried (section 10).
+- Until the revision 0x02 layout is built, its mask comparison, its
+  sign-off run and its figures are open (section 12.2).

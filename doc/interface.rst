@@ -18,6 +18,12 @@ clock. The register port sets the geometry and the filter gains and reads
 status and counts. It also starts a built-in self-test of the six SRAMs and
 reads its result (section 11).
 
+Two metal revisions of the release 1.4 base layers are described. Revision
+0x02 (release 1.4.1) adds the register BLOCK_LINES, which sets the code-block
+period of ``pix_out_block`` to 8, 16 or 32 lines (section 9.6). Revision 0x01
+(release 1.4) marks every 16th line. Everything else is common to both, and
+with BLOCK_LINES at its reset value the two differ at the pins in ID alone.
+
 This document gives what a testbench or an integrator observes at the pins.
 The arithmetic behind the output values is defined in the Monoceros-GC block
 specification, sections 5 to 9, and is not repeated here.
@@ -52,7 +58,8 @@ pix_out_valid    out   1      clk       3.5 ns   output word valid
 pix_out_ready    in    1      clk       5.0 ns   output word taken when both are high
 pix_out_data     out   64     clk       3.5 ns   four output pixels
 pix_out_sol      out   1      clk       3.5 ns   word 0 of an output line
-pix_out_block    out   1      clk       3.5 ns   word 0 of an output line j with j mod 16 = 0
+pix_out_block    out   1      clk       3.5 ns   word 0 of the first line of a code block,
+                                                   section 6
 att_valid        in    1      clk       4.5 ns   attitude word valid
 att_ready        out   1      clk       4.5 ns   attitude word accepted when both are high
 att_data         in    32     clk       4.5 ns   attitude record word
@@ -234,9 +241,12 @@ request is judged and through the test (section 11.2).
 
 Output words have the format of section 5.1, with the flags of a pixel equal
 to the OR of the flags of its sixteen source taps. ``pix_out_sol`` is high
-with word 0 of every output line, and ``pix_out_block`` is high with word 0 of
-output line ``j`` when ``j mod 16 = 0``. Output lines are numbered from 0 after
-``rst_n`` and wrap modulo 2^16.
+with word 0 of every output line. Output lines are numbered from 0 after
+``rst_n`` and wrap modulo 2^16. In revision 0x01 ``pix_out_block`` is high
+with word 0 of output line ``j`` when ``j mod 16 = 0``. In revision 0x02 it is
+high with word 0 of line ``j`` when ``j mod 32`` is a multiple of the period
+that BLOCK_LINES gives at the start of line ``j`` (section 9.6), 16 lines
+after ``rst_n``.
 
 The block produces one pixel per clock, so ``pix_out_valid`` is high for about
 one cycle in four during a line. A line costs 2,048 cycles of coordinate issue
@@ -407,7 +417,8 @@ saturates at its largest value and is cleared only by ``rst_n``.
 ======= ============== ===== ========== =========== ==============================================
 Address Name           Type  Format     Reset       Function
 ======= ============== ===== ========== =========== ==============================================
-0x00    ID             RO    2 fields   0x4D474301  31:8 block code 0x4D4743, 7:0 metal revision
+0x00    ID             RO    2 fields   0x4D4743nn  31:8 block code 0x4D4743, 7:0 metal revision nn,
+                                                    0x01 or 0x02
 0x10    LOOK_X0        RW    Q2.30      0           look vector of ray 0, x (body frame)
 0x11    LOOK_Y0        RW    Q2.30      0           look vector of ray 0, y
 0x12    LOOK_Z0        RW    Q2.30      0           look vector of ray 0, z (towards nadir)
@@ -443,6 +454,7 @@ Address Name           Type  Format     Reset       Function
 0x3D    BIAS_X         RO    Q2.30      0           gyro bias after the last applied record, x
 0x3E    BIAS_Y         RO    Q2.30      0           gyro bias after the last applied record, y
 0x3F    BIAS_Z         RO    Q2.30      0           gyro bias after the last applied record, z
+0x40    BLOCK_LINES    RW    1:0        0           code-block period, revision 0x02 only, section 9.6
 0x44    MBIST_CONTROL  WO    key                    self-test start, section 9.5
 0x45    MBIST_STATUS   RO    bits       0           self-test state and fail bits, section 9.5
 0x46    MBIST_FAIL     RO    bits       0           first failure of the last test, section 9.5
@@ -453,12 +465,15 @@ written. The geometry and the filter use only the active copy, which changes
 only as described in section 9.4. ATT_W to ATT_Z read 0 until the first
 snapshot, although the estimate itself starts at (1.0, 0, 0, 0). GEOM_CYCLES
 counts from the snapshot to the last ray table write. LINE_COUNT saturates like
-every other count and is not a line number.
+every other count and is not a line number. BLOCK_LINES is not a shadow
+register, and it reads back the period in force.
 
-ID bits 7:0 are the metal revision of the layout: 0x01 for the base layers
-of release 1.4, which release 1.3 also reads, and one more for each change of
-the metal layers alone on that base. Software that tells the block by its
-identifier compares bits 31:8 only.
+ID bits 7:0 are the metal revision of the layout. The revision is 0x01 for
+the base layers of release 1.4, which release 1.3 also reads, and 0x02 for
+release 1.4.1, the first change of the metal layers alone on that base. Each
+later such change adds one. In revision 0x01 the address 0x40 is unmapped, so
+it reads 0 and a write to it changes nothing. Software that tells the block
+by its identifier compares bits 31:8 only.
 
 9.3 STATUS
 ----------
@@ -469,7 +484,9 @@ The STATUS bits are listed below. Bits 31:6 read 0.
 Bit   Name             Meaning
 ===== ================ ==========================================================
 0     commit_pending   a COMMIT was accepted and its line has not been reached
-1     write_dropped    sticky, a write to 0x10 to 0x22 was ignored
+1     write_dropped    sticky, a write to 0x10 to 0x22 was ignored (section 9.4), or in
+                       revision 0x02 a write to BLOCK_LINES was dropped because an
+                       output line was active (section 9.6)
 2     tile_active      a DEM tile is active
 3     tile_pending     a second tile is loaded or loading
 4     geometry_busy    a geometry program is running
@@ -537,6 +554,68 @@ A test has passed when MBIST_STATUS shows ``busy`` clear, ``done`` set and no
 fail bit set. Both registers keep the result until the next accepted start or
 ``rst_n``.
 
+9.6 Code-block period
+---------------------
+
+BLOCK_LINES (0x40) sets how often ``pix_out_block`` marks an output line.
+The compressor tiles the corrected image into code cubes whose edge along
+track is 8, 16 or 32 lines, and it starts a cube at each marked line. The
+thesis "DCT Based SPIHT Architecture for Hyperspectral Image Data
+Compression" uses DCT code cubes of 8 x 8 x 8 and 16 x 16 x 16 and DWT code
+cubes of 32 x 32 x 32 (abstract and section 3.3, and section 4.3 with its
+Figures 4.5 and 4.6), while revision 0x01 marks every 16th line only.
+
+The register belongs to revision 0x02, together with the fifth bit of the
+line count, the wider meaning of ``write_dropped`` and the ID value
+0x4D47_4302. Revision 0x01 has a fixed period of 16 lines, leaves 0x40
+unmapped and reads ID as 0x4D47_4301. The register's bits are listed below.
+
+===== ======== ====== ====== ===============================================
+Bits  Name     Access Reset  Meaning
+===== ======== ====== ====== ===============================================
+1:0   PERIOD   RW     0      code-block period, table below
+31:2           RO     0      read 0, writes ignored
+===== ======== ====== ====== ===============================================
+
+Every value of PERIOD reads back as written. The periods are listed below.
+
+======= =================== ======================================
+PERIOD  Marked lines        Note
+======= =================== ======================================
+0       every 16th          value after ``rst_n``, as revision 0x01
+1       every 8th
+2       every 32nd
+3       every 16th          marked as with 0, reads back 3
+======= =================== ======================================
+
+Output line ``k`` is numbered from 0 by the output lines started since
+``rst_n``, and a line starts when STATUS.line_active rises for it. Line ``k``
+carries ``pix_out_block`` on word 0 when ``k mod 32`` is a multiple of the
+period in force at its start. At PERIOD 0 the marks are those of revision
+0x01. A change of PERIOD does not restart the count, so a change from 16 to
+8 lines made before line 41 starts gives the next mark at line 48.
+
+A write to BLOCK_LINES is judged in the ``clk`` cycle in which the core
+performs the access (section 9.1, between phases B and C). It is accepted
+only if ``line_active`` is low in that cycle, and then applies from the next
+line to start. A write while ``line_active`` is high is acknowledged,
+changes nothing and sets ``write_dropped``. The outcome of every write can
+therefore be seen at the register port, in the value read back and in
+``write_dropped``. Since ``write_dropped`` is sticky, the read-back decides
+when the flag was already set.
+
+BLOCK_LINES is not in the shadow set. A COMMIT does not copy it, a pending
+commit does not hold it, and a snapshot neither reads nor writes it. In
+sustained traffic ``line_active`` is low for only a few cycles between
+lines, so a write made then is normally dropped. Software changes the period
+with the pixel source stopped, as the Monoceros-GC block specification,
+section 12.6, and the integration notes, section 12.1, give it, or before the
+source starts after ``rst_n``, when no line is active.
+
+``rst_n`` sets PERIOD to 0 and the line count to 0. ``reg_rst_n`` alone
+changes neither. Section 10 gives the outcome of each reset on a write in
+flight.
+
 10. Ordering and resets
 =======================
 
@@ -591,6 +670,16 @@ register access during a self-test           Every register is read and written 
                                              ``busy``, and its fail bits and MBIST_FAIL show the failures
                                              found so far. They give the result of the test from the cycle
                                              after ``busy`` clears.
+BLOCK_LINES write and the start of an output The outcome is given by ``line_active`` in the cycle of the
+line (revision 0x02)                         write's access. Low, the write is accepted, and a line that starts
+                                             in the next cycle or later uses the new period. High, the write is
+                                             dropped and sets ``write_dropped``, and the line keeps the period
+                                             in force at its start. Neither cycle is seen at the pins, so the
+                                             master reads BLOCK_LINES and STATUS for the outcome (section 9.6).
+BLOCK_LINES write and a COMMIT, a pending    BLOCK_LINES is not in the shadow set, and neither the commit nor
+commit or a snapshot                         the snapshot reads or writes it. The order is free.
+BLOCK_LINES write and the mark of a line     The mark of a line is fixed by the period in force at its start,
+already started                              and an accepted write finds no line active. The order is free.
 ============================================ ===============================================================
 
 10.2 Reset of the core alone
@@ -622,6 +711,10 @@ memory self-test         A running test stops at once, and MBIST_STATUS and MBIS
                          words again. A request cut in phase B is executed once after the
                          release, like every register access, and is judged on the reset state,
                          so it is accepted unless a pixel or DEM word moves first.
+code-block period        PERIOD returns to 0 and the line count to 0, so output line 0 after the
+                         release is marked and the period is 16 lines. A BLOCK_LINES write cut in
+                         phase B is executed once after the release on the reset state, where no
+                         line is active, so it is accepted.
 ======================== ==========================================================================
 
 A COMMIT executed on the reset state leaves the zero shadow set pending, and
@@ -645,6 +738,11 @@ A memory self-test is not affected by ``reg_rst_n`` either. A request cut in
 phase B or C may already have been executed and started a test, so the master
 reads MBIST_STATUS before it repeats the request. A repeat that meets the
 running test is refused, sets ``refused`` and leaves the test as it is.
+
+PERIOD and the line count are not affected by ``reg_rst_n`` either. A
+BLOCK_LINES write cut in phase B or C may or may not have been executed, so
+the master reads BLOCK_LINES back and writes it again, with the pixel source
+stopped, if the value differs.
 
 The core can need 3 ``clk`` cycles to lower the acknowledge of a cut access,
 and the port requests again no earlier than 6 ``reg_clk`` cycles after

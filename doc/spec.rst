@@ -23,6 +23,11 @@ The block runs on two clocks. ``clk`` (100 MHz) clocks everything except the
 register-port front end, which runs on ``reg_clk`` (50 MHz). The two clocks
 are asynchronous.
 
+This specification covers metal revisions 0x01 and 0x02 of the release 1.4
+base layers. Revision 0x02 (release 1.4.1) makes the code-block period of the
+pixel output a register field (section 12). Everything else is common to both
+revisions.
+
 1.1 Units
 ---------
 
@@ -167,9 +172,10 @@ a count other than 0, or a word 0 without it, is stored as counted and adds one
 to the framing error count (register FRAMING).
 
 Output words use the same layout. ``pix_out_sol`` is asserted with word 0 of
-every output line, and ``pix_out_block`` with word 0 of every output line
-``j`` for which ``j mod 16 = 0``. Output lines are numbered from 0 after
-``rst_n``.
+every output line. In revision 0x01 ``pix_out_block`` is asserted with word 0
+of every output line ``j`` for which ``j mod 16 = 0``. In revision 0x02 the
+period is set by BLOCK_LINES and is 16 lines after ``rst_n`` (section 12.3).
+Output lines are numbered from 0 after ``rst_n``.
 
 3.3 Attitude records
 --------------------
@@ -250,7 +256,8 @@ is what the geometry and the attitude filter use.
 ======= ============== ===== ========== ===============================================
 Address Name           Type  Format     Function
 ======= ============== ===== ========== ===============================================
-0x00    ID             RO               0x4D47_4301: 31:8 block code, 7:0 metal revision (4.4)
+0x00    ID             RO               0x4D47_4301 in revision 0x01, 0x4D47_4302 in 0x02:
+                                        31:8 block code, 7:0 metal revision (4.4)
 0x10    LOOK_X0        RW    Q2.30      look vector of ray 0, x
 0x11    LOOK_Y0        RW    Q2.30      look vector of ray 0, y
 0x12    LOOK_Z0        RW    Q2.30      look vector of ray 0, z
@@ -286,6 +293,7 @@ Address Name           Type  Format     Function
 0x3D    BIAS_X         RO    Q2.30      gyro bias after the last applied record, x
 0x3E    BIAS_Y         RO    Q2.30      gyro bias after the last applied record, y
 0x3F    BIAS_Z         RO    Q2.30      gyro bias after the last applied record, z
+0x40    BLOCK_LINES    RW    1:0        code-block period, revision 0x02 only (12.2)
 0x44    MBIST_CONTROL  WO               0x4D42_0001 starts a memory self-test (11.3)
 0x45    MBIST_STATUS   RO               self-test state and fail bits (11.4)
 0x46    MBIST_FAIL     RO               first failure of the last test (11.4)
@@ -295,8 +303,9 @@ Every count saturates at its largest value, and the two fields of
 LINE_COUNT wrap modulo 2^16 as line numbers do. The counts are cleared by
 ``rst_n`` only. Note that with zero column offsets pixels 0, 2,046 and 2,047
 clamp a column in every line. RW registers read back the shadow
-value. Every register is 0 after ``rst_n`` (ATT_W to ATT_Z included, until the
-first snapshot) except ID and SNAPSHOT_LINE. The wait of the first program
+value, except BLOCK_LINES, which is not a shadow register and reads back the
+period in force. Every register is 0 after ``rst_n`` (ATT_W to ATT_Z
+included, until the first snapshot) except ID and SNAPSHOT_LINE. The wait of the first program
 after ``rst_n`` for its first tile counts in WAIT_COUNT bits 15:0.
 
 4.2 STATUS
@@ -308,7 +317,9 @@ The STATUS bits are listed below.
 Bit   Name             Meaning
 ===== ================ ==========================================================
 0     commit_pending   a COMMIT was written and its line has not been reached
-1     write_dropped    sticky: a configuration or COMMIT write was ignored
+1     write_dropped    sticky: a configuration or COMMIT write was ignored (4.3),
+                       or in revision 0x02 a BLOCK_LINES write was dropped because
+                       an output line was active (12.4)
 2     tile_active      a DEM tile is active
 3     tile_pending     a second tile is loaded or loading
 4     geometry_busy    the geometry program is running
@@ -339,6 +350,9 @@ release 1.3 reads the same value, so both releases behave identically at
 every port. Each change of the metal layers alone on the 1.4 base layers
 increments it. Each bit comes from a tie cell of its own, with the opposite
 tie cell beside it, so that such a change can rewrite any bit by metal.
+Revision 0x02 (release 1.4.1, section 12) is the first such change. It
+connects bits 0 and 1 to the opposite cells of their pairs, so ID reads
+0x4D47_4302.
 
 5. Attitude filter
 ==================
@@ -942,3 +956,142 @@ nor scan reaches the functional pins A_MEN, A_WEN, A_REN, A_ADDR and A_DIN,
 or their wires from the last scan flip-flop. The macro also takes its clock
 from A_BIST_CLK while A_BIST_EN is high, so the A_CLK pin is not reached
 either. Functional traffic through the block's ports exercises them.
+
+12. Code-block period
+=====================
+
+12.1 Revisions
+--------------
+
+Revision 0x02 is release 1.4.1, the first change of the metal layers alone on
+the base layers of release 1.4. The compressor downstream tiles the corrected
+image into code cubes whose edge along track is 8, 16 or 32 lines, and it
+takes the first line of each cube from ``pix_out_block``. The thesis "DCT
+Based SPIHT Architecture for Hyperspectral Image Data Compression" codes DCT
+cubes of 8 x 8 x 8 and 16 x 16 x 16 and DWT cubes of 32 x 32 x 32 and
+16 x 16 x 16 (abstract and section 3.3), and section 4.3 divides the bands
+for code cubes of 32 x 32 x 32 and of 16 x 16 x 16 (its Figures 4.5 and
+4.6). Revision 0x01 marks every 16th line only, which serves the 16-line
+cubes alone, so revision 0x02 makes the period a register field. Its value
+after ``rst_n`` gives 16 lines, so a master that never writes BLOCK_LINES
+sees the two revisions differ in ID alone.
+
+The table lists what belongs to each revision.
+
+================== =================================== ===================================
+Item               Revision 0x01 (release 1.4)         Revision 0x02 (release 1.4.1)
+================== =================================== ===================================
+ID                 0x4D47_4301                         0x4D47_4302
+code-block period  every 16th line, fixed              every 16th, 8th or 32nd line, set
+                                                       by BLOCK_LINES
+address 0x40       unmapped (reads 0, writes ignored)  BLOCK_LINES (section 12.2)
+output line count  4 bits                              5 bits
+``write_dropped``  configuration and COMMIT writes     as in 0x01, and BLOCK_LINES writes
+                   while a commit is pending           while an output line is active
+base layers        release 1.4                         release 1.4, unchanged
+outline, pins      release 1.4                         release 1.4, unchanged
+================== =================================== ===================================
+
+Revision 0x02 is built from the spare cells of release 1.4 by rewiring alone.
+Its three new flip-flops (PERIOD and the fifth bit of the line count) are
+spare scan flip-flops that already stand in the chains, so the chains keep
+their lengths.
+
+12.2 BLOCK_LINES
+----------------
+
+BLOCK_LINES (0x40) is a read-write register in the ``clk`` domain with one
+field. Its bits are listed below.
+
+===== ======== ====== ====== ===============================================
+Bits  Name     Access Reset  Meaning
+===== ======== ====== ====== ===============================================
+1:0   PERIOD   RW     0      code-block period, table below
+31:2           RO     0      read 0, writes ignored
+===== ======== ====== ====== ===============================================
+
+The values of PERIOD are listed below. Every value reads back as written.
+
+======= ==================== ===============================
+PERIOD  Marked lines         Period
+======= ==================== ===============================
+0       every 16th           16 lines, as in revision 0x01
+1       every 8th            8 lines
+2       every 32nd           32 lines
+3       every 16th           16 lines, marked as with 0
+======= ==================== ===============================
+
+BLOCK_LINES is not part of the shadow set. A COMMIT does not copy it, and a
+pending commit does not hold it.
+
+12.3 Marks
+----------
+
+Output line ``k`` is numbered from 0 by the output lines started since
+``rst_n``, as in section 3.2. A line starts when STATUS.line_active rises for
+it. Line ``k`` carries ``pix_out_block`` on its word 0 when ``k mod 32`` is a
+multiple of the period in force for it, which is the period that PERIOD gives
+when the line starts. At PERIOD 0 the rule reduces to ``k mod 16 = 0``, the
+marks of revision 0x01. Every period divides 32 and 32 divides 2^16, so the
+marks continue without a break where the line number wraps.
+
+A change of PERIOD does not restart the count. If the period changes from 16
+to 8 lines before line 40 starts, line 40 is marked. If it changes before
+line 41 starts, the next marked line is 48.
+
+12.4 Writes
+-----------
+
+A write to BLOCK_LINES is judged in the ``clk`` cycle in which the core
+performs the access (section 3.5).
+
+- If STATUS.line_active is low in that cycle, the write is accepted. PERIOD
+  takes write data bits 1:0 at the end of the cycle, and the new period
+  applies from the next line to start. No line already started changes its
+  mark.
+- If STATUS.line_active is high in that cycle, the write is acknowledged,
+  changes nothing and sets ``write_dropped``, also when it carries the value
+  that PERIOD already holds.
+
+A pending commit has no part in this rule. A BLOCK_LINES write while a
+commit is pending is judged by ``line_active`` alone, and writes to 0x10 to
+0x22 keep the rule of section 4.3.
+
+The outcome of every write is therefore visible at the register port, in the
+value that BLOCK_LINES reads back and in ``write_dropped``. Note that
+``write_dropped`` is sticky and may already be set by an earlier write, so
+the read-back decides. In sustained traffic ``line_active`` is low for only a
+few cycles between lines, and a write made then is normally dropped. The
+period is changed with the pixel source stopped (section 12.6).
+
+12.5 Resets
+-----------
+
+``rst_n`` clears PERIOD to 0 and the output line count to 0, so the first
+output line after the release is line 0, it is marked, and the period is 16
+lines. ``reg_rst_n`` alone changes neither PERIOD nor the line count.
+
+A BLOCK_LINES write in flight when ``rst_n`` asserts completes exactly once
+(section 10.3). If the core had executed it, the reset clears its effect.
+Otherwise it is executed after the release on the reset state, where no
+output line is active, so it is accepted. A write cut by ``reg_rst_n`` may or
+may not have been executed, so the master reads BLOCK_LINES back and repeats
+the write if it differs.
+
+12.6 Procedure
+--------------
+
+After ``rst_n`` no output line is active, so a BLOCK_LINES write made with
+the rest of the configuration, before the pixel source starts, is accepted.
+In traffic, software changes the period as follows:
+
+1. Stop the pixel source (``pix_in_valid`` low).
+2. Read STATUS until ``line_active`` is low, and note ``write_dropped``.
+3. Write BLOCK_LINES.
+4. Read BLOCK_LINES and STATUS. If PERIOD differs from the value written, or
+   ``write_dropped`` was clear in step 2 and is now set, a line had started
+   in between, and the procedure is repeated from step 2.
+5. Restart the pixel source.
+
+An output line whose input is already stored can still start after the
+source stops, which is why step 4 checks the outcome.
