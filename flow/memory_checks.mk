@@ -26,8 +26,8 @@ sram-pins:
 # Power from simulated activity
 # ---------------------------------------------------------------------------
 
-# POWER_BUILD holds the routed design, its netlist and the sign-off run's
-# parasitics; the results go to POWER_DIR.
+# POWER_BUILD holds the routed design and its netlist; the results go to
+# POWER_DIR.
 POWER_BUILD ?= $(BUILD)
 POWER_DIR   ?= $(BUILD)/test_power
 POWER_JOBS  ?= 4
@@ -45,12 +45,16 @@ POWER_SIM = $(VERILATE) --binary --timing --timescale 1ns/1ps --trace-saif --tra
 # in openroad, whose timer gives the sign-off figure. Each runs with the
 # kit's SRAM view and with the access view, in which a read and a write each
 # take their own energy.
+# The parasitics are extracted again without corner scaling, since the slow
+# and fast files carry 1.12 and 0.88 times the typical wire capacitance.
 define power_runs
+	BUILD_DIR=$(POWER_BUILD) PARASITICS_CORNER=nominal PARASITICS_FILE=$(1)/$(DESIGN).nominal.spef \
+	    $(EXTRACT) flow/parasitics.tcl > $(1)/parasitics.log 2>&1 || { tail -20 $(1)/parasitics.log; exit 1; }
 	$(PYTHON) tests/power/sram_power_view.py $(TYPICAL_SRAM) $(1)/sram_access.lib
 	@for view in kit access; do \
 	    case $$view in kit) library=$(TYPICAL_SRAM) ;; *) library=$(1)/sram_access.lib ;; esac; \
 	    export BUILD_DIR=$(POWER_BUILD) POWER_RUN=$(2) POWER_ACTIVITY=$(1)/activity.saif POWER_SCOPE=dut \
-	        POWER_SRAM_VIEW=$$library POWER_THREADS=$(POWER_JOBS); \
+	        POWER_SRAM_VIEW=$$library POWER_SPEF=$(1)/$(DESIGN).nominal.spef POWER_THREADS=$(POWER_JOBS); \
 	    POWER_REPORT=$(1)/report_layout_$$view.txt $(LAYOUT) scripts/test_power.tcl \
 	        > $(1)/power_layout_$$view.log 2>&1 \
 	        || { grep "^POWER FAIL\|^Error\|ERROR" $(1)/power_layout_$$view.log; exit 1; }; \

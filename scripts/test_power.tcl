@@ -28,14 +28,9 @@ if {[info exists ::env(POWER_DEF)]} {
 }
 load_clocked_constraints
 
-# The sign-off run's typical extraction where it exists, else the flow's own,
-# which holds one model for every corner
-set spef $build_dir/signoff/$design/parasitics/typ_1p20V_25C.spef
-if {[info exists ::env(POWER_SPEF)]} {
-    set spef $::env(POWER_SPEF)
-} elseif {![file exists $spef]} {
-    set spef $build_dir/final/$design.slow.spef
-}
+# Unscaled extraction of the routed layout. The corner files are not read
+# here because their wire capacitance is scaled for the slow or fast corner.
+set spef $::env(POWER_SPEF)
 read_spef $spef
 
 # ---------------------------------------------------------------------------
