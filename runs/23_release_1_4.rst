@@ -346,10 +346,8 @@ edited register file.
 9. Open
 =======
 
-- The kit's extra DRC rules have no result on the 1.2 and 1.3 layouts. The
-  run on the 1.3 layout, started at 05:16 of the previous session, was
-  stopped by the end of that session, and its build folder holds no result
-  (its extra rules' log is empty).
+- The kit's extra DRC rules have no result on the 1.2 and 1.3 layouts, whose
+  runs were stopped before they finished.
 - No metal-only change has been made on the 1.4 base, so the procedure of
   the integration notes (section 10) is untried.
 - The spare flops stand in half the grid groups, and their radius (240 um)

@@ -86,7 +86,7 @@ Open items, none of which the sign-off command judges:
   cells, passed on the 1.4 release GDS (`signoff run
   signoff/monoceros_gc_full_drc.toml --only drc -j 4`, 5 h 36 min) as on the 1.0
   and 1.1 layouts. They have no result on the 1.2 and 1.3 layouts, whose
-  runs were stopped by the end of their sessions.
+  runs were stopped before they finished.
 - Spare gates are not reached by scan, since their inputs are tied; spare
   flops are. No metal-only change has been made, so the method of the
   integration notes (section 10), which routes only the changed nets with
