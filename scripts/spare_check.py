@@ -355,21 +355,25 @@ def edge_band(x, y, settings):
     return (x - margin <= depth) | (y - margin <= depth) | (notch <= depth)
 
 
-def check_distances(layout, groups, settings, output_dir, lines):
+def functional_cells(layout, groups, used):
+    """Placed functional cells and their centres. Antenna diodes of the
+    router's repair and used spares count, fill and decap cells do not."""
+    unused = {name for members in groups.values() for name in members.values()} - set(used)
+    names = sorted(name for name, (master, location) in layout.components.items()
+                   if location is not None and name not in unused
+                   and layout.cells[master]["class"].startswith("CORE"))
+    return names, numpy.array([layout.centre(name) for name in names]).reshape(-1, 2)
+
+
+def check_distances(layout, groups, settings, output_dir, lines, used=()):
     radius = {"open": float(settings["spare_radius"]), "edge": float(settings["spare_edge_radius"])}
     flop_radius = float(settings["spare_flop_radius"])
-    # Antenna diodes of the router's repair count as functional cells, fill
-    # and decap cells do not.
-    spare_names = {name for members in groups.values() for name in members.values()}
-    functional = sorted(name for name, (master, location) in layout.components.items()
-                        if location is not None and name not in spare_names
-                        and layout.cells[master]["class"].startswith("CORE"))
     unplaced = [name for name, (_, location) in layout.components.items() if location is None]
     if unplaced:
         return [f"{len(unplaced)} cells are not placed, such as {unplaced[0]}"]
+    functional, centres = functional_cells(layout, groups, used)
     if not functional:
         return [f"no placed functional cell in {layout.path}"]
-    centres = numpy.array([layout.centre(name) for name in functional])
     x, y = centres[:, 0], centres[:, 1]
     edge = edge_band(x, y, settings)
     region_limits = numpy.where(edge, radius["edge"], radius["open"])
@@ -381,7 +385,7 @@ def check_distances(layout, groups, settings, output_dir, lines):
     distances, nearest = {}, {}
     for kind in KINDS:
         names = sorted(name for members in groups.values() for (member_kind, _), name in members.items()
-                       if member_kind == kind)
+                       if member_kind == kind and name not in used)
         if not names:
             distances[kind] = numpy.full(len(functional), numpy.inf)
             nearest[kind] = ["none"] * len(functional)
@@ -400,8 +404,8 @@ def check_distances(layout, groups, settings, output_dir, lines):
     os.makedirs(output_dir, exist_ok=True)
     table = os.path.join(output_dir, "distances.txt")
     with open(table, "w") as handle:
-        handle.write(f"# centre-to-centre distance in um to the nearest spare of each kind; radius open "
-                     f"{radius['open']:g}, edge band {radius['edge']:g}, flops {flop_radius:g}\n")
+        handle.write(f"# centre-to-centre distance in um to the nearest {'unused ' if used else ''}spare of each "
+                     f"kind; radius open {radius['open']:g}, edge band {radius['edge']:g}, flops {flop_radius:g}\n")
         handle.write(f"{'cell':60s} {'master':20s} {'x':>8s} {'y':>8s} region "
                      + " ".join(f"{kind:>7s}" for kind in KINDS) + "\n")
         for row, name in enumerate(functional):
@@ -442,17 +446,39 @@ def check_distances(layout, groups, settings, output_dir, lines):
     return faults
 
 
+def isolated_groups(layout, groups, settings, used=()):
+    """Groups with no functional cell within their region's radius of any
+    of their cells: group, centre, region, gap, nearest cell, flops."""
+    radius = {"open": float(settings["spare_radius"]), "edge": float(settings["spare_edge_radius"])}
+    functional, centres = functional_cells(layout, groups, used)
+    isolated = []
+    for group, members in sorted(groups.items()):
+        spots = numpy.array([layout.centre(name) for name in members.values()])
+        middle = spots.mean(axis=0)
+        region = "edge" if edge_band(middle[0], middle[1], settings) else "open"
+        gaps = numpy.hypot(centres[:, None, 0] - spots[None, :, 0], centres[:, None, 1] - spots[None, :, 1])
+        closest = int(gaps.min(axis=1).argmin())
+        gap = float(gaps[closest].min())
+        if gap > radius[region]:
+            flops = sorted(name for (kind, _), name in members.items() if kind == "flop")
+            isolated.append((group, middle[0], middle[1], region, gap, functional[closest], flops))
+    return isolated
+
+
 # ---------------------------------------------------------------------------
 # Connections of the spare cells
 # ---------------------------------------------------------------------------
 
-def check_connections(layout, groups):
+def check_connections(layout, groups, used=()):
+    """Every unused spare: inputs on its group's ties, gate outputs and
+    diodes open, flop outputs on the scan chain alone."""
     faults = []
     for group, members in sorted(groups.items()):
         ties = {name for (kind, _), name in members.items() if kind == "tie"}
         spares = set(members.values())
         for (kind, _), name in sorted(members.items()):
-            master = layout.master(name)
+            if name in used:
+                continue
             if kind == "diode":
                 if layout.pin_net.get((name, "A")) is not None:
                     faults.append(f"{name}: diode is connected to {layout.pin_net[(name, 'A')]}")
@@ -488,6 +514,91 @@ def check_connections(layout, groups):
                     if loads:
                         faults.append(f"{name}/{pin} drives {loads[0][0]}/{loads[0][1]}")
     return faults
+
+
+# ---------------------------------------------------------------------------
+# Spares taken into use by a metal-only change
+# ---------------------------------------------------------------------------
+
+def read_used(path):
+    """Lines of 'instance function', '#' starting a comment."""
+    used, faults = {}, []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split(None, 1)
+            if not words:
+                continue
+            if len(words) < 2:
+                faults.append(f"{path}:{number}: no function given for {words[0]}")
+                continue
+            name = plain(words[0])
+            if name in used:
+                faults.append(f"{path}:{number}: {name} is listed twice")
+            used[name] = words[1].strip()
+    if not used and not faults:
+        faults.append(f"{path} lists no cell")
+    return used, faults
+
+
+def check_used(layout, groups, used):
+    """Every listed cell is a spare of some group and serves a functional net."""
+    faults, lines = [], []
+    member_of = {name: (group, kind) for group, members in groups.items() for (kind, _), name in members.items()}
+    for name, function in sorted(used.items()):
+        if name not in layout.components:
+            faults.append(f"{name} ({function}) is not in the layout")
+            continue
+        if name not in member_of:
+            faults.append(f"{name} ({function}) is {layout.master(name)}, not a spare cell")
+            continue
+        group, kind = member_of[name]
+        ties = {member for (member_kind, _), member in groups[group].items() if member_kind == "tie"}
+        before = len(faults)
+
+        if kind == "diode":
+            net = layout.pin_net.get((name, "A"))
+            if net is None or not layout.loads(name, "A"):
+                faults.append(f"{name} ({function}): diode is on no net with other pins")
+            lines.append(f"{name:24s} {function}: A on {net}")
+            continue
+        if kind == "tie":
+            loads = [(instance, pin) for instance, pin in layout.loads(name, "L_LO")
+                     if instance not in groups[group].values() or instance in used]
+            if not loads:
+                faults.append(f"{name} ({function}) ties spare inputs of its group alone")
+            lines.append(f"{name:24s} {function}: {len(loads)} loads outside the unused spares")
+            continue
+
+        # Inputs (D alone on a flop) driven and not all still tied
+        inputs = ["D"] if kind == "flop" else layout.input_pins(name)
+        tied = []
+        for pin in inputs:
+            driver = layout.source(layout.pin_net.get((name, pin)))
+            if driver[0] in ("open", "undriven", "several drivers", "loop"):
+                faults.append(f"{name}/{pin} ({function}) is {driver[0]} on {driver[1]}")
+            elif driver[0] == "cell" and driver[1] in ties and driver[4] == 0:
+                tied.append(pin)
+        if len(tied) == len(inputs):
+            faults.append(f"{name} ({function}): {'/'.join(tied)} still on the tie of group {group}")
+
+        if kind == "flop":
+            reached, others = layout.scan_reach(layout.pin_net.get((name, "Q")), strict=True)
+            if len(reached) != 1 or reached[0][2]:
+                faults.append(f"{name}/Q ({function}) reaches {len(reached)} scan inputs or scan outputs, "
+                              f"not one uninverted")
+            if not others:
+                faults.append(f"{name}/Q ({function}) reaches the scan chain alone")
+            loads = len(others)
+        else:
+            outputs = layout.output_pins(name)
+            loads = sum(len(layout.loads(name, pin)) for pin in outputs)
+            if not loads:
+                faults.append(f"{name}/{'/'.join(outputs)} ({function}) drives nothing")
+        if len(faults) == before:
+            pins = "D input" if kind == "flop" else "inputs"
+            lines.append(f"{name:24s} {function}: {len(inputs) - len(tied)} of {len(inputs)} {pins} off the tie, "
+                         f"{loads} load{'' if loads == 1 else 's'}")
+    return faults, lines
 
 
 # ---------------------------------------------------------------------------
@@ -648,15 +759,20 @@ def check_held(layout, placed_path, groups):
 # Revision field
 # ---------------------------------------------------------------------------
 
-def check_revision(layout, value, prefix):
+def check_revision(layout, value, prefix, base=0x01, used=()):
+    """Each bit of ID[7:0] from one cell of its pair: u_drive_N, a tie of
+    the base revision's level, where the bit equals the base's, and
+    u_opposite_N where a metal-only change has flipped it. The other cell
+    of the pair stays unconnected."""
     faults, nets = [], {}
     tie_pins = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
     for bit in range(8):
-        high = bool(value >> bit & 1)
-        drive, opposite = f"{prefix}u_drive_{bit}", f"{prefix}u_opposite_{bit}"
-        drive_master = "sg13g2_tiehi" if high else "sg13g2_tielo"
-        opposite_master = "sg13g2_tielo" if high else "sg13g2_tiehi"
-        for name, master in ((drive, drive_master), (opposite, opposite_master)):
+        base_high = bool(base >> bit & 1)
+        flipped = bool((value ^ base) >> bit & 1)
+        pair = (f"{prefix}u_drive_{bit}", "sg13g2_tiehi" if base_high else "sg13g2_tielo"), \
+               (f"{prefix}u_opposite_{bit}", "sg13g2_tielo" if base_high else "sg13g2_tiehi")
+        (drive, _), (opposite, _) = pair[::-1] if flipped else pair
+        for name, master in pair:
             if name not in layout.components:
                 faults.append(f"bit {bit}: {name} is missing")
             elif layout.master(name) != master:
@@ -664,7 +780,8 @@ def check_revision(layout, value, prefix):
         if opposite in layout.components and layout.master(opposite) in tie_pins:
             loads = layout.loads(opposite, tie_pins[layout.master(opposite)])
             if loads:
-                faults.append(f"bit {bit}: the opposite cell {opposite} drives {loads[0][0]}/{loads[0][1]}")
+                faults.append(f"bit {bit}: {opposite}, the cell that must stay unconnected at 0x{value:02x}, "
+                              f"drives {loads[0][0]}/{loads[0][1]}")
         if drive not in layout.components or layout.master(drive) not in tie_pins:
             continue
 
@@ -680,7 +797,7 @@ def check_revision(layout, value, prefix):
             others = [f"{name}/{pin}" for name, pin in drivers if name != drive]
             faults.append(f"bit {bit}: net {net} has other drivers {others[:3]}")
         functional = [name for name, _ in layout.sinks.get(net, [])
-                      if name != "PIN" and not name.startswith(prefix) and not SPARE.match(name)]
+                      if name != "PIN" and not name.startswith(prefix) and (name in used or not SPARE.match(name))]
         if not functional:
             faults.append(f"bit {bit}: {drive} reaches no functional logic on net {net}")
     centres = [layout.centre(name) for name, (_, location) in layout.components.items()
@@ -688,8 +805,11 @@ def check_revision(layout, value, prefix):
     if not centres:
         return faults, ""
     xs, ys = [x for x, _ in centres], [y for _, y in centres]
+    flipped = [str(bit) for bit in range(8) if (value ^ base) >> bit & 1]
+    unconnected = (f"bits {', '.join(flipped)} from u_opposite against base 0x{base:02x}, the other cells unconnected"
+                   if flipped else "opposite cells unconnected")
     detail = (f"ID[7:0] = 0x{value:02x}: {len(nets)} bits each from its own tie cell on its own net, "
-              f"opposite cells unconnected; {len(centres)} cells within ({min(xs):.1f}, {min(ys):.1f}) to "
+              f"{unconnected}; {len(centres)} cells within ({min(xs):.1f}, {min(ys):.1f}) to "
               f"({max(xs):.1f}, {max(ys):.1f})")
     return faults, detail
 
@@ -705,6 +825,8 @@ def main():
     parser.add_argument("--placed", help="placed DEF that the routed spare cells are compared with")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--revision", default="0x01", help="metal revision, ID[7:0]")
+    parser.add_argument("--base-revision", default="0x01", help="metal revision of the base layers")
+    parser.add_argument("--used", help="spares that a metal-only change uses, one 'instance function' a line")
     parser.add_argument("--revision-prefix", default="u_reg_port.u_reg_file.u_revision.")
     parser.add_argument("--output", required=True, help="folder for the distance table and the report")
     options = parser.parse_args()
@@ -729,9 +851,10 @@ def main():
             float(settings[name])
         flop_counts = {int(value) for value in settings["spare_grid_flops"].strip("{} ").split()}
         flop_counts.add(int(settings["spare_unit_flops"]))
-        revision = int(options.revision, 0)
-        if not 0 <= revision <= 0xFF:
-            raise ValueError(f"revision {options.revision} does not fit ID[7:0]")
+        revision, base = int(options.revision, 0), int(options.base_revision, 0)
+        if not 0 <= revision <= 0xFF or not 0 <= base <= 0xFF:
+            raise ValueError(f"revision {options.revision} or {options.base_revision} does not fit ID[7:0]")
+        used, used_faults = read_used(options.used) if options.used else ({}, [])
         cells = read_lef(utilization.LEF_FILES)
         layout = Layout(options.def_file, cells)
     except (OSError, KeyError, ValueError, IndexError, ReadError) as error:
@@ -752,15 +875,32 @@ def main():
                 lines.append(f"INFO  inventory   {kind:6s} {master:18s} {counts[kind]:6d}")
             record("inventory", faults, f"{len(groups)} groups (g{numbers[0]} to g{numbers[-1]}), "
                                         f"{sum(counts.values())} cells, {area:.1f} um2")
+            if options.used:
+                faults, served = check_used(layout, groups, used)
+                lines.extend(f"INFO  used        {line}" for line in served)
+                kinds = Counter(SPARE.match(name).group(2) for name in used if SPARE.match(name))
+                record("used", used_faults + faults,
+                       f"{len(used)} spares of {options.used} each on functional nets ("
+                       + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) + ")")
             try:
-                record("distance", check_distances(layout, groups, settings, options.output, lines), "every "
-                       f"functional cell has a spare of each kind within {float(settings['spare_radius']):g} um "
+                record("distance", check_distances(layout, groups, settings, options.output, lines, used), "every "
+                       f"functional cell has {'an unused' if used else 'a'} spare of each kind within "
+                       f"{float(settings['spare_radius']):g} um "
                        f"(edge band {float(settings['spare_edge_radius']):g} um, flops "
                        f"{float(settings['spare_flop_radius']):g} um)")
             except ValueError as error:
                 record("distance", [f"cannot measure: {error}"], "")
-            record("outputs", check_connections(layout, groups),
-                   "gate outputs and diodes open, inputs tied within their group, flop outputs on the chains only")
+            else:
+                isolated = isolated_groups(layout, groups, settings, used)
+                for group, x, y, region, gap, cell, flops in isolated:
+                    lines.append(f"INFO  isolated    g{group} at ({x:.1f}, {y:.1f}) {region}, nearest functional "
+                                 f"cell {gap:.1f} um ({cell}), flops {' '.join(flops) or 'none'}")
+                lines.append(f"SPARE ISOLATED groups {len(isolated)} flops {sum(len(item[6]) for item in isolated)}")
+            faults = check_connections(layout, groups, used)
+            if faults and used:
+                faults.insert(0, "unused spares break the base rules; a spare that the layout uses must be listed")
+            record("outputs", faults, f"{'unused spares: ' if used else ''}gate outputs and diodes open, inputs tied "
+                                      f"within their group, flop outputs on the chains only")
 
             results = check_flops(layout, groups)
             record("chains", *results["chains"])
@@ -787,7 +927,7 @@ def main():
                 unjudged.append("placed against routed")
                 lines.append("NOT JUDGED  held: master and place of the spare cells are compared on the routed stage")
 
-        record("revision", *check_revision(layout, revision, options.revision_prefix))
+        record("revision", *check_revision(layout, revision, options.revision_prefix, base, used))
 
     if failed:
         lines.append("SPARES FAIL")
