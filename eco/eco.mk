@@ -134,3 +134,109 @@ $(ECO_DIR)/final/$(DESIGN).gds: $(ECO_DIR)/gds/inputs.sha256
 .PHONY: eco-layout eco-gds
 eco-layout: $(ECO_DIR)/final/$(DESIGN).odb
 eco-gds: $(ECO_DIR)/final/$(DESIGN).gds
+
+# ---------------------------------------------------------------------------
+# Hand-off views of revision 0x02
+# ---------------------------------------------------------------------------
+
+ECO_HANDOFF_SDC    := $(foreach mode,$(HANDOFF_MODES),$(ECO_DIR)/handoff/$(DESIGN).$(mode).sdc)
+ECO_HANDOFF_INPUTS := $(ECO_DIR)/final/$(DESIGN).odb $(ECO_SPEF) flow/handoff_sdc.tcl $(BACKEND_COMMON)
+ECO_VIEWS_INPUTS   := $(ECO_DIR)/final/$(DESIGN).odb $(ECO_SPEF) $(ECO_HANDOFF_SDC) flow/views.tcl $(BACKEND_COMMON)
+
+$(eval $(call inputs_hash,eco/handoff,$(ECO_HANDOFF_INPUTS)))
+$(eval $(call inputs_hash,eco/views,$(ECO_VIEWS_INPUTS)))
+
+$(ECO_HANDOFF_SDC) &: $(ECO_DIR)/handoff/inputs.sha256
+	for mode in $(HANDOFF_MODES); do \
+	    BUILD_DIR=$(ECO_DIR) SDC_FILE=constraints/$(DESIGN).$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl > $(ECO_DIR)/handoff/handoff_$$mode.log 2>&1 \
+	        || { tail -20 $(ECO_DIR)/handoff/handoff_$$mode.log; exit 1; }; \
+	    grep "^REFERENCE" $(ECO_DIR)/handoff/handoff_$$mode.log; \
+	done
+
+$(ECO_DIR)/views/$(DESIGN).lef: $(ECO_DIR)/views/inputs.sha256
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
+	    BUILD_DIR=$(ECO_DIR) SDC_FILE=constraints/$(DESIGN).$$mode.sdc VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl \
+	        > $(ECO_DIR)/views/views_$$mode.$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_DIR)/views/views_$$mode.$$corner.log; exit 1; }; \
+	done; done
+
+.PHONY: eco-views eco-pin-order eco-handoff
+eco-views: $(ECO_DIR)/views/$(DESIGN).lef
+
+eco-pin-order: $(ECO_DIR)/final/$(DESIGN).odb
+	mkdir -p $(ECO_DIR)/views
+	$(PYTHON) scripts/pin_order.py $(ECO_DIR)/final/$(DESIGN).def $(ECO_DIR)/views/pin_order.txt
+
+eco-handoff: eco-gds eco-views eco-pin-order
+
+# ---------------------------------------------------------------------------
+# Own checks of the revision 0x02 layout
+# ---------------------------------------------------------------------------
+
+ECO_NETLIST := $(ECO_DIR)/final/$(DESIGN).v
+
+.PHONY: eco-scan-sim eco-xcheck eco-equiv eco-clock-skew eco-check-handoff-sdc eco-worst-paths eco-compare-views
+eco-scan-sim: $(ECO_DIR)/final/$(DESIGN).odb
+	$(SIM_CHECK) $(ECO_DIR)/scan_sim scan_shift_tb $(ECO_NETLIST) tests/scan/scan_shift_tb.sv +chains=$(CHAIN_LIST)
+
+eco-xcheck: $(ECO_DIR)/final/$(DESIGN).odb
+	$(SIM_CHECK) $(ECO_DIR)/xcheck reset_x_tb $(ECO_NETLIST) tests/xcheck/reset_x_tb.sv
+
+# The layout's netlist against the patched RTL
+eco-equiv: $(ECO_DIR)/final/$(DESIGN).odb $(ECO_DIR)/synth/$(DESIGN).v
+	$(EQUIVALENCE) $(DESIGN) $(ECO_DIR)/synth/rtl.f $(ECO_DIR)/final/$(DESIGN).netlist.v $(ECO_DIR)/synth/stages $(ECO_DIR)/equiv
+
+eco-clock-skew: $(ECO_DIR)/final/$(DESIGN).odb
+	for corner in slow fast; do \
+	    BUILD_DIR=$(ECO_DIR) SKEW_CORNER=$$corner CLOCK_SKEW_BOUND_NS=$(CLOCK_SKEW_BOUND_NS) PORT_SKEW_BOUND_NS=$(PORT_SKEW_BOUND_NS) \
+	        $(LAYOUT) scripts/clock_skew.tcl > $(ECO_DIR)/final/clock_skew_$$corner.log 2>&1; \
+	    status=$$?; grep "^SKEW" $(ECO_DIR)/final/clock_skew_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+eco-check-handoff-sdc: $(ECO_DIR)/views/$(DESIGN).lef
+	@failed=0; for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
+	    case $$corner in slow) libs="$(HANDOFF_LIBERTY_SLOW)";; fast) libs="$(HANDOFF_LIBERTY_FAST)";; esac; \
+	    log=$(ECO_DIR)/handoff/check_$$mode.$$corner.log; \
+	    DESIGN=$(DESIGN) HANDOFF_SDC=$(ECO_DIR)/views/$(DESIGN).$$mode.sdc HANDOFF_NETLIST=$(ECO_DIR)/final/$(DESIGN).netlist.v \
+	        HANDOFF_LIBERTY="$$libs" $(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $$log 2>&1 || failed=1; \
+	    grep -h "^CHECK FAIL: line\|^CHECK FAIL: read_sdc\|^Error" $$log | head -10; \
+	    echo "$$mode $$corner: `grep -h '^CHECK PASS\|^CHECK FAIL: [^ ]*$$' $$log || echo 'CHECK FAIL: no result'`"; \
+	done; done; exit $$failed
+
+# Worst paths of every mode and corner, and the paths of each used spare
+# flop to the scan input after it
+eco-worst-paths: $(ECO_DIR)/final/$(DESIGN).odb
+	for mode in func shift capture; do for corner in slow fast; do \
+	    BUILD_DIR=$(ECO_DIR) PATHS_CORNER=$$corner SDC_FILE=constraints/$(DESIGN).$$mode.sdc $(LAYOUT) scripts/worst_paths.tcl \
+	        > $(ECO_DIR)/final/worst_paths_$$mode.$$corner.log 2>&1 || { tail -20 $(ECO_DIR)/final/worst_paths_$$mode.$$corner.log; exit 1; }; \
+	    BUILD_DIR=$(ECO_DIR) PATHS_CORNER=$$corner SDC_FILE=constraints/$(DESIGN).$$mode.sdc USED_SPARES=$(ECO_DIR)/used_spares.txt \
+	        $(LAYOUT) scripts/spare_flop_paths.tcl > $(ECO_DIR)/final/spare_flops_$$mode.$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_DIR)/final/spare_flops_$$mode.$$corner.log; exit 1; }; \
+	done; done
+	{ echo "# worst five paths of each group and of the BIST pins, and the used spare flops' paths, written by scripts/worst_paths.tcl and scripts/spare_flop_paths.tcl (make eco-worst-paths) on the revision 0x02 layout of commit $(LAYOUT_COMMIT)"; \
+	  for check in setup.slow hold.fast setup.fast hold.slow; do for mode in func shift capture; do \
+	      echo; echo "## $$mode/$$check"; cat $(ECO_DIR)/final/paths/$$mode/$$check.txt; \
+	  done; done; \
+	  for corner in fast slow; do for mode in func shift capture; do \
+	      echo; echo "## $$mode/spare flops, $$corner"; cat $(ECO_DIR)/final/paths/$$mode/spare_flops.$$corner.txt; \
+	  done; done; } > $(ECO_DIR)/final/paths/worst_paths.txt
+
+eco-compare-views: eco-views eco-pin-order
+	$(PYTHON) scripts/compare_views.py runs/release_1.0 $(ECO_DIR)/views --design $(DESIGN)
+
+# The base must not move: its GDS keeps the checksum of release 1.4.
+BASE_GDS          ?= $(BUILD)/final/$(DESIGN).gds
+BASE_GDS_RELEASED := 764794e77ae9a245857b12bef25dba004646dbfff7724a1ec6e4b98afbccf7d5
+
+.PHONY: base-gds-check
+base-gds-check: gds
+	@sum=$$(sha256sum $(BASE_GDS) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(BASE_GDS_RELEASED)" ]; then echo "BASE GDS PASS: $$sum, the release 1.4 checksum"; \
+	else echo "BASE GDS FAIL: $(BASE_GDS) has $$sum, release 1.4 has $(BASE_GDS_RELEASED)"; exit 1; fi
+
+# Every own check of revision 0x02
+.PHONY: eco-own-checks
+eco-own-checks: eco-handoff
+	$(MAKE) base-gds-check eco-bench-sim eco-equiv eco-scan-sim eco-xcheck eco-clock-skew eco-check-handoff-sdc \
+	    eco-worst-paths eco-compare-views spare-check-eco spare-check-eco-fails mask-compare mask-compare-fails

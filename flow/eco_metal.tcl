@@ -425,15 +425,22 @@ foreach move $moves {
     connect_pin $iterm [logic_net $target]
 }
 
-# Revision 0x02: bits 0 and 1 move to their opposite tie cells
+# Revision 0x02: bits 0 and 1 move to their opposite tie cells. The two
+# cells of a pair swap nets, so the cell that leaves the field keeps the open
+# net that its partner had, as every opposite cell of release 1.4 does.
 foreach bit $eco_revision_bits {
     lift $revision_drive($bit)
     lift $revision_opposite($bit)
-    set drive_pin [expr {[string match *tiehi [master_of $revision_drive($bit)]] ? "L_HI" : "L_LO"}]
-    set opposite_pin [expr {$drive_pin eq "L_HI" ? "L_LO" : "L_HI"}]
+    set drive_pin    [pin_of $revision_drive($bit) [expr {[string match *tiehi [master_of $revision_drive($bit)]] ? "L_HI" : "L_LO"}]]
+    set opposite_pin [pin_of $revision_opposite($bit) [expr {[string match *tiehi [master_of $revision_opposite($bit)]] ? "L_HI" : "L_LO"}]]
+    set open_net [$opposite_pin getNet]
+    if {$open_net eq "NULL"} { error "ECO: revision bit $bit has no open net at its opposite cell" }
+    lift $open_net
     lift $net(level$bit)
-    [pin_of $revision_drive($bit) $drive_pin] disconnect
-    connect_pin [pin_of $revision_opposite($bit) $opposite_pin] $net(level$bit)
+    $drive_pin disconnect
+    $opposite_pin disconnect
+    $opposite_pin connect $net(level$bit)
+    $drive_pin connect $open_net
 }
 
 # ---------------------------------------------------------------------------
