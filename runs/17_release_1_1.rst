@@ -131,7 +131,7 @@ parts of one core each, and the run took 273 min. The latch-up rules LU.c
 and LU.c1 alone took 16,030 s in their part. The times of all parts are in
 ``runs/signoff/run6_extra_drc_excerpt.txt``. An earlier start of the same
 run on the build of 47d637f, whose GDS has the same geometry, was stopped
-with the session before its end and gave no result. Density was not
+before it finished and gave no result. Density was not
 checked, since it belongs to the chip's fill.
 
 5. Views that stay in the build

@@ -309,7 +309,7 @@ The own clock-skew figures in the 1.2 README (targets table, line 45) and in
 the integration notes (section 5.1) were not measured on the release build.
 They are 0.281 ns at slow and 0.115 ns at fast, with ``clk`` register
 arrivals from 2.661 to 2.942 ns at slow. They come from ``make clock-skew``
-in the working build folder of the release session, on the layout of commit
+in the working build folder of the release, on the layout of commit
 7d98d36, before the scan-enable tree was held (section 3.1). The README's
 368 compare points on random cycles (line 122) are older still. They are the
 figure of release 1.1.
