@@ -182,7 +182,7 @@ bench:
 early-check: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
-test: model-check bench bench-sim xcheck-rtl fetch-check crossing-check mbist-faults mbist-kit-model place check-place targets spare-check-place sram-pins equiv early-check
+test: model-check bench eco-bench bench-sim xcheck-rtl fetch-check crossing-check mbist-faults mbist-kit-model place check-place targets spare-check-place sram-pins equiv early-check
 
 # ---------------------------------------------------------------------------
 # Scan shift, reset unknowns and fetch latency
@@ -380,5 +380,8 @@ compare-views: views pin-order
 own-checks: handoff
 	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check mbist-faults mbist-kit-model sram-pins spare-check spare-check-fails test-power review-runs dropped-writes mutant-induction mbist-status-induction clock-skew check-handoff-sdc worst-paths long-run compare-views
 
+# Release 1.4 first, then revision 0x02 on it, each under its own configuration
 signoff: own-checks
+	$(MAKE) eco-own-checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco

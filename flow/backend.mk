@@ -25,7 +25,6 @@ HANDOFF_MODES := func shift capture
 HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff/$(DESIGN).$(mode).sdc)
 HANDOFF_INPUTS := $(BUILD)/final/$(DESIGN).odb $(FINAL_SPEF) flow/handoff_sdc.tcl $(BACKEND_COMMON)
 VIEWS_INPUTS  := $(BUILD)/final/$(DESIGN).odb $(FINAL_SPEF) $(HANDOFF_SDC) flow/views.tcl $(BACKEND_COMMON)
-ECO_INPUTS    := $(BUILD)/final/$(DESIGN).odb flow/eco.tcl $(BACKEND_COMMON)
 
 $(eval $(call inputs_hash,cts,$(CTS_INPUTS)))
 $(eval $(call inputs_hash,test_repair,$(TEST_REPAIR_INPUTS)))
@@ -34,7 +33,6 @@ $(eval $(call inputs_hash,final,$(FINAL_INPUTS)))
 $(eval $(call inputs_hash,gds,$(GDS_INPUTS)))
 $(eval $(call inputs_hash,handoff,$(HANDOFF_INPUTS)))
 $(eval $(call inputs_hash,views,$(VIEWS_INPUTS)))
-$(eval $(call inputs_hash,eco,$(ECO_INPUTS)))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -20 $(BUILD)/cts/cts.log; exit 1)
@@ -107,10 +105,7 @@ compare-timing-models: $(BUILD)/views/$(DESIGN).lef
 	done; done
 	$(PYTHON) scripts/compare_timing_models.py $(NOMINAL_VIEWS) $(BUILD)/views --design $(DESIGN)
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)
-
-.PHONY: cts test-repair route finish gds handoff-sdc views eco
+.PHONY: cts test-repair route finish gds handoff-sdc views
 cts:    $(BUILD)/cts/$(DESIGN).odb
 test-repair: $(BUILD)/test_repair/$(DESIGN).odb
 route:  $(BUILD)/route/$(DESIGN).odb
@@ -118,7 +113,6 @@ finish: $(BUILD)/final/$(DESIGN).odb
 gds:    $(BUILD)/final/$(DESIGN).gds
 handoff-sdc: $(HANDOFF_SDC)
 views:  $(BUILD)/views/$(DESIGN).lef
-eco:    $(BUILD)/eco/$(DESIGN).odb
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
