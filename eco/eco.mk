@@ -240,3 +240,15 @@ base-gds-check: gds
 eco-own-checks: eco-handoff
 	$(MAKE) base-gds-check eco-bench-sim eco-equiv eco-scan-sim eco-xcheck eco-clock-skew eco-check-handoff-sdc \
 	    eco-worst-paths eco-compare-views spare-check-eco spare-check-eco-fails mask-compare mask-compare-fails
+
+# ---------------------------------------------------------------------------
+# Pictures of revision 0x02
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final/$(DESIGN).odb
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_DIR)/final/$(DESIGN).def $(ECO_DIR)/final/$(DESIGN)_eco.png \
+	    --nets $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/route/freed_nets.txt --used $(ECO_DIR)/used_spares.txt --lef $(SPARE_LEFS)
+	BUILD_DIR=$(ECO_DIR) PICTURE_STAGE=final PICTURE_FILE=$(ECO_DIR)/final/$(DESIGN).full.png $(PICTURE) flow/picture.tcl \
+	    > $(ECO_DIR)/final/picture.log 2>&1
+	convert $(ECO_DIR)/final/$(DESIGN).full.png -resize 800x800 -colors 64 $(ECO_DIR)/final/$(DESIGN).png

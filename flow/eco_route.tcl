@@ -72,8 +72,11 @@ close $channel
 # Unchanged wires held as special wiring
 # ---------------------------------------------------------------------------
 
+set decoder [odb::dbWireDecoder]
+set held {}
 set held_nets 0
 set held_shapes 0
+set held_patches 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
     set wire [$net getWire]
@@ -94,11 +97,34 @@ foreach net [$block getNets] {
             incr held_shapes
         }
     }
+
+    # The path iterator leaves out the router's patches (RECT after a point),
+    # so they are read with the decoder, on the layer of the point before them.
+    $decoder begin $wire
+    set layer ""
+    while {[set opcode [$decoder next]] != 12} {
+        switch -- $opcode {
+            0 - 1 - 2 - 3 { set layer [$decoder getLayer] }
+            4 { lassign [$decoder getPoint] x y }
+            5 { lassign [$decoder getPoint_ext] x y }
+            6 - 7 {
+                set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+            }
+            8 {
+                lassign [$decoder getRect] x1 y1 x2 y2
+                odb::dbSBox_create $special $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+                incr held_shapes
+                incr held_patches
+            }
+        }
+    }
     odb::dbWire_destroy $wire
     $net setSpecial
+    lappend held $net
     incr held_nets
 }
-puts "ECO ROUTE held $held_nets nets as special wiring, $held_shapes shapes; [dict size $changed] nets to route, [dict size $freed] of them freed for shut-in pins"
+puts "ECO ROUTE held $held_nets nets as special wiring, $held_shapes shapes ($held_patches patches); [dict size $changed] nets to route, [dict size $freed] of them freed for shut-in pins"
 
 # ---------------------------------------------------------------------------
 # Global and detailed route of the changed nets
@@ -111,4 +137,10 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 
+# Only the changed nets' wires leave this session, so the held copies go
+# before the DEF is written (a patch of odd size is no valid special wire).
+foreach net $held {
+    $net destroySWires
+    $net clearSpecial
+}
 write_def $route/$design.def
