@@ -259,6 +259,19 @@ module geometry_miter
     assert (reference.geom_cycles == mutant.geom_cycles);
   end
 
+`ifndef DROP_ITERATION_IDLE
+  // The height iteration is cleared at the end of every ray group, so it is
+  // 0 outside the ray phase. The unit's phase type is not visible here, and
+  // PHASE_RAYS is its fourth value.
+  localparam logic [2:0] RAYS = 3'd3;
+
+  always_comb begin
+    if (reference.phase != RAYS) begin
+      assert (reference.iteration == 2'd0);
+    end
+  end
+`endif
+
   // Working registers
   always_comb begin
     for (int i = 0; i < 4; i++) begin
