@@ -482,7 +482,7 @@ the cleared fail bits. ``tests/mutants/mbist_ctrl_clear_bit1.patch`` makes
 the same change. The run also left mutants 10 (``reg_file``,
 ``commit_pending`` stuck at 0 in a shadow register's enable) and 98
 (``geometry``, the match of ``matrix_done`` inverted), which this section
-does not answer.
+does not answer. Section 9 proves mutant 98.
 
 The proof below shows the mutant equivalent at the ports of the register
 port and the sequencer over both clocks, as long as the resets keep their
@@ -669,3 +669,146 @@ acknowledge of the cut write had not yet fallen when the read was requested.
   timing of reset release is not modelled.
 - The sign-off mutant check was not run again with this proof, and it still
   counts mutant 7 as a survivor with ``--seed 2``.
+
+9. Seed-2 survivor in geometry
+==============================
+
+The seed-2 draw was made again on commit 1dbda52, whose RTL and testbench
+equal those of c3345ab (``signoff run signoff/monoceros_gc.toml --only
+mutants --seed 2 -j 4``, 241 s, ``PASS mutants 2 of 2 items passed``). It
+left the same three survivors. The row of mutant 98 in
+``mutants/mutants.csv`` is::
+
+    98,control,survived,,"rtl/geometry.sv:372: the case match for 'if
+    (matrix_done) begin' inverted, in the logic of u_geometry.iteration"
+
+The line is that of the ``if`` in the settle branch, but the match that is
+inverted is the one of the case item ``PHASE_SETTLE`` in the multiplexer that
+Yosys builds for ``iteration`` alone. Section 8 and the release 1.4 record
+call it the match of ``matrix_done``. The mutated netlist of the check holds
+the change as follows (``_2265_`` is ``phase``, ``_2255_`` is ``iteration``,
+``_2257_`` is ``matrix_done`` and ``_3098_`` is ``phase == PHASE_RAYS``)::
+
+    assign _3099_ = _2265_ == 2'h2;
+    assign _3896_ = _3099_ ^ _3953_[98];
+    assign _3077_ = _2257_ ? 2'h0 : _2255_;
+    assign _0354_ = _3896_ ? _3077_ : _2255_;
+    assign _0355_ = _3098_ ? _3069_ : _0354_;
+
+With the mutant on, ``iteration`` therefore holds in the settle phase, and
+is cleared by ``matrix_done`` in the idle, matrix and drain phases and in
+the three unused codes of ``phase``. The ray phase is unchanged.
+``tests/mutants/geometry_settle_iteration.patch`` makes the same change in
+the RTL. It drops the clear from the settle branch and clears ``iteration``
+after the case statement when ``matrix_done`` is set outside the settle and
+ray phases. The patch was compared with the netlist lines above by reading,
+not by a proof.
+
+9.1 Why no port can show it
+---------------------------
+
+``iteration`` is 0 whenever the sequencer is outside the ray phase. The reset
+clears it, and the ray phase is left only at ``program_end``, which needs the
+end of a group in the offset step. The offset branch of the same edge clears
+``iteration``. No other phase writes it in the design. Both changes of the
+mutant therefore write 0 into a register that already holds 0, so the
+register is equal in both designs in every cycle.
+
+9.2 Model and invariant
+-----------------------
+
+The proof uses the ``geometry`` miter of section 7.1 and its flow
+unchanged, with the patched unit as the second copy. The relation of section
+7.3 holds with every shift equal, and one invariant is added to it.
+
+==== ============================================ ============================================
+No.  Invariant                                    Why it holds
+==== ============================================ ============================================
+B4   ``iteration`` of the design is 0 wherever    Section 9.1. With B4, both copies write the
+     ``phase`` is not ``PHASE_RAYS``              same value into ``iteration`` in every
+                                                  phase, so B1 stays inductive for it
+==== ============================================ ============================================
+
+B4 is asserted in the miter for every job, so the proof of mutant 26 now
+carries it as well. ``make mutant-induction`` passed with it (68 s in all,
+the proof of mutant 26 in 31 s). The job file is
+``tests/proofs/geometry_settle_iteration.sby``, and
+``tests/proofs/settle_iteration_induction.sh`` copies the sources, applies
+the patches and checks each outcome. ``make settle-iteration-induction``
+runs it.
+
+9.3 Results
+-----------
+
+The table lists the last run of ``make settle-iteration-induction`` on commit
+73421b8 (46 s in all), with SymbiYosys 0.68, Yosys 0.69 and smtbmc on z3
+4.13.3 for every task, one solver process at a time. The multiplier holds a
+64-bit sum, so Yices is not used.
+
+============================= ================ ========= =========== =========
+Job                           Task             Expected  Outcome     Wall time
+============================= ================ ========= =========== =========
+``geometry_settle_iteration`` proof            pass      pass        27 s
+``geometry_settle_iteration`` control          fail      fail        3 s
+``geometry_settle_iteration`` drop_iteration   unknown   unknown     15 s
+============================= ================ ========= =========== =========
+
+The proof passes at an induction depth of two cycles, with the base case
+from the initial state of section 7.1, and the miter holds 111 assertions::
+
+    summary: engine_0 (smtbmc z3) returned pass for basecase
+    summary: engine_0 (smtbmc z3) returned pass for induction
+    summary: successful proof by k-induction.
+    DONE (PASS, rc=0)
+
+The proof took between 20 s and 27 s over four runs.
+
+9.4 Control and dropped invariant
+---------------------------------
+
+The control ``geometry_settle_iteration_reset_one.patch`` is the mutant with
+the reset value of ``iteration`` set to 1. The first line after a reset then
+starts its first ray group with one height iteration done, which changes the
+ports. ``make line-end`` with ``LINE_END_MUTANT`` set to the control gives
+``BENCH FAIL 1 errors`` at a read of CLAMP_COUNT, which counts four rays with
+a post clamp, and the case ends after 22,443 cycles in place of 22,475::
+
+    ERROR: reg_ops record 51: read 34 gave 000433c0, expected 000033c0
+      under mask ffffffff, at 221444486
+
+With ``geometry_settle_iteration.patch`` the same run gives ``BENCH PASS``.
+The proof's control task gives a counterexample at step 0, at the equality of
+``iteration`` in B1. Without B4 the induction step fails at the same
+assertion.
+
+A first control set ``iteration`` to 1 in the settle branch alone. Its copies
+part only when the sequencer leaves the settle phase, more than 20 cycles
+after reset. A search with ``abc bmc3`` to 40 cycles was still in cycle 3 when it
+was stopped at 1,200 s, because every cycle asks the solver to show the
+multiplier products of the two copies equal. That control is not kept.
+
+The script fails every row when its time limit (``MUTANT_INDUCTION_BUDGET``)
+is set to 1 s.
+
+9.5 Equivalence tool
+--------------------
+
+The sequential proof of section 3 was also run on this patch once, as the
+only row of the mutant proofs script with a wall budget of 1,200 s. Like
+those of mutants 24 and 26, it ended undecided at 1,093 s, without a
+relation between the registers and without a trace in which the designs
+part. The relation needs B4, which is not an equality of registers. The row
+is not kept in ``make mutant-proofs``, and the tools document, section 4,
+gives the verdict line.
+
+9.6 Not shown
+-------------
+
+- ``scan_en`` is held low, as for mutant 26.
+- Resets after the first cycle are covered by the argument of section 7.1,
+  not by the solver.
+- The proof is on the RTL unit, and no netlist was proved.
+- The patch stands for the check's mutant by the reading of section 9. The
+  check's own mutated netlist was not proved against the patched RTL.
+- The sign-off mutant check does not read this proof, so it still counts
+  mutant 98 as a survivor with ``--seed 2``.
