@@ -22,7 +22,11 @@ layers = ["TopMetal1", "TopVia1"]
 reason = "revision 0x02 is a change of the metal layers alone on the release 1.4 base"
 
 # Metal-only change: no cell added, removed or moved, and no more nets
-# rerouted than the change connects
+# rerouted than the change connects. The ECO stage changes 88 nets: 85 of
+# its edit, the net freed for a shut-in pin, and the two open nets that the
+# revision pairs swap, which carry no wire before or after. Counted by name
+# over all layers as sign-off counts them, 86 nets are routed again.
+# (changed_nets.txt and freed_nets.txt of the ECO stage list them.)
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -37,7 +41,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 86
 
 # Modes
 [[mode]]
