@@ -150,6 +150,7 @@ include flow/memory_checks.mk
 include flow/spare_checks.mk
 include eco/eco.mk
 include tests/proofs/proofs.mk
+include flow/mask_checks.mk
 
 # Endpoints that each timing exception covers on the routed design, one mode
 # a session, and their sum over all modes

@@ -252,3 +252,12 @@ eco-picture: $(ECO_DIR)/final/$(DESIGN).odb
 	BUILD_DIR=$(ECO_DIR) PICTURE_STAGE=final PICTURE_FILE=$(ECO_DIR)/final/$(DESIGN).full.png $(PICTURE) flow/picture.tcl \
 	    > $(ECO_DIR)/final/picture.log 2>&1
 	convert $(ECO_DIR)/final/$(DESIGN).full.png -resize 800x800 -colors 64 $(ECO_DIR)/final/$(DESIGN).png
+
+# The patched units synthesized apart, to count the cells that the change adds
+# to the register file and the pixel output against release 1.4's units
+.PHONY: eco-synth-units
+eco-synth-units: $(ECO_SRC)/patched
+	mkdir -p $(ECO_DIR)/synth_units
+	printf '%s\n' $(ECO_RTL) > $(ECO_DIR)/synth_units/rtl.f
+	$(SYNTH_UNITS) $(ECO_DIR)/synth_units/rtl.f constraints/$(DESIGN).func.sdc $(ECO_DIR)/synth_units > $(ECO_DIR)/synth_units/synth.log 2>&1 \
+	    || (tail -20 $(ECO_DIR)/synth_units/synth.log; exit 1)
