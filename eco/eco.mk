@@ -239,7 +239,7 @@ base-gds-check: gds
 .PHONY: eco-own-checks
 eco-own-checks: eco-handoff
 	$(MAKE) base-gds-check eco-bench-sim eco-equiv eco-scan-sim eco-xcheck eco-clock-skew eco-check-handoff-sdc \
-	    eco-worst-paths eco-compare-views spare-check-eco spare-check-eco-fails mask-compare mask-compare-fails
+	    eco-worst-paths eco-compare-views eco-long-run spare-check-eco spare-check-eco-fails mask-compare mask-compare-fails
 
 # ---------------------------------------------------------------------------
 # Pictures of revision 0x02
@@ -261,3 +261,17 @@ eco-synth-units: $(ECO_SRC)/patched
 	printf '%s\n' $(ECO_RTL) > $(ECO_DIR)/synth_units/rtl.f
 	$(SYNTH_UNITS) $(ECO_DIR)/synth_units/rtl.f constraints/$(DESIGN).func.sdc $(ECO_DIR)/synth_units > $(ECO_DIR)/synth_units/synth.log 2>&1 \
 	    || (tail -20 $(ECO_DIR)/synth_units/synth.log; exit 1)
+
+# The long run on the patched RTL, bench and case, at PERIOD 0
+ECO_LONG_RUN_FILES := $(ECO_SRC)/tb/tb_pkg.sv $(ECO_SRC)/tb/tb_source.sv $(ECO_SRC)/tb/tb_port_checks.sv $(CELL_MODELS) $(ECO_SRC)/tb/long_run_tb.sv
+
+.PHONY: eco-long-run
+eco-long-run: $(ECO_SRC)/patched
+	rm -rf $(ECO_DIR)/long_run
+	mkdir -p $(ECO_DIR)/long_run
+	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -O3 \
+	    --x-assign unique --x-initial unique -j $(LONG_RUN_JOBS) --Mdir $(ECO_DIR)/long_run/obj --top-module long_run_tb -o long_run \
+	    -I$(ECO_SRC)/rtl $(SRAM_MODELS) $(ECO_RTL) $(ECO_LONG_RUN_FILES) \
+	    > $(ECO_DIR)/long_run/build.log 2>&1 || (tail -20 $(ECO_DIR)/long_run/build.log; exit 1)
+	stdbuf -oL $(ECO_DIR)/long_run/obj/long_run +case=long_run +period_ns=10 | tee $(ECO_DIR)/long_run/run.log
+	@grep -q "^LONG RUN PASS" $(ECO_DIR)/long_run/run.log
