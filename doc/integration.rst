@@ -737,19 +737,26 @@ description, section 10.3).
 Only metal and via masks change in revision 0x02. No base layer (active,
 poly, implants, wells and contacts) and neither TopVia1 nor TopMetal1 may
 differ from the 1.4 GDS, and the mask comparison of the 1.4 and the 1.4.1 GDS
-checks this requirement. The metal and via layers with changed shapes are
-listed from that comparison in the table below. The figures are added when
-the revision 0x02 layout exists.
+(``make mask-compare``) checks this requirement. It found no difference on
+any of those layers, nor on Metal1, the pin and text layers or TopMetal2.
+The table lists the layers with changed shapes, as polygons of the XOR of
+the flattened layers that lie in one GDS alone.
 
-============== ================= ==================== ====================
-Layer group    GDS layers        Changed shapes       Changed area (um2)
-============== ================= ==================== ====================
-Metal1         8                 (to be measured)     (to be measured)
-Via1, Metal2   19, 10            (to be measured)     (to be measured)
-Via2, Metal3   29, 30            (to be measured)     (to be measured)
-Via3, Metal4   49, 50            (to be measured)     (to be measured)
-Via4, Metal5   66, 67            (to be measured)     (to be measured)
-============== ================= ==================== ====================
+============== =========== ============ ============ =============== ===============
+Layer          GDS layer   1.4 only     1.4.1 only   1.4 only, um2   1.4.1 only, um2
+============== =========== ============ ============ =============== ===============
+Via1           19/0        39           113          0.797           1.880
+Metal2         10/0        969          1,679        70.042          184.976
+Via2           29/0        528          897          4.663           7.948
+Metal3         30/0        560          887          202.744         1,146.625
+Via3           49/0        79           139          2.852           5.018
+Metal4         50/0        534          789          541.064         1,284.023
+Via4           66/0        109          154          3.935           5.559
+Metal5         67/0        202          261          1,001.362       1,279.567
+============== =========== ============ ============ =============== ===============
+
+The masks to be made again for revision 0x02 are therefore Via1 to Via4 and
+Metal2 to Metal5. Metal1 and every other mask of release 1.4 are reused.
 
 13. Not checked
 ===============
