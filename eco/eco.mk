@@ -106,7 +106,7 @@ $(ECO_DIR)/route/$(DESIGN).def: $(ECO_DIR)/route/inputs.sha256
 	    echo "$$pin" >> $(ECO_DIR)/route/blocked_pins.txt; \
 	done; echo "ECO route: pins still shut in after four rounds"; exit 1
 
-$(ECO_DIR)/final/$(DESIGN).odb $(ECO_SPEF) &: $(ECO_DIR)/final/inputs.sha256
+$(ECO_DIR)/final/$(DESIGN).odb $(ECO_DIR)/final/$(DESIGN).def $(ECO_SPEF) &: $(ECO_DIR)/final/inputs.sha256
 	grep "^ECO ROUTE" $(ECO_DIR)/route/route.log
 	$(PYTHON) scripts/eco_route_check.py $(ECO_DIR)/route/reports/drc.rpt $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/route/freed_nets.txt
 	$(PYTHON) flow/eco_splice.py $(ECO_DIR)/edit/$(DESIGN).def $(ECO_DIR)/route/$(DESIGN).def \
