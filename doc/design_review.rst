@@ -677,9 +677,9 @@ gives), in the marks at PERIOD 0 (the count at word 0 of line ``k`` is ``k
 mod 16`` in its low four bits), in the address 0x40, or in the timing, hold
 and power budgets of the change. The specification (section 12), the
 interface description (section 9.6) and the integration notes (section 12)
-settle each finding as listed. None of the covering runs has been made yet,
-because the revision 0x02 layout and the bench's PERIOD cases do not exist
-yet, so every row below is open until those runs pass.
+settle each finding as listed. The covering runs were made on the revision
+0x02 layout and are named in the last column with their outcome (run record
+24).
 
 .. list-table::
    :header-rows: 1
@@ -700,8 +700,9 @@ yet, so every row below is open until those runs pass.
      - The frozen layers are those that must stay unchanged, TopMetal1 and
        TopVia1. Metal1 to Metal5 are left out, and the goal on rerouted nets
        bounds how much signal metal changes.
-     - the ECO's sign-off run with its frozen check, and the ECO's release
-       run. Not run yet.
+     - the ECO's sign-off run with its frozen check (ports, base layers,
+       pins, pin order, outline, TopMetal1 and TopVia1 unchanged), and the
+       ECO's release run. Passed.
    * - C2
      - Held cells refuse the edits. The ECO stage's first edit takes the
        select input of a spare MUX2 off its tie net, but the cell and the net
@@ -714,8 +715,9 @@ yet, so every row below is open until those runs pass.
        changes (the used spares, the tie nets that they leave, revision pairs
        0 and 1 and their nets), makes the edits and holds them again. A check
        compares the changed cells and nets with that list.
-     - the ECO stage's own list check, and the frozen check of the ECO's
-       sign-off run. Not run yet.
+     - the ECO stage's own list check (53 cells and 87 nets changed, each
+       lifted hold among them), and the frozen check of the ECO's sign-off
+       run. Passed.
    * - C3
      - PERIOD change not checkable bit-exact. PERIOD changes from 0 to 1
        during line 40. Line 40 is marked only if the write's access comes
@@ -735,7 +737,8 @@ yet, so every row below is open until those runs pass.
        stopped (specification, sections 12.4 and 12.6).
      - the bench's PERIOD cases: a change with the source stopped, compared
        bit-exact against the model, and a write while a line is active,
-       dropped with ``write_dropped`` set. Not written yet.
+       dropped with ``write_dropped`` set (runs ``registers``, ``edges``
+       and ``tiles``). Passed in all 12 runs.
    * - C4
      - Spare cells for PERIOD. The register side of PERIOD needs about 17
        cells (two hold multiplexers, two buffers for the two nets of about
@@ -747,8 +750,9 @@ yet, so every row below is open until those runs pass.
        needs against named groups before any edit. It draws on the group
        beside the register file, the group beside ``mbist_ctrl`` and the
        nearest grid groups, with one MUX2 and one BUF4 for each PERIOD bit.
-     - the ECO stage's cell count, and the spare check's report of the used
-       spares. Not run yet.
+     - the ECO stage's cell count (40 cells from 9 groups, MUX2 and BUF4 of
+       PERIOD from groups 026 and 040), and the spare check's report of the
+       used spares. Passed.
    * - C5
      - Spare check against a correct change. On a correct 1.4.1 layout the
        used spares drive functional nets and bits 0 and 1 of the revision
@@ -757,8 +761,9 @@ yet, so every row below is open until those runs pass.
      - minor
      - The spare check gains a mode that takes the list of used spares.
        Unused spares stay held to the 1.4 rules.
-     - the spare check in that mode on the revision 0x02 layout. Not run
-       yet.
+     - the spare check in that mode on the revision 0x02 layout. Passed;
+       it also reports the cells that lost an unused spare within their
+       radius (1,319 of 62,178).
    * - C6
      - No carry net. The 4-bit line count of release 1.4 has no carry-out
        net to drive the fifth bit.
@@ -766,7 +771,7 @@ yet, so every row below is open until those runs pass.
      - The fifth bit toggles on the enabled carry (increment enable and bits
        3:0 all ones), never on an ungated carry.
      - equivalence of the ECO netlist with the patched RTL, and the bench's
-       PERIOD cases at 32 lines. Not run yet.
+       PERIOD cases at 32 lines. Passed.
    * - C7
      - Mutants against cases outside the bench. Mutants are drawn against
        the bench's runs only. PERIOD cases played outside them leave every
@@ -775,7 +780,8 @@ yet, so every row below is open until those runs pass.
      - minor
      - The PERIOD cases are played inside the bench's runs, which stay at
        most 12.
-     - the mutant check of the ECO's sign-off run. Not run yet.
+     - the mutant check of the ECO's sign-off run (28 of 30, 19 of 20, no
+       survivor in the new logic). Passed.
    * - C8
      - Counting rerouted nets. The goal on rerouted nets is counted by net
        name over all layers, including tie nets that lose pins, the scan nets
@@ -783,7 +789,8 @@ yet, so every row below is open until those runs pass.
        fails a correct change.
      - minor
      - The goal's cap is the changed-net count, counted the same way.
-     - the goal on rerouted nets in the ECO's sign-off run. Not run yet.
+     - the goal on rerouted nets in the ECO's sign-off run (86 of at most
+       86). Passed.
    * - C9
      - Reference figures. Skew and hold of the change compared with release
        1.3's figures (0.255 ns, +0.103 ns) measure against the wrong base.
@@ -795,5 +802,6 @@ yet, so every row below is open until those runs pass.
      - Clock skew and hold of revision 0x02 are checked against release
        1.4's figures, and the paths from used spare flops to the next scan
        input are reported by name.
-     - the clock skew check and the hold report of the ECO's sign-off run.
-       Not run yet.
+     - the clock skew check (0.251 ns slow, 0.129 ns fast) and the hold
+       report of the used spare flops (+0.207 ns at worst) of the ECO's
+       layout. Passed.

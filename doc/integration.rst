@@ -692,10 +692,18 @@ split between the revisions in the Monoceros-GC block specification, section
 
 The revision is built on the routed 1.4 database from spare cells alone. No
 cell is added, moved, resized or removed, and the outline, the pins and the
-pin order must stay those of release 1.4, which the revision's own sign-off
-configuration holds frozen against the 1.4 database. Its views, checks and
-figures come from its own layout, and none is given here until that layout
-is built.
+pin order are those of release 1.4, which the revision's own sign-off
+configuration holds frozen against the 1.4 database. The change uses 40
+spare cells of 9 groups (37 gates and 3 flops) and routes 86 nets again,
+with every other wire of release 1.4 unchanged (runs record 24). Its views
+are in ``views/revision_02``; their pins, pin order and outline equal
+release 1.4's and 1.0's. The timing of revision 0x02 is that of release
+1.4 except for the paths of the change: setup slack at the slow corner is
++1.188 ns in ``func`` (unchanged) and +1.78 ns in ``shift`` and ``capture``
+(1.4: +2.025 ns, a register-port read path under the 10 ns bound between
+the clocks), hold slack is +0.090 ns at the fast corner (unchanged), and
+the clock skew is 0.251 ns at the slow corner and 0.129 ns at the fast one.
+Power at the workload is 47.15 mW (1.4: 47.14 mW).
 
 12.1 Changing the period
 ------------------------
@@ -787,8 +795,6 @@ cover them.
 - ``test_mode`` is static in every mode and has no timing arc in either
   timing model.
 - No orientation other than R0 was built or checked (section 11).
-- The spare gates are outside scan until a change connects them, and no
-  metal-only change has been made, so the procedure of section 10 is
-  untried (section 10).
-- Until the revision 0x02 layout is built, its mask comparison, its
-  sign-off run and its figures are open (section 12.2).
+- The spare gates are outside scan until a change connects them. Revision
+  0x02 has taken 40 of them into use, and 1,319 functional cells no longer
+  have an unused spare of every kind within their radius (section 12).
