@@ -51,8 +51,8 @@ set_timing_derate -late 1.05 -net_delay
 # clock gates aside) at both corners.
 #   u_coord_interp.g_half[1].g_entry[3].entry_column[14]$_DFF_P_/CLK
 #   corner    mean_ns   pin_ns  offset_ps
-#   slow        2.696    2.696       0.59
-#   fast        1.172    1.172      -0.44
+#   slow        2.696    2.696       0.54
+#   fast        1.172    1.172      -0.46
 
 # Budgets on reg_clk count from the arrival at the pin below, the register
 # clock pin nearest the mean arrival over the reg_clk registers (SRAMs and
