@@ -37,3 +37,7 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 34,"signoff (make signoff --record, empty build)",2840,64790,46.63,1.188,0.000,5.173,0.090,0,0 router; 0 drc; lvs clean,1.238,23_release_1_4.rst
 35,release signoff,2840,64790,46.63,1.188,0.000,5.173,0.090,0,0 router; 0 drc; lvs clean,1.238,23_release_1_4.rst
 36,"extra DRC rules on the release GDS (signoff_full_drc, -j 4, 5 h 36 min)",2840,64790,46.63,,,,,,0 drc (862 rules),,23_release_1_4.rst
+37,"ECO of revision 0x02, first mapping: a gate output named after the net of hold_address[7] (working build)",2840,64790,46.63,-1.363,-13.734,,0.090,0,,1.238,24_release_1_4_1.rst
+38,"ECO, write data taken at the south edge: hold_wdata[1] 0.31 pF over its 0.30 pF limit (working build)",2840,64790,46.63,1.187,0.000,,0.090,0,,1.238,24_release_1_4_1.rst
+39,"ECO, nearest copy of the write data, held wiring without the router's patches: 2 shorts, 5 spacing (working build, sign-off routing)",2840,64790,46.63,1.188,0.000,,0.090,0,2 shorts; 5 spacing,1.238,24_release_1_4_1.rst
+40,"ECO with the patches held: scratch route without marker (working build, sign-off but for record)",2840,64790,46.63,1.188,0.000,5.163,0.090,0,0 router; 0 drc; lvs clean,1.238,24_release_1_4_1.rst
