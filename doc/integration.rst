@@ -544,16 +544,15 @@ procedure adds ``rst_n`` and its register accesses, each of 8 to 14
 ---------
 
 During a test all six macros are accessed in every cycle. The block's power
-during the test is estimated at 85.5 mW at the typical corner. The figure
+during the test is estimated at 85.2 mW at the typical corner. The figure
 comes from ``make test-power`` in the ``make signoff`` run of the release
-build, which runs OpenROAD's ``report_power`` on the routed design with the
-activity of one self-test (22,535 cycles, 225.35 us) and with an SRAM view in
-which each access takes its own energy. The parasitics are the slow corner's,
-whose wire capacitance is 1.12 times the typical, so the figure is on the
-high side by part of the 5.1 mW of switching power. The kit's SRAM view weighs its power
-conditions as if A_WEN and A_REN were independent, which undercounts a test
-in which every cycle is a read or a write, and gives 72.8 mW. The router's
-own power report gives 69.0 mW with the kit's view, because it prices the
+1.4.1 build (the 1.4 base), which runs OpenROAD's ``report_power`` on the
+routed design with the activity of one self-test (22,535 cycles, 225.35 us),
+the unscaled extraction of the layout and an SRAM view in which each access
+takes its own energy. The kit's SRAM view weighs its power conditions as if
+A_WEN and A_REN were independent, which undercounts a test in which every
+cycle is a read or a write, and gives 72.5 mW. The router's own power report
+gives 68.7 mW with the kit's view, because it prices the
 internal power of the flip-flops about a third lower than OpenROAD and the
 sign-off command do.
 

@@ -357,4 +357,6 @@ edited register file.
   1.12, so its figure is on the high side.
 - ``flow/eco.tcl`` still writes its SPEF from the layout tool's own
   extraction; it is not part of the release.
-- The seed-2 mutant 98 in ``geometry`` is not proved (section 4).
+- The seed-2 mutant 98 in ``geometry`` is not proved (section 4). It was
+  proved after this release by k-induction (mutant proofs record, section
+  9; run record 24).
