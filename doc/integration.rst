@@ -560,7 +560,7 @@ The figure is an estimate, since it rests on the kit's typical SRAM model.
 It is an analysis figure and not a sign-off figure, since the sign-off power
 of section 4.2 is taken at the workload. The chip may test its four blocks
 at once, in which case its supply carries four times this figure, about
-342 mW, for the length of the test.
+341 mW, for the length of the test.
 
 9.4 Coverage
 ------------
