@@ -41,3 +41,5 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 38,"ECO, write data taken at the south edge: hold_wdata[1] 0.31 pF over its 0.30 pF limit (working build)",2840,64790,46.63,1.187,0.000,,0.090,0,,1.238,24_release_1_4_1.rst
 39,"ECO, nearest copy of the write data, held wiring without the router's patches: 2 shorts, 5 spacing (working build, sign-off routing)",2840,64790,46.63,1.188,0.000,,0.090,0,2 shorts; 5 spacing,1.238,24_release_1_4_1.rst
 40,"ECO with the patches held: scratch route without marker (working build, sign-off but for record)",2840,64790,46.63,1.188,0.000,5.163,0.090,0,0 router; 0 drc; lvs clean,1.238,24_release_1_4_1.rst
+41,"signoff 1.4.1 (make signoff --record, empty build): base PASS, ECO failed rebuilt (views of an earlier ECO layout)",2840,64790,46.63,1.188,0.000,5.163,0.090,0,0 router; 0 drc; lvs clean,1.238,24_release_1_4_1.rst
+42,"release signoff 1.4.1: base 31 passed, ECO 32 passed (checkout 4448cdb on the clean build)",2840,64790,46.63,1.188,0.000,5.163,0.090,0,0 router; 0 drc; lvs clean,1.238,24_release_1_4_1.rst

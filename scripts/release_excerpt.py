@@ -63,7 +63,7 @@ def main():
     print(line)
     if args.files:
         print()
-        print(f"# files kept in the build (build/{os.path.basename(os.path.normpath(args.files))}), bytes and SHA-256")
+        print(f"# files kept in the build ({os.path.normpath(args.files)}), bytes and SHA-256")
         for name in KEPT:
             path = os.path.join(args.files, name)
             digest = hashlib.sha256()

@@ -9,70 +9,82 @@ is a flat IHP SG13G2 block at 100 MHz (slow corner, 1.08 V, 125 C) with six
 1024x64 SRAMs, shaped as an L around the compressor that takes the northeast
 quarter of its bounding square.
 
-![Routed layout](runs/monoceros_gc_routed.png)
+![Routed layout of revision 0x02](runs/monoceros_gc_0x02_routed.png)
 
 ## Status
 
-Release 1.4 is the routed layout of commit 622978c, and its figures come from
-that layout. `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
-passed every own check and ended `SIGNOFF PASS monoceros_gc: 30 passed`, and the release run,
-`signoff run signoff/monoceros_gc.toml --release` on that build from commit
-b621436, ended `SIGNOFF PASS monoceros_gc: 31 passed` with nothing open, in three timed
-modes: `func`, `shift` and `capture` (`runs/23_release_1_4.rst`,
-`runs/signoff/run9_release_excerpt.txt`). The kit's extra DRC rules, run on
-the same GDS (SHA-256 `764794e7...`) in a run of their own, passed, 862 rules with no marker, in 5 h 36 min
-(`runs/signoff/run10_extra_drc_excerpt.txt`). The outline, notch, pin
-order, pin layers and supply pins equal those of release 1.0, shown by
-`make compare-views` against the 1.0 abstract in `runs/release_1.0`. The
-testbench is held to the locked copy of release 1.3 and passes unchanged;
-`signoff lock` passes, and `tb/pending` keeps one own row (the failing
-`make mutant-proofs`, below). The table gives the targets of the
-specification against what the 1.4 layout measured, from the release build.
+Release 1.4.1 is metal revision 0x02 of the 1.4 base layers, built by the
+ECO stage from commit 23d2676 on the routed 1.4 database; its figures come
+from that layout. `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder of a clean clone (118 min) passed every own check of both
+revisions, ended `SIGNOFF PASS monoceros_gc: 30 passed` for the base, and
+failed the ECO configuration on `rebuilt` alone, since the committed views
+of revision 0x02 came from an earlier ECO layout; the views of that build
+were committed (4448cdb). The release runs from that checkout on the same build ended `SIGNOFF PASS
+monoceros_gc: 31 passed` for the base and `SIGNOFF PASS monoceros_gc_eco:
+32 passed` for revision 0x02, with nothing open (`runs/24_release_1_4_1.rst`,
+`runs/signoff/run11_release_excerpt.txt`, which gives the sizes and
+checksums of both GDS and of the ECO's SPEF). The 1.4 base was rebuilt in
+the same run and keeps its release GDS (SHA-256 `764794e7...`, `make
+base-gds-check`) and its own sign-off. Revision 0x02 adds BLOCK_LINES
+(0x40), whose field PERIOD marks every 16th, 8th or 32nd output line with
+`pix_out_block` (16 after reset, as before), and reads ID 0x4D47_4302
+(specification, section 12; interface, section 9.6). It is made of 40
+spare cells in 9 groups and 86 rerouted nets, with no cell added, moved or
+removed, and changes the masks Via1 to Via4 and Metal2 to Metal5 only
+(`make mask-compare`; integration notes, section 12.2). Its sign-off
+configuration, `signoff/monoceros_gc_eco.toml`, holds ports, base layers,
+pins, pin order, outline, TopMetal1 and TopVia1 frozen against the 1.4
+routed DEF. The kit's extra DRC rules on the revision 0x02 GDS (SHA-256 `5a2dbf04...`)
+are running in a run of their own (about 5.5 hours) and have no result
+yet; the main rules passed in both release runs. The testbench, the model and the cases of 1.4 are
+unchanged; revision 0x02 runs them as patches in `eco/`, applied to a copy
+in the build folder, and `signoff lock` passes. The table gives the
+targets of the specification against what the revision 0x02 layout
+measured, from the release build; where 1.4's figure differs it is given
+in parentheses.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured on revision 0x02 | Source |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 10 ns, WNS >= 0 | setup slack +1.188 ns (func), +2.025 ns (shift), +2.025 ns (capture, 40 ns) | sign-off slack |
+| Clock, slow corner (1.08 V, 125 C) | 10 ns, WNS >= 0 | setup slack +1.188 ns (func), +1.784 ns (shift and capture, 40 ns; 1.4: +2.025) | sign-off slack |
 | Hold, every corner and mode | >= 0 | +0.090 ns in func, shift and capture (fast corner) | sign-off slack |
-| Recovery / removal of the resets in shift and capture | >= 0 | +19.937 ns (slow) / +0.245 ns (fast), at every reset pin | sign-off slack |
+| Recovery / removal of the resets in shift and capture | >= 0 | +19.956 ns (slow) / +0.246 ns (fast), at every reset pin | sign-off slack |
 | Setup / hold uncertainty | 0.30 / 0.05 ns core, 0.60 ns port | as the limits, in the SDC of each mode | sign-off sdc |
 | Port budgets by interface | as the limits | all met, from the mean clock arrival; `scan_en` 10.0 ns against each test clock in capture | sign-off sdc, slack |
-| Outline | at most 8,065,600 um2 | 2,840 um square, 8,065,600 um2, pins as in 1.0 | sign-off goals, `make compare-views` |
-| Line time, sustained run | <= 2,500 cycles | 2,056 cycles over 257 lines, 2,054 over 65,601 | testbench `workload`, `make long-run` |
-| Geometry program per line | <= 2,000 cycles | 1,643 cycles | testbench, GEOM_CYCLES |
-| Tap fetch | <= 5 cycles | 5 cycles for all 28,672 coordinates | `make fetch-check` |
-| Bit-exact to the model | every word | 12 runs in both simulators, and the long run | sign-off bench, `make bench-sim`, `make long-run` |
-| Starting utilization over the L | 46 +- 1% | 46.63% placed at the fixed outline, spare cells included | `make targets` |
-| Global-route overflow between the banks | 0 | 0 (0 on the whole die) | route judgement |
-| Static IR drop per rail | <= 3% | 0.21% (VDD), 0.23% (VSS) | sign-off ir |
-| Clock skew / port registers off mean | <= 0.30 ns own bound | 0.242 ns (slow), 0.129 ns (fast) / 0.080 ns (func, slow), 0.134 ns (shift and capture, slow) | `make clock-skew`, sign-off |
-| DRC, LVS, antennas | clean | 0 markers (main rules, and the 862 extra rules in a run of their own), LVS clean, 0 antennas | sign-off drc, lvs, antenna; extra rules `runs/signoff/run10_extra_drc_excerpt.txt` |
-| Coverage | 90% lines and branches | 99.3% / 99.1% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
-| Scan | full scan, 8 chains | 10,276 flops (78 of them spare) in 7 + 1 chains of equal length, shift simulated; capture timed | `make scan-sim`, sign-off slack |
-| Memory self-test | every cell of the six SRAMs | March C- with two backgrounds and a mask element, 22,535 cycles; 14 fault cases reported exactly, first access in cycle 5 | sign-off bench, `make mbist-faults` |
-| Spare cells | a spare of each kind near every cell | 143 groups, 2,652 cells; every functional cell within 147 um of each spare gate kind and 223 um of a spare flop (radii 150 and 240 um) | `make spare-check` |
-| Metal revision | ID[7:0] from its own tie cells | 0x01, 8 tie cells on 8 nets, opposite cells beside them | `make spare-check`, testbench `registers` |
-| Power at the workload | within 1 mW of 1.3's 46.36 mW | 47.14 mW typical, +0.79 mW | sign-off power |
-| Size | about 32,000 cells | 50,186 after synthesis, 60,867 placed, 64,790 routed | sign-off size |
+| Bank-to-tap paths, own group | setup >= 0 | +5.163 ns (func, slow; 1.4: +5.173) | sign-off slack, worst paths |
+| Outline, pins, layers | as release 1.0 | 2,840 um square, 8,065,600 um2; pins, pin order, pin layers and supply pins as in 1.0 and 1.4 | sign-off frozen and goals, `make eco-compare-views` |
+| Line time, sustained run | <= 2,500 cycles | 2,056 cycles at PERIOD 0; 2,054 over 65,601 lines in the long run | testbench `workload`, `make eco-long-run` |
+| Tap fetch | <= 5 cycles | 5 cycles (RTL unchanged there) | `make fetch-check` |
+| Bit-exact to the model | every word | 12 runs in both simulators, PERIOD cases included, and the long run | sign-off bench, `make eco-bench-sim`, `make eco-long-run` |
+| Starting utilization over the L | 46 +- 1% | 46.63%, as 1.4 (no cell added) | `make targets` |
+| Global-route overflow between the banks | 0 | 0: the base's route is unchanged, and the ECO's global route of the changed nets ends with no overflow (330 gcell edges short in its first pass); no router marker | route judgement, ECO route log and check |
+| Static IR drop per rail | <= 3% | 0.23% (2.81 mV) | sign-off ir |
+| Clock skew / port registers off mean | <= 0.30 ns own bound | 0.251 ns (slow; 1.4: 0.242), 0.129 ns (fast) | `make eco-clock-skew`, sign-off |
+| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antennas; 0 router markers on the changed nets | sign-off drc, lvs, antenna |
+| Coverage | 90% lines and branches | 99.35% lines / 99.10% branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; no survivor in the new logic | sign-off mutants |
+| Metal-only change | no cell added, moved or removed | 0 added, 0 removed, 0 moved; 86 nets rerouted (cap 86) | sign-off goals and frozen |
+| Scan | full scan, 8 chains | 7 + 1 chains unchanged, with the three used spare flops; shift simulated | `make eco-scan-sim` |
+| Memory self-test | every cell of the six SRAMs | as 1.4 (RTL unchanged there) | sign-off bench |
+| Metal revision | ID[7:0] from its own tie cells | 0x02: bits 0 and 1 from their opposite cells | `make spare-check-eco`, testbench `registers` |
+| Power at the workload | within 0.1 mW of 1.4's 47.14 mW | 47.145 mW typical, +0.004 mW | sign-off power |
+| Size | about 32,000 cells | 49,859 after the reference synthesis of the patched RTL; routed cells as 1.4 (64,790) | sign-off size |
 
-Changed from release 1.3 (`runs/23_release_1_4.rst`): the layout carries
-143 groups of spare cells and a metal revision field, so that a fault found
-after the masks are made can be fixed in the metal layers alone (floorplan
-description, section 9; integration notes, section 10). Each group holds
-NAND2, NOR2, inverters, A21OI, O21AI, A22OI, XNOR2, MUX2, a BUF4, two
-antenna diodes and four ties, with every input tied low, on a 200 um grid
-over the standard-cell area and beside the geometry, the register file, the
-pixel output and the self-test sequencer, one on `reg_clk`. The grid groups
-carry one scan flop in a checkerboard and the other groups two, 78 flops on
-the free-running clock tree, the reset and the scan chains of their domain;
-two flops in every group raised the workload's power by 2.52 mW, over the
-1 mW allowed. ID[7:0] comes from `revision_cells`, one tie cell a bit with
-the opposite cell beside it, held from synthesis on and fixed beside the
-read multiplexer (specification, section 4.4). The slow and fast SPEF and
-timing models now carry sign-off's corner scaling of wire capacitance
-(x1.12, x0.88), the GDS is written with fixed dates so that a rebuild gives
-the same checksum, and the specification gives the self-test's first and
-last access (cycles 5 and 22,532).
+Changed from release 1.4 (`runs/24_release_1_4_1.rst`): `eco/` holds the
+patches of revision 0x02 (RTL, model, testbench, cases) and `eco/eco.mk`
+the stage that maps them onto spare cells. `flow/eco_metal.tcl` finds the
+spares and every tapped net by query, counts the cells by kind against
+their groups before any edit, lifts the hold on exactly the cells and nets
+that it changes and checks them against its plan; `flow/eco_route.tcl`
+routes the changed nets alone with every other wire held as special wiring,
+and `flow/eco_splice.py` splices their wires into the layout. The spare
+check gained a mode for used spares, the mask comparison is new, and the
+SPEF is written with a fixed date, so its checksum can be reproduced. The
+self-test power (`make test-power`) reads the unscaled extraction (85.21 mW,
+against 85.52 mW from the slow corner's scaled SPEF). Seed-2 mutant 98 is
+proved equivalent by `make settle-iteration-induction`. The picture
+`runs/monoceros_gc_0x02_eco.png` shows the used spares and the changed
+nets over the layout.
 
 Open items, none of which the sign-off command judges:
 
@@ -87,11 +99,18 @@ Open items, none of which the sign-off command judges:
   signoff/monoceros_gc_full_drc.toml --only drc -j 4`, 5 h 36 min) as on the 1.0
   and 1.1 layouts. They have no result on the 1.2 and 1.3 layouts, whose
   runs were stopped before they finished.
-- Spare gates are not reached by scan, since their inputs are tied; spare
-  flops are. No metal-only change has been made, so the method of the
-  integration notes (section 10), which routes only the changed nets with
-  every other net held, is untried, and the clock skew and hold after such a
-  change are unknown.
+- Spare gates are not reached by scan until a change connects them, since
+  their inputs are tied; spare flops are. Revision 0x02 took 40 spares, and
+  1,319 of the 62,178 functional cells no longer have an unused spare of
+  every kind within their radius (`make spare-check-eco`); the radius is
+  judged on the base alone.
+- Four spare groups stand where no functional cell lies within 150 um
+  (g091 at the east end of the east arm, g117, g131 and g133 in the
+  north-west above DEM bank 1), none with a flop. Moving them belongs to a
+  later base-layer release.
+- The own review cases `k_commit_repeat`, `l_tile_loading` and
+  `m_dropped_writes` run on the 1.4 RTL only; no case applies `rst_n` after
+  line 16 of a PERIOD run.
 - The spare flops stand in half the grid groups, so their radius (240 um)
   is larger than the gates' (150 um).
 - The memory self-test does not reach the SRAMs' functional pins A_MEN,
@@ -107,14 +126,15 @@ Open items, none of which the sign-off command judges:
   before to seven after that cycle. The fault bench's SRAM model has no row
   and column layout, so no run shows what address bits 0 and 1 in the
   checkerboard gain.
-- A mutant draw with `--seed 2` leaves three survivors. Mutant 7 (the
-  self-test's cleared fail bits) is proved equivalent over both clocks by
-  `make mbist-status-induction` for resets of their minimum lengths; a
-  `reg_rst_n` of one edge in test mode shows it. Mutant 10 (a shadow
-  register written while a commit is pending) is caught by the own case of
-  `make dropped-writes`, outside the locked bench. Mutant 98 (the geometry's
-  iteration count) changes no port by reasoning and a simulation assertion,
-  without a proof (`runs/23_release_1_4.rst`, section 4).
+- A mutant draw with `--seed 2` leaves three survivors on the 1.4 bench.
+  Mutant 7 (the self-test's cleared fail bits) is proved equivalent over
+  both clocks by `make mbist-status-induction` for resets of their minimum
+  lengths; a `reg_rst_n` of one edge in test mode shows it. Mutant 10 (a
+  shadow register written while a commit is pending) is caught by the own
+  case of `make dropped-writes`, outside the locked bench. Mutant 98 (the
+  settle phase's case match of the geometry's iteration count) is proved
+  equivalent by k-induction in `make settle-iteration-induction`
+  (`runs/mutant_proofs.rst`, section 9).
 - `test_mode` is static in every mode and has no timing arc in either pair
   of Liberty views. The capture views time `scan_en`, the scan ports and the
   resets at the test clock; `scan_en` crosses between the two test clocks
@@ -165,15 +185,16 @@ Open items, none of which the sign-off command judges:
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, floorplan, design review and integration notes (reStructuredText) |
-| `views/` | hand-off views of the release: LEF abstract, slow and fast Liberty of the function and capture modes, SDC by mode, pin order |
+| `views/` | hand-off views of release 1.4: LEF abstract, slow and fast Liberty of the function and capture modes, SDC by mode, pin order; `views/revision_02` the same for metal revision 0x02 |
+| `eco/` | patches of revision 0x02 (RTL, model, testbench, cases), the patched copy's design description and the ECO's make rules |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/` | generated cases, model check, scan, reset, fetch and crossing benches, the memory self-test's fault bench, the self-test's power bench, the dropped-writes case, induction proofs, mutant patches, tie cell models of the compiled benches |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) |
-| `flow/` | layout stages: floorplan, grid, scan, placement with the spare groups, clock tree, routing, finish, corner parasitics, GDS, views, ECO |
-| `scripts/` | own checks and reports: utilization, floorplan and scan targets, chains, clock skew, scan-enable tree, SRAM pins, spare cells and revision field, self-test power, worst paths, timing model comparison, spare picture, release excerpt |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `flow/` | layout stages: floorplan, grid, scan, placement with the spare groups, clock tree, routing, finish, corner parasitics, GDS, views, and the metal-only ECO (mapping onto spares, route of the changed nets, splice, finish) |
+| `scripts/` | own checks and reports: utilization, floorplan and scan targets, chains, clock skew, scan-enable tree, SRAM pins, spare cells and revision field (with used spares), mask comparison, ECO route check, self-test power, worst paths, used spare flops' paths, timing model comparison, spare and ECO pictures, release excerpt |
+| `signoff/` | sign-off configurations of release 1.4 and of revision 0x02, the extra-DRC configurations, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tool layer: commands, synthesis and equivalence scripts, versions |
 
@@ -200,19 +221,28 @@ simulator runs, the reset, fetch and clock-crossing benches, the memory
 self-test's fault bench, synthesis to the placed and stitched design with
 its checks (constraints in all three modes, macros, supplies, floorplan and
 scan targets, SRAM pins, spare cells and revision field), equivalence of the
-placed netlist with the RTL, and the early sign-off of the placed design in
-all three modes. It took 7 min 30 s in a fresh clone of commit 512f9ea with
+placed netlist with the RTL, the early sign-off of the placed design in
+all three modes, and the testbench of revision 0x02 on the patched copy
+(`make eco-bench`). It took 7 min 30 s in a fresh clone of commit 512f9ea with
 an empty `HOME`.
 
-`make signoff` rebuilds every stage to GDS and the hand-off views, runs the
+`make signoff` rebuilds every stage of release 1.4 to GDS and the hand-off
+views, then revision 0x02 on it, runs the
 project's own checks (placed-design checks, targets, equivalence, scan
 shift, reset unknowns, fetch latency, the clock crossing, the self-test's
 fault bench, SRAM pins, the spare check and its bad copies, test power, the
 review runs S5 and S7, the dropped-writes case, the induction proofs of
 three mutants, clock skew, the hand-off SDC check, the worst-path report in
-every mode, the long run and the views comparison with release 1.0) and then
-the whole sign-off; it took 75 minutes from an empty build folder for release
-1.4. `make handoff` builds the hand-off views alone: the GDS, routed DEF,
+every mode, the long run and the views comparison with release 1.0), the
+own checks of revision 0x02 (`make eco-own-checks`: the base GDS checksum,
+the patched bench in the four-state simulator, equivalence, scan shift,
+reset unknowns, clock skew, the hand-off SDC check, worst paths with the
+used spare flops' scan paths, views against release 1.0, the long run, the
+spare check with used spares and its bad copy, the mask comparison and its
+bad copy) and then both sign-off configurations; it took 118 minutes from an
+empty build folder for release 1.4.1. `make eco-layout` builds revision
+0x02 alone on the routed base (`build/eco`), `make eco-handoff` its views,
+and `make eco-picture` draws its used spares and changed nets. `make handoff` builds the hand-off views alone: the GDS, routed DEF,
 netlists and SPEF of each corner in `build/final`, and in `build/views` the
 LEF abstract (notch left free, pins clear), the slow and fast Liberty views
 of the function mode and of the capture mode, the stand-alone SDC of each
