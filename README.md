@@ -223,8 +223,9 @@ its checks (constraints in all three modes, macros, supplies, floorplan and
 scan targets, SRAM pins, spare cells and revision field), equivalence of the
 placed netlist with the RTL, the early sign-off of the placed design in
 all three modes, and the testbench of revision 0x02 on the patched copy
-(`make eco-bench`). It took 7 min 30 s in a fresh clone of commit 512f9ea with
-an empty `HOME`.
+(`make eco-bench`). `.ci/run` passed in 10 min 7 s in a fresh clone of
+commit effe45e with an empty `HOME`, while the extra DRC rules ran beside
+it.
 
 `make signoff` rebuilds every stage of release 1.4 to GDS and the hand-off
 views, then revision 0x02 on it, runs the
