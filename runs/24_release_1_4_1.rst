@@ -303,18 +303,26 @@ power at the workload, typical           47.14 mW         47.145 mW
 coverage, lines / branches               99.3 / 99.1%     99.35 / 99.10%
 mutants                                  27/30, 20/20     28/30, 19/20
 line time, workload / long run           2,056 / 2,054    2,056 / 2,054
-DRC markers, main / extra rules          0 / 0            0 / running
+DRC markers, main / extra rules          0 / 0            0 / 0 (862 rules)
 ======================================== ================ ================
 
 7. Extra DRC rules
 ==================
 
-The kit's extra DRC rules run on the revision 0x02 GDS (SHA-256
+The kit's extra DRC rules ran on the revision 0x02 GDS (SHA-256
 ``5a2dbf04...``, equal in the working and the release build) in a run of
 their own, ``signoff run signoff/monoceros_gc_eco_full_drc.toml --only drc``,
-started at the layout's final form. A first start on an earlier ECO GDS was
-stopped when the routing changed (section 4). On release 1.4 the latch-up
-part alone took 5.5 hours; the result is added here when the run ends.
+from checkout 29b6c37. A first start on an earlier ECO GDS was stopped when
+the routing changed (section 4). The run passed::
+
+    PASS  drc          3 of 3 items passed, 18502 s
+            pass: gds/wires: 0 shapes of the database are missing from the GDS
+            pass: gds/cells: 0 cells differ between the GDS and the database
+            pass: deck: ran 862 KLayout rules
+
+Every part's report holds no marker. The latch-up rules LU.c and LU.c1
+took 18,131 s of the 308 minutes; the parts and their times are in
+``runs/signoff/run12_extra_drc_excerpt.txt``. Density was not checked.
 
 8. Open after this release
 ==========================

@@ -43,3 +43,4 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 40,"ECO with the patches held: scratch route without marker (working build, sign-off but for record)",2840,64790,46.63,1.188,0.000,5.163,0.090,0,0 router; 0 drc; lvs clean,1.238,24_release_1_4_1.rst
 41,"signoff 1.4.1 (make signoff --record, empty build): base PASS, ECO failed rebuilt (views of an earlier ECO layout)",2840,64790,46.63,1.188,0.000,5.163,0.090,0,0 router; 0 drc; lvs clean,1.238,24_release_1_4_1.rst
 42,"release signoff 1.4.1: base 31 passed, ECO 32 passed (checkout 4448cdb on the clean build)",2840,64790,46.63,1.188,0.000,5.163,0.090,0,0 router; 0 drc; lvs clean,1.238,24_release_1_4_1.rst
+43,"extra DRC rules on the revision 0x02 GDS (eco_full_drc, 5 h 8 min)",2840,64790,46.63,,,,,,0 drc (862 rules),,24_release_1_4_1.rst

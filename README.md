@@ -35,9 +35,9 @@ removed, and changes the masks Via1 to Via4 and Metal2 to Metal5 only
 (`make mask-compare`; integration notes, section 12.2). Its sign-off
 configuration, `signoff/monoceros_gc_eco.toml`, holds ports, base layers,
 pins, pin order, outline, TopMetal1 and TopVia1 frozen against the 1.4
-routed DEF. The kit's extra DRC rules on the revision 0x02 GDS (SHA-256 `5a2dbf04...`)
-are running in a run of their own (about 5.5 hours) and have no result
-yet; the main rules passed in both release runs. The testbench, the model and the cases of 1.4 are
+routed DEF. The kit's extra DRC rules, run on the revision 0x02 GDS (SHA-256
+`5a2dbf04...`) in a run of their own, passed, 862 rules with no marker, in
+5 h 8 min (`runs/signoff/run12_extra_drc_excerpt.txt`). The testbench, the model and the cases of 1.4 are
 unchanged; revision 0x02 runs them as patches in `eco/`, applied to a copy
 in the build folder, and `signoff lock` passes. The table gives the
 targets of the specification against what the revision 0x02 layout
@@ -60,7 +60,7 @@ in parentheses.
 | Global-route overflow between the banks | 0 | 0: the base's route is unchanged, and the ECO's global route of the changed nets ends with no overflow (330 gcell edges short in its first pass); no router marker | route judgement, ECO route log and check |
 | Static IR drop per rail | <= 3% | 0.23% (2.81 mV) | sign-off ir |
 | Clock skew / port registers off mean | <= 0.30 ns own bound | 0.251 ns (slow; 1.4: 0.242), 0.129 ns (fast) | `make eco-clock-skew`, sign-off |
-| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antennas; 0 router markers on the changed nets | sign-off drc, lvs, antenna |
+| DRC, LVS, antennas | clean | 0 markers (main rules, and the 862 extra rules in a run of their own), LVS clean, 0 antennas; 0 router markers on the changed nets | sign-off drc, lvs, antenna; extra rules `runs/signoff/run12_extra_drc_excerpt.txt` |
 | Coverage | 90% lines and branches | 99.35% lines / 99.10% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; no survivor in the new logic | sign-off mutants |
 | Metal-only change | no cell added, moved or removed | 0 added, 0 removed, 0 moved; 86 nets rerouted (cap 86) | sign-off goals and frozen |
