@@ -95,9 +95,9 @@ Open items, none of which the sign-off command judges:
   requirement's 32,000; the limit is noted, not changed.
 - Density rules were not checked; they belong to the chip's fill. The
   kit's extra DRC rules, which the release run leaves out above 10,000
-  cells, passed on the 1.4 release GDS (`signoff run
-  signoff/monoceros_gc_full_drc.toml --only drc -j 4`, 5 h 36 min) as on the 1.0
-  and 1.1 layouts. They have no result on the 1.2 and 1.3 layouts, whose
+  cells, passed on the revision 0x02 GDS (`signoff run
+  signoff/monoceros_gc_eco_full_drc.toml --only drc`, 5 h 8 min) and on the
+  1.4 release GDS (5 h 36 min), as on the 1.0 and 1.1 layouts. They have no result on the 1.2 and 1.3 layouts, whose
   runs were stopped before they finished.
 - Spare gates are not reached by scan until a change connects them, since
   their inputs are tied; spare flops are. Revision 0x02 took 40 spares, and
