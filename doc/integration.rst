@@ -726,12 +726,13 @@ few cycles only, so a change in traffic needs the pixel source stopped:
 6. Restart the pixel source.
 
 Lines whose input is already stored can start while the source is stopped,
-which is why step 5 checks the outcome. The new period applies from the next
-output line to start. The line count is not restarted, so the first line
-marked after a change is the next line whose number is a multiple of the new
-period, counted from the last ``rst_n``. The compressor must therefore take
-the start of its next code cube from ``pix_out_block`` and not from the time
-of the change.
+until one needs an input row that has not been received, which takes more lines
+while the window does not advance. This is why step 5 checks the outcome. The
+new period applies from the next output line to start. The line count is not
+restarted, so the first line marked after a change is the next line whose
+number is a multiple of the new period, counted from the last ``rst_n``. The
+compressor must therefore take the start of its next code cube from
+``pix_out_block`` and not from the time of the change.
 
 ``rst_n`` sets PERIOD back to 0, so software writes BLOCK_LINES again after a
 core reset. ``reg_rst_n`` alone leaves it as it is, and a BLOCK_LINES write

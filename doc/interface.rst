@@ -138,7 +138,8 @@ reg_rst_n   4 reg_clk cycles   register-port front end in the reg_clk domain onl
 
 While ``rst_n`` is low, and until the logic behind each port is ready again,
 ``pix_in_ready``, ``att_ready`` and ``dem_ready`` are low, ``pix_out_valid`` is
-low and the core acknowledges no register access. ``reg_rst_n`` alone leaves
+low and the core executes no register access. An access that the core executed
+before the reset can still be acknowledged. ``reg_rst_n`` alone leaves
 every core port, the line numbering and every register untouched. While
 ``reg_rst_n`` is low ``reg_ack`` is low and ``reg_req`` is not sampled. Section
 10 gives the outcome of each reset on a transfer in flight.
@@ -249,12 +250,15 @@ that BLOCK_LINES gives at the start of line ``j`` (section 9.6), 16 lines
 after ``rst_n``.
 
 The block produces one pixel per clock, so ``pix_out_valid`` is high for about
-one cycle in four during a line. A line costs 2,048 cycles of coordinate issue
-and one empty cycle more for its first pixel, for each change of source row in
-a line bank and for each column jump of more than one word. An output line
-starts when its ray table is written and the top row of its window has been
-received. In the sustained workload the interval between two ``pix_out_sol``
-words never exceeds 2,500 cycles.
+one cycle in four during a line. A line costs 2,048 issue cycles, one empty
+slot at its start, one for each other pixel for which a bank needs two reads
+(Monoceros-GC block specification, section 8.3), and 4 to 6 cycles between
+lines. An output line starts when its ray table is written and the top row of
+its window has been received. When adjacent rays' column offsets differ by less
+than 64 pixels, the source row changes at fewer than 100 pixels of the line,
+and the window advances by at most two rows from the line before
+(specification, section 8.2), the interval between two ``pix_out_sol`` words
+never exceeds 2,500 cycles.
 
 ``pix_out_ready`` may be held low for any time. The block then stops issuing
 coordinates once its output buffer of at least 24 pixels is committed, and no
@@ -369,13 +373,14 @@ been reached but the tile is still loading, the geometry of that line waits
 for it and WAIT_COUNT bits 15:0 add one. The geometry also waits while no tile
 is active, so no output line starts after ``rst_n`` until a tile has loaded.
 
-``dem_ready`` is low during ``rst_n``, while both slots are in use and while
-the loader FIFO is nearly full. The next tile therefore loads only after the
-switch that frees a slot. A tile takes about 1,025 cycles to load at full rate
-and must be complete before the snapshot of its first line, which is taken
-while the line before it is output. STATUS shows ``tile_active`` and
-``tile_pending``. Like ``pix_in_ready``, ``dem_ready`` is held low while a
-memory self-test request is judged and through the test (section 11.2).
+``dem_ready`` is low during ``rst_n``, while no slot is free and no tile is
+loading, and while the loader FIFO is nearly full. The next tile therefore
+loads only after the switch that frees a slot. A tile takes about 1,025 cycles
+to load at full rate and must be complete before the snapshot of its first
+line, which is taken while the line before it is output. STATUS shows
+``tile_active`` and ``tile_pending``. Like ``pix_in_ready``, ``dem_ready`` is
+held low while a memory self-test request is judged and through the test
+(section 11.2).
 
 9. Register port
 ================
@@ -392,8 +397,10 @@ Phase Pins
 A     idle: ``reg_req`` and ``reg_ack`` low
 B     the master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
       ``reg_req``, and holds all four
-C     the block raises ``reg_ack`` 8 to 14 ``reg_clk`` cycles after ``reg_req``,
-      with ``reg_rdata`` valid for a read
+C     the block raises ``reg_ack`` 8 to 14 ``reg_clk`` cycles after ``reg_req``
+      at the rated clocks (10 ns and 20 ns), with ``reg_rdata`` valid for a read.
+      At another ``reg_clk`` period of 5 ns or more the handshake is unchanged
+      and only its latency differs.
 D     the master lowers ``reg_req`` after it has seen ``reg_ack`` high
 E     the block lowers ``reg_ack``, and the master may raise ``reg_req`` again
       only after it has seen ``reg_ack`` low
@@ -412,7 +419,8 @@ Registers are 32 bits wide, addressed by the 8-bit register number and held in
 the ``clk`` domain. The map lists every register with its value after
 ``rst_n``. Unlisted addresses are unmapped. Fields narrower than 32 bits read
 0 in their unused bits, and the unused bits of COMMIT are ignored. Every count
-saturates at its largest value and is cleared only by ``rst_n``.
+except LINE_COUNT saturates at its largest value, and every count is cleared
+only by ``rst_n``.
 
 ======= ============== ===== ========== =========== ==============================================
 Address Name           Type  Format     Reset       Function
@@ -464,8 +472,8 @@ The registers 0x10 to 0x21 are shadow registers and read back the value last
 written. The geometry and the filter use only the active copy, which changes
 only as described in section 9.4. ATT_W to ATT_Z read 0 until the first
 snapshot, although the estimate itself starts at (1.0, 0, 0, 0). GEOM_CYCLES
-counts from the snapshot to the last ray table write. LINE_COUNT saturates like
-every other count and is not a line number. BLOCK_LINES is not a shadow
+counts from the snapshot to the last ray table write. The two fields of
+LINE_COUNT are line numbers and wrap modulo 2^16. BLOCK_LINES is not a shadow
 register, and it reads back the period in force.
 
 ID bits 7:0 are the metal revision of the layout. The revision is 0x01 for
@@ -488,7 +496,7 @@ Bit   Name             Meaning
                        revision 0x02 a write to BLOCK_LINES was dropped because an
                        output line was active (section 9.6)
 2     tile_active      a DEM tile is active
-3     tile_pending     a second tile is loaded or loading
+3     tile_pending     a tile is loading, or is loaded and not yet active
 4     geometry_busy    a geometry program is running
 5     line_active      an output line is being resampled
 ===== ================ ==========================================================
@@ -699,22 +707,25 @@ attitude port            A partial record is lost. Words are discarded, uncounte
                          ``att_start``. The estimate restarts from (1.0, 0, 0, 0) with zero bias.
 DEM port                 A partial tile is lost, both slots are freed and no tile is active. Words
                          are discarded, uncounted, until the next ``dem_start``.
-register, phase B        The access is executed once after the release, on the reset state, and is
-                         then acknowledged.
-register, phase C        The access was executed before the reset, which cleared its effect. The
-                         core executes it again after the release if it still sees the request.
-                         ``reg_ack`` stays high until the master lowers ``reg_req``.
+register, phase B        The access is executed once and then acknowledged, either before the reset,
+                         which clears its effect, or after the release on the reset state. A
+                         read-back shows which.
+register, phase C        The access was executed before the reset, which cleared its effect, and is
+                         not executed again. ``reg_ack`` stays high until the master lowers
+                         ``reg_req``.
 register, phases D and E ``reg_ack`` falls once the reset has cleared the core acknowledge. The
                          access is complete and its effect is cleared by the reset.
 memory self-test         A running test stops at once, and MBIST_STATUS and MBIST_FAIL read 0. The
                          arrays keep test data, which the block does not read before it writes the
-                         words again. A request cut in phase B is executed once after the
-                         release, like every register access, and is judged on the reset state,
-                         so it is accepted unless a pixel or DEM word moves first.
+                         words again. A request cut in phase B is executed once, either before
+                         the reset, which stops the test and clears MBIST_STATUS and MBIST_FAIL,
+                         or after the release on the reset state, where it is accepted unless a
+                         pixel or DEM word moves first.
 code-block period        PERIOD returns to 0 and the line count to 0, so output line 0 after the
                          release is marked and the period is 16 lines. A BLOCK_LINES write cut in
-                         phase B is executed once after the release on the reset state, where no
-                         line is active, so it is accepted.
+                         phase B is executed once, either before the reset, which clears its
+                         effect, or after the release on the reset state, where no line is active,
+                         so it is accepted.
 ======================== ==========================================================================
 
 A COMMIT executed on the reset state leaves the zero shadow set pending, and
@@ -754,10 +765,10 @@ meets. A faster ``reg_clk`` needs a longer reset.
 -------------------------
 
 A transfer may be offered in the first cycle after either reset ends. On the
-streaming ports the block raises ready once the logic behind the port is out
-of reset, and the word moves then. ``reg_req`` is a level, so a request raised
-while the register port is still in reset is taken as soon as it leaves
-reset, and a request that reaches the core in the first cycle after ``rst_n``
+streaming ports the block raises ready at the third rising edge of ``clk``
+after ``rst_n`` rises, and the word moves then. ``reg_req`` is a level, so a
+request raised while the register port is still in reset is taken as soon as
+it leaves reset, and a request that reaches the core in the first cycle after ``rst_n``
 is executed on the reset state. A self-test request executed then is judged
 like any other, and is refused if a pixel or DEM word moves in its cycle.
 
@@ -776,8 +787,9 @@ and 11.2. A test runs in ``func`` at the functional clocks, and is started
 and read through the register port (section 9.5).
 
 With ``test_mode`` high both ports of every macro are disabled (section 3.3).
-A test that runs while ``test_mode`` is high reads the macros' held outputs,
-and is expected to fail.
+A test that runs while ``test_mode`` is high reads the macros' held outputs
+and fails: ``done`` and all six fail bits are set, and MBIST_FAIL names
+address 0.
 
 11.2 Start and ready outputs
 ----------------------------

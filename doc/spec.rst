@@ -235,8 +235,9 @@ holding all of them until it sees ``reg_ack`` high. The block raises
 ``reg_ack`` when the access is done, with ``reg_rdata`` valid for a read, and
 lowers it after the master lowers ``reg_req``. The master may raise
 ``reg_req`` again only after it has seen ``reg_ack`` low. An access takes 8 to
-14 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, depending on the
-phase of the clocks.
+14 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` at the rated clocks (10 ns
+and 20 ns), depending on the phase of the clocks. At another ``reg_clk`` period
+of 5 ns or more the handshake is unchanged and only its latency differs.
 
 4. Registers
 ============
@@ -299,14 +300,14 @@ Address Name           Type  Format     Function
 0x46    MBIST_FAIL     RO               first failure of the last test (11.4)
 ======= ============== ===== ========== ===============================================
 
-Every count saturates at its largest value, and the two fields of
-LINE_COUNT wrap modulo 2^16 as line numbers do. The counts are cleared by
-``rst_n`` only. Note that with zero column offsets pixels 0, 2,046 and 2,047
-clamp a column in every line. RW registers read back the shadow
+Every count except LINE_COUNT saturates at its largest value, and the two
+fields of LINE_COUNT wrap modulo 2^16 as line numbers do. The counts are
+cleared by ``rst_n`` only. Note that with zero column offsets pixels 0, 2,046
+and 2,047 clamp a column in every line. RW registers read back the shadow
 value, except BLOCK_LINES, which is not a shadow register and reads back the
-period in force. Every register is 0 after ``rst_n`` (ATT_W to ATT_Z
-included, until the first snapshot) except ID and SNAPSHOT_LINE. The wait of the first program
-after ``rst_n`` for its first tile counts in WAIT_COUNT bits 15:0.
+period in force. Every register is 0 after ``rst_n`` (ATT_W to ATT_Z included,
+until the first snapshot) except ID and SNAPSHOT_LINE. The wait of the first
+program after ``rst_n`` for its first tile counts in WAIT_COUNT bits 15:0.
 
 4.2 STATUS
 ----------
@@ -321,7 +322,7 @@ Bit   Name             Meaning
                        or in revision 0x02 a BLOCK_LINES write was dropped because
                        an output line was active (12.4)
 2     tile_active      a DEM tile is active
-3     tile_pending     a second tile is loaded or loading
+3     tile_pending     a tile is loading, or is loaded and not yet active
 4     geometry_busy    the geometry program is running
 5     line_active      an output line is being resampled
 ===== ================ ==========================================================
@@ -542,10 +543,10 @@ and no tile is active.
 - The program of a line also waits while no tile is active.
 - A tile whose header is accepted after the snapshot of its first line
   becomes active at the next snapshot.
-- ``dem_ready`` is low while both slots are in use, during ``rst_n``, and
-  while the FIFO is nearly full. A tile must be complete before the program of
-  its first line starts, which is one line before that line is output, or the
-  line waits.
+- ``dem_ready`` is low while no slot is free and no tile is loading, during
+  ``rst_n``, and while the FIFO is nearly full. A tile must be complete before
+  the program of its first line starts, which is one line before that line is
+  output, or the line waits.
 
 8. Source coordinates and line window
 =====================================
@@ -608,10 +609,10 @@ supplies at most one distinct row. Four consecutive columns span at
 most two words, so each bank keeps a tagged window of two words at the tap
 network, the last two words that it read, and reads only the words that the
 window lacks. A read replaces the older of the two. When a bank needs two
-reads for one pixel (the first pixel of a line, a new row in that bank, a
-jump of more than one word, or a step back past the older word),
-``coord_interp`` inserts one empty slot ahead of the pixel, which reads the
-lower word, and the pixel's own slot reads the higher one. The number of
+reads for one pixel (which can happen only at the first pixel of a line, a new
+row in that bank, a jump of more than one word, or a step back past the older
+word), ``coord_interp`` inserts one empty slot ahead of the pixel, which reads
+the lower word, and the pixel's own slot reads the higher one. The number of
 empty slots of a line therefore follows from its coordinates alone, and the
 model counts it. Every coordinate takes exactly five
 cycles from entering F1 to its taps being registered at the multipliers:
@@ -628,11 +629,12 @@ F5    row rotation and column select into the 16 tap registers          tap core
 
 The output buffer holds every pixel in flight, and ``coord_interp`` issues a
 coordinate only against a free slot, with at least 24 credits. A line takes
-2,048 issue cycles, one empty slot at its start and one for each change of
-row in a bank or jump of more than one word. It therefore completes within
-2,500 cycles when adjacent rays' column offsets differ by less than 64 pixels
-and a line crosses fewer than 100 source rows, which covers every geometry the
-instrument produces.
+2,048 issue cycles, one empty slot at its start, one for each other pixel for
+which a bank needs two reads, and 4 to 6 cycles between lines. It therefore
+completes within 2,500 cycles when adjacent rays' column offsets differ by
+less than 64 pixels, the source row changes at fewer than 100 pixels of the
+line, and the window advances by at most two rows from the line before
+(section 8.2), which covers every geometry the instrument produces.
 
 9. Resampler
 ============
@@ -710,10 +712,12 @@ transfer in flight is requested again after the release.
 the attitude state, the tiles, all registers (shadow and active) and every
 count. ``pix_in_ready``, ``att_ready`` and ``dem_ready`` are low and
 ``pix_out_valid`` is low during the reset and until the logic behind them is
-ready. The core side acknowledges nothing while in reset. A register access in flight
-when ``rst_n`` asserts completes exactly once. If the core had executed it
-before the reset, the reset clears its effect and the acknowledge follows.
-Otherwise it is executed after the release, on the reset state. Software
+ready. The core side executes no register access while in reset, and an
+access that it executed before the reset can still be acknowledged. A
+register access in flight when ``rst_n`` asserts completes exactly once. If
+the core had executed it before the reset, the reset clears its effect and
+the acknowledge follows. Otherwise it is executed after the release, on the
+reset state. Software
 therefore writes its configuration again after a core reset, and checks
 ``commit_pending`` before it repeats a COMMIT.
 
@@ -920,17 +924,19 @@ All three registers read 0 after ``rst_n``.
 -------------------------
 
 ``rst_n`` in a test stops it at once: A_BIST_EN and A_BIST_MEN fall, and
-MBIST_STATUS and MBIST_FAIL are cleared. The arrays then hold test data,
-which the line store and DEM store never read before they are written again.
-A request cut by ``rst_n`` is executed once after the release, like every
-register access (section 10.3), and is judged on the reset state, so it is
-accepted unless a word moves first. ``reg_rst_n`` does not affect a test. A
-request cut by ``reg_rst_n`` may already have been executed and may have
-started a test, so software reads MBIST_STATUS before it repeats one; a
-repeat that meets the running test is refused and leaves it as it is.
+MBIST_STATUS and MBIST_FAIL are cleared. The arrays then hold test data, which
+the line store and DEM store never read before they are written again. A
+request cut by ``rst_n`` in phase B is executed once (section 10.3), either
+before the reset, which stops the test and clears MBIST_STATUS and MBIST_FAIL,
+or after the release on the reset state, where it is accepted unless a pixel or
+DEM word moves first. ``reg_rst_n`` does not affect a test. A request cut by
+``reg_rst_n`` may already have been executed and may have started a test, so
+software reads MBIST_STATUS before it repeats one; a repeat that meets the
+running test is refused and leaves it as it is.
 
 ``test_mode`` high disables both ports of every macro. A test that runs while
-``test_mode`` is high reads the macros' held outputs, and is expected to fail.
+``test_mode`` is high reads the macros' held outputs and fails: ``done`` and
+all six fail bits are set, and MBIST_FAIL names address 0.
 
 11.6 Procedure
 --------------
@@ -1094,4 +1100,6 @@ In traffic, software changes the period as follows:
 5. Restart the pixel source.
 
 An output line whose input is already stored can still start after the
-source stops, which is why step 4 checks the outcome.
+source stops, until one needs an input row that has not been received, which
+takes more lines while the window does not advance. This is why step 4 checks
+the outcome.
