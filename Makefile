@@ -380,7 +380,7 @@ compare-views: views pin-order
 	$(PYTHON) scripts/compare_views.py runs/release_1.0 $(BUILD)/views --design $(DESIGN)
 
 own-checks: handoff
-	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check mbist-faults mbist-kit-model sram-pins spare-check spare-check-fails test-power review-runs dropped-writes mutant-induction mbist-status-induction settle-iteration-induction clock-skew check-handoff-sdc worst-paths long-run compare-views
+	$(MAKE) check-place targets equiv scan-sim xcheck fetch-check crossing-check mbist-faults mbist-kit-model sram-pins spare-check spare-check-fails test-power review-runs dropped-writes mutant-induction mbist-status-induction settle-iteration-induction clock-skew check-handoff-sdc worst-paths bank-to-tap-check bank-to-tap-check-fails long-run compare-views
 
 # Release 1.4 first, then revision 0x02 on it, each under its own configuration
 signoff: own-checks

@@ -236,10 +236,14 @@ base-gds-check: gds
 	else echo "BASE GDS FAIL: $(BASE_GDS) has $$sum, release 1.4 has $(BASE_GDS_RELEASED)"; exit 1; fi
 
 # Every own check of revision 0x02
+.PHONY: eco-bank-to-tap-check
+eco-bank-to-tap-check: $(ECO_DIR)/final/$(DESIGN).odb
+	$(call bank_to_tap_check,$(ECO_DIR))
+
 .PHONY: eco-own-checks
 eco-own-checks: eco-handoff
 	$(MAKE) base-gds-check eco-bench-sim eco-equiv eco-scan-sim eco-xcheck eco-clock-skew eco-check-handoff-sdc \
-	    eco-worst-paths eco-compare-views eco-long-run spare-check-eco spare-check-eco-fails mask-compare mask-compare-fails
+	    eco-worst-paths eco-bank-to-tap-check eco-compare-views eco-long-run spare-check-eco spare-check-eco-fails mask-compare mask-compare-fails
 
 # ---------------------------------------------------------------------------
 # Pictures of revision 0x02

@@ -158,6 +158,39 @@ worst-paths: $(BUILD)/final/$(DESIGN).odb
 	      echo; echo "## $$mode/$$check"; cat $(BUILD)/final/paths/$$mode/$$check.txt; \
 	  done; done; } > $(BUILD)/final/paths/worst_paths.txt
 
+# The read data's legs, from the capture registers to the tap registers
+# straight and through the window registers, all in bank_to_tap, in every
+# mode at each corner. The second target runs the check under constraints
+# whose group leaves the window registers out, and passes only if it fails.
+BANK_TO_TAP_FAULT := $(BUILD)/bank_to_tap_fault
+
+define bank_to_tap_check
+	@failed=0; for mode in func shift capture; do for corner in slow fast; do \
+	    log=$(1)/final/bank_to_tap_$$mode.$$corner.log; \
+	    BUILD_DIR=$(1) PATHS_CORNER=$$corner SDC_FILE=constraints/$(DESIGN).$$mode.sdc $(LAYOUT) scripts/bank_to_tap_check.tcl \
+	        > $$log 2>&1 || failed=1; \
+	    grep -h "^LEG\|^CHECK" $$log || { echo "CHECK FAIL: no result in $$log"; failed=1; }; \
+	done; done; exit $$failed
+endef
+
+.PHONY: bank-to-tap-check bank-to-tap-check-fails
+bank-to-tap-check: $(BUILD)/final/$(DESIGN).odb
+	$(call bank_to_tap_check,$(BUILD))
+
+bank-to-tap-check-fails: $(BUILD)/final/$(DESIGN).odb
+	rm -rf $(BANK_TO_TAP_FAULT)
+	mkdir -p $(BANK_TO_TAP_FAULT)/constraints
+	cp constraints/*.sdc $(BANK_TO_TAP_FAULT)/constraints
+	sed -i 's| u_tap_network\.window_word\*/CLK||; s| u_tap_network\.window_word\*/D||' $(BANK_TO_TAP_FAULT)/constraints/$(DESIGN).common.sdc
+	! grep -n "window_word" $(BANK_TO_TAP_FAULT)/constraints/$(DESIGN).common.sdc
+	@PATHS_CORNER=slow PATHS_DIR=$(BANK_TO_TAP_FAULT) SDC_FILE=$(BANK_TO_TAP_FAULT)/constraints/$(DESIGN).func.sdc \
+	    $(LAYOUT) scripts/bank_to_tap_check.tcl > $(BANK_TO_TAP_FAULT)/check.log 2>&1; \
+	    status=$$?; grep -h "^LEG\|^CHECK" $(BANK_TO_TAP_FAULT)/check.log; \
+	    if [ $$status -ne 0 ] \
+	        && grep -q "^CHECK FAIL: capture/CLK -> window_word/D: 0 of [1-9]" $(BANK_TO_TAP_FAULT)/check.log \
+	        && grep -q "^CHECK FAIL: window_word/CLK -> tap_reg/D: 0 of [1-9]" $(BANK_TO_TAP_FAULT)/check.log; \
+	    then echo "BANK_TO_TAP FAULT: caught"; else echo "BANK_TO_TAP FAULT: not caught"; exit 1; fi
+
 # The scan_en tree in the capture mode at each corner: cells, levels, delay
 # from the port to every load, and the worst slack at the loads by clock
 .PHONY: scan-enable-report

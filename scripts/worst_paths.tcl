@@ -28,6 +28,30 @@ foreach delay {max min} {
         }
     }
 
+    # The worst of each bank_to_tap leg, since the group's five can all be
+    # direct ones
+    foreach {leg from to} {
+        leg_direct     capture*/CLK     tap_reg*/D
+        leg_window_in  capture*/CLK     window_word*/D
+        leg_window_out window_word*/CLK tap_reg*/D
+    } {
+        set ends [find_timing_paths -path_delay $delay -path_group bank_to_tap \
+                      -from [get_pins u_tap_network.$from] -to [get_pins u_tap_network.$to] \
+                      -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} { error "no bank_to_tap path from $from to $to" }
+        set end [lindex $ends 0]
+        puts $summary [format "%-14s %8.3f  %-48s %s" $leg [get_property $end slack] \
+                           [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+
+    # SRAM read into the capture registers (F4), in the clk group
+    set ends [find_timing_paths -path_delay $delay -to [get_pins u_tap_network.capture*/D] \
+                  -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { error "no timed path ends at a capture register" }
+    set end [lindex $ends 0]
+    puts $summary [format "%-14s %8.3f  %-48s %s" capture_f4 [get_property $end slack] \
+                       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+
     # The self-test's drive of the SRAMs' BIST pins, which no group of its
     # own holds. In shift and capture test_mode holds both enables low,
     # which leaves the macro's checks on these pins without a path.
