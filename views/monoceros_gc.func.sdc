@@ -142,6 +142,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Path groups
 # ---------------------------------------------------------------------------
 
-# Read data from the capture flops at the line banks to the tap registers,
-# the F5 stage across the longest wires.
-group_path -name bank_to_tap -from [get_pins u_tap_network.capture*/CLK] -to [get_pins u_tap_network.tap_reg*/D]
+# Read data of the line banks to the tap registers, the F5 stage across the
+# longest wires. The data reach them from the capture registers both directly
+# and through the two-word window registers, so both legs of the window route
+# are in the group.
+group_path -name bank_to_tap -from [get_pins {u_tap_network.capture*/CLK u_tap_network.window_word*/CLK}] -to [get_pins {u_tap_network.tap_reg*/D u_tap_network.window_word*/D}]
