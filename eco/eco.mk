@@ -214,7 +214,7 @@ eco-worst-paths: $(ECO_DIR)/final/$(DESIGN).odb
 	        $(LAYOUT) scripts/spare_flop_paths.tcl > $(ECO_DIR)/final/spare_flops_$$mode.$$corner.log 2>&1 \
 	        || { tail -20 $(ECO_DIR)/final/spare_flops_$$mode.$$corner.log; exit 1; }; \
 	done; done
-	{ echo "# worst five paths of each group and of the BIST pins, and the used spare flops' paths, written by scripts/worst_paths.tcl and scripts/spare_flop_paths.tcl (make eco-worst-paths) on the revision 0x02 layout of commit $(LAYOUT_COMMIT)"; \
+	{ echo "# worst five paths of each group, the worst of each bank_to_tap leg (leg_*) and of the SRAM read into the capture registers (capture_f4), the worst five at the BIST pins, and the used spare flops' paths, written by scripts/worst_paths.tcl and scripts/spare_flop_paths.tcl (make eco-worst-paths) on the revision 0x02 layout of commit $(LAYOUT_COMMIT)"; \
 	  for check in setup.slow hold.fast setup.fast hold.slow; do for mode in func shift capture; do \
 	      echo; echo "## $$mode/$$check"; cat $(ECO_DIR)/final/paths/$$mode/$$check.txt; \
 	  done; done; \

@@ -153,7 +153,7 @@ worst-paths: $(BUILD)/final/$(DESIGN).odb
 	    PATHS_CORNER=$$corner SDC_FILE=constraints/$(DESIGN).$$mode.sdc $(LAYOUT) scripts/worst_paths.tcl \
 	        > $(BUILD)/final/worst_paths_$$mode.$$corner.log 2>&1 || { tail -20 $(BUILD)/final/worst_paths_$$mode.$$corner.log; exit 1; }; \
 	done; done
-	{ echo "# worst five paths of each group and of the BIST pins, written by scripts/worst_paths.tcl (make worst-paths) on the routed layout of commit $(LAYOUT_COMMIT)"; \
+	{ echo "# worst five paths of each group, the worst of each bank_to_tap leg (leg_*) and of the SRAM read into the capture registers (capture_f4), and the worst five at the BIST pins, written by scripts/worst_paths.tcl (make worst-paths) on the routed layout of commit $(LAYOUT_COMMIT)"; \
 	  for check in setup.slow hold.fast setup.fast hold.slow; do for mode in func shift capture; do \
 	      echo; echo "## $$mode/$$check"; cat $(BUILD)/final/paths/$$mode/$$check.txt; \
 	  done; done; } > $(BUILD)/final/paths/worst_paths.txt

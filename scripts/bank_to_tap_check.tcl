@@ -56,7 +56,8 @@ foreach {from to} $legs {
         set slack [get_property $end slack]
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
-    set worst_text [expr {$worst eq "" ? "-" : [format %.3f $worst]}]
+    set worst_text -
+    if {$worst ne ""} { set worst_text [format %.3f $worst] }
     puts $report [format "%-34s %9d %9d %9s" $leg [llength $every] [llength $grouped] $worst_text]
     puts [format "LEG %-7s %-5s %-34s %5d of %5d endpoints in bank_to_tap, worst %s ns" \
               $mode $corner $leg [llength $grouped] [llength $every] $worst_text]
