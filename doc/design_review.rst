@@ -146,8 +146,12 @@ specification.
        capture flops are 1,075 um wide against a 784 um pin edge.
      - minor
      - Capture flops in two rows along each bank's pin edge.
-     - sign-off setup timing with path group bank_to_tap (block slack
-       +1.009 ns at the slow corner)
+     - sign-off setup timing at the capture registers, whose SRAM read
+       paths are in the clk group (worst +1.565 ns at the slow corner on
+       revision 0x02, +1.564 ns on 1.4, ``capture_f4`` in the worst-path
+       excerpt). The bank_to_tap group starts at the capture registers and
+       holds F5, from the capture and window registers to the tap
+       registers.
    * - M2
      - SRAM address hold of 0.85 ns at the slow corner.
      - minor

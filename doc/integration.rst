@@ -394,9 +394,11 @@ reg_clk  fast   0.2094     0.2095
 
 The pin of ``clk`` lies 0.78 ps before the mean at the slow corner and
 0.01 ps after it at the fast corner, and that of ``reg_clk`` 0.08 ps before
-it and on it. Each file also holds the clock uncertainties, 5% early and late derates, the
-reset and crossing bounds with their reasons, the drive and load of the
-ports, and the ``bank_to_tap`` path group.
+it and on it. Each file also holds the clock uncertainties, 5% early and late
+derates, the reset and crossing bounds with their reasons, the drive and load
+of the ports, and the ``bank_to_tap`` path group, which holds the line banks'
+read data from the capture registers to the tap registers, directly and
+through the window registers.
 
 6.3 Test timing models
 ----------------------

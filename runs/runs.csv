@@ -44,3 +44,5 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 41,"signoff 1.4.1 (make signoff --record, empty build): base PASS, ECO failed rebuilt (views of an earlier ECO layout)",2840,64790,46.63,1.188,0.000,5.163,0.090,0,0 router; 0 drc; lvs clean,1.238,24_release_1_4_1.rst
 42,"release signoff 1.4.1: base 31 passed, ECO 32 passed (checkout 4448cdb on the clean build)",2840,64790,46.63,1.188,0.000,5.163,0.090,0,0 router; 0 drc; lvs clean,1.238,24_release_1_4_1.rst
 43,"extra DRC rules on the revision 0x02 GDS (eco_full_drc, 5 h 8 min)",2840,64790,46.63,,,,,,0 drc (862 rules),,24_release_1_4_1.rst
+44,"bank_to_tap check under the old group on the 1.4 layout (working build): both window legs 0 of 256 endpoints in the group, check failed as expected; passed with the new group",2840,64790,46.63,1.188,0.000,5.173,0.090,0,0 router; 0 drc; lvs clean,1.238,25_bank_to_tap_group.rst
+45,"signoff after the group change (make signoff --record, empty build of 1006403): base PASS 30, ECO PASS 31, GDS checksums unchanged",2840,64790,46.63,1.188,0.000,5.163,0.090,0,0 router; 0 drc; lvs clean,1.238,25_bank_to_tap_group.rst

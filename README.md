@@ -39,10 +39,19 @@ routed DEF. The kit's extra DRC rules, run on the revision 0x02 GDS (SHA-256
 `5a2dbf04...`) in a run of their own, passed, 862 rules with no marker, in
 5 h 8 min (`runs/signoff/run12_extra_drc_excerpt.txt`). The testbench, the model and the cases of 1.4 are
 unchanged; revision 0x02 runs them as patches in `eco/`, applied to a copy
-in the build folder, and `signoff lock` passes. The table gives the
-targets of the specification against what the revision 0x02 layout
-measured, from the release build; where 1.4's figure differs it is given
-in parentheses.
+in the build folder, and `signoff lock` passes.
+
+The `bank_to_tap` path group also holds the read data that pass through the
+tap network's window registers since 67a3e51, and the hand-off SDC of both
+revisions were regenerated with it (1006403). The layouts and every other
+view are unchanged. `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder of a clean clone of 1006403 rebuilt both GDS with their release
+checksums, passed every own check, the new `make bank-to-tap-check` and
+`make eco-bank-to-tap-check` among them, and ended `SIGNOFF PASS` for both
+configurations (30 and 31 passed, `runs/25_bank_to_tap_group.rst`).
+RELEASE_RUNS_PLACEHOLDER The table gives the targets of the specification
+against what the revision 0x02 layout measured in that build; where 1.4's
+figure differs it is given in parentheses.
 
 | Target | Limit | Measured on revision 0x02 | Source |
 |---|---|---|---|
@@ -51,7 +60,7 @@ in parentheses.
 | Recovery / removal of the resets in shift and capture | >= 0 | +19.956 ns (slow) / +0.246 ns (fast), at every reset pin | sign-off slack |
 | Setup / hold uncertainty | 0.30 / 0.05 ns core, 0.60 ns port | as the limits, in the SDC of each mode | sign-off sdc |
 | Port budgets by interface | as the limits | all met, from the mean clock arrival; `scan_en` 10.0 ns against each test clock in capture | sign-off sdc, slack |
-| Bank-to-tap paths, own group | setup >= 0 | +5.163 ns (func, slow; 1.4: +5.173) | sign-off slack, worst paths |
+| Bank-to-tap paths, own group | setup >= 0 | +5.163 ns (func, slow; 1.4: +5.173); by leg, direct +5.163, into the window registers +7.135, out of them +6.399 | sign-off slack, `make eco-bank-to-tap-check`, worst paths |
 | Outline, pins, layers | as release 1.0 | 2,840 um square, 8,065,600 um2; pins, pin order, pin layers and supply pins as in 1.0 and 1.4 | sign-off frozen and goals, `make eco-compare-views` |
 | Line time, sustained run | <= 2,500 cycles | 2,056 cycles at PERIOD 0; 2,054 over 65,601 lines in the long run | testbench `workload`, `make eco-long-run` |
 | Tap fetch | <= 5 cycles | 5 cycles (RTL unchanged there) | `make fetch-check` |
