@@ -62,8 +62,7 @@ monoceros_gc: 30 passed`` for release 1.4 and ``SIGNOFF PASS
 monoceros_gc_eco: 31 passed`` for revision 0x02 (``record`` not applicable
 in a recording run). Both GDS kept their release checksums, and the
 sign-off figures equal those recorded for release 1.4.1 in every digit that
-``runs/signoff.csv`` keeps. The release runs of section 4 were made on the
-same build.
+``runs/signoff.csv`` keeps.
 
 The check's worst setup slack of each leg is listed below for each
 revision, at both corners in ``func``. In ``shift`` and ``capture`` each
@@ -98,8 +97,3 @@ Group setup slack, 0x02 slow   +5.163 ns (direct)    +5.163 ns (direct)
 Group hold slack, fast         +0.403 ns             +0.237 ns
 Layout, GDS checksums          764794e7, 5a2dbf04    unchanged
 ============================== ===================== =====================
-
-4. Release runs
-===============
-
-RELEASE_PLACEHOLDER
