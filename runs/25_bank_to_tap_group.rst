@@ -97,3 +97,17 @@ Group setup slack, 0x02 slow   +5.163 ns (direct)    +5.163 ns (direct)
 Group hold slack, fast         +0.403 ns             +0.237 ns
 Layout, GDS checksums          764794e7, 5a2dbf04    unchanged
 ============================== ===================== =====================
+
+4. Release runs
+===============
+
+The release runs were made from checkout cbf8ba1 on the same build, one at
+a time. Both ended with nothing open::
+
+    SIGNOFF PASS monoceros_gc: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS monoceros_gc_eco: 32 passed; not applicable: levels, faults
+
+``runs/signoff/run13_release_excerpt.txt`` lists each check and the main
+figures of both runs, and the bytes and SHA-256 of the files kept in the
+build. The GDS, SPEF, netlists and DEF of both revisions have the checksums
+of release 1.4.1 (``runs/signoff/run11_release_excerpt.txt``).

@@ -46,3 +46,4 @@ run,stage,outline_um,cells,utilization_pct,wns_ns,tns_ns,bank_to_tap_wns_ns,hold
 43,"extra DRC rules on the revision 0x02 GDS (eco_full_drc, 5 h 8 min)",2840,64790,46.63,,,,,,0 drc (862 rules),,24_release_1_4_1.rst
 44,"bank_to_tap check under the old group on the 1.4 layout (working build): both window legs 0 of 256 endpoints in the group, check failed as expected; passed with the new group",2840,64790,46.63,1.188,0.000,5.173,0.090,0,0 router; 0 drc; lvs clean,1.238,25_bank_to_tap_group.rst
 45,"signoff after the group change (make signoff --record, empty build of 1006403): base PASS 30, ECO PASS 31, GDS checksums unchanged",2840,64790,46.63,1.188,0.000,5.163,0.090,0,0 router; 0 drc; lvs clean,1.238,25_bank_to_tap_group.rst
+46,"release signoff after the group change: base 31 passed, ECO 32 passed (checkout cbf8ba1 on the clean build of 1006403)",2840,64790,46.63,1.188,0.000,5.163,0.090,0,0 router; 0 drc; lvs clean,1.238,25_bank_to_tap_group.rst

@@ -48,7 +48,11 @@ view are unchanged. `make signoff SIGNOFF_FLAGS=--record` from an empty
 build folder of a clean clone of 1006403 rebuilt both GDS with their release
 checksums, passed every own check, the new `make bank-to-tap-check` and
 `make eco-bank-to-tap-check` among them, and ended `SIGNOFF PASS` for both
-configurations (30 and 31 passed, `runs/25_bank_to_tap_group.rst`). The table gives the targets of the specification
+configurations (30 and 31 passed, `runs/25_bank_to_tap_group.rst`). The
+release runs from cbf8ba1 on that build ended `SIGNOFF PASS monoceros_gc:
+31 passed` and `SIGNOFF PASS monoceros_gc_eco: 32 passed`, with nothing
+open (`runs/signoff/run13_release_excerpt.txt`, with the same GDS, SPEF and
+netlist checksums as release 1.4.1). The table gives the targets of the specification
 against what the revision 0x02 layout measured in that build; where 1.4's
 figure differs it is given in parentheses.
 
