@@ -710,9 +710,9 @@ transfer in flight is requested again after the release.
 
 ``rst_n`` alone clears the whole core: line store, windows and line numbers,
 the attitude state, the tiles, all registers (shadow and active) and every
-count. ``pix_in_ready``, ``att_ready`` and ``dem_ready`` are low and
-``pix_out_valid`` is low during the reset and until the logic behind them is
-ready. The core side executes no register access while in reset, and an
+count. ``pix_out_valid`` is low during the reset. ``pix_in_ready``,
+``att_ready`` and ``dem_ready`` are low during the reset and rise at the third
+rising edge of ``clk`` after ``rst_n`` rises. The core side executes no register access while in reset, and an
 access that it executed before the reset can still be acknowledged. A
 register access in flight when ``rst_n`` asserts completes exactly once. If
 the core had executed it before the reset, the reset clears its effect and
