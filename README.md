@@ -235,9 +235,9 @@ its checks (constraints in all three modes, macros, supplies, floorplan and
 scan targets, SRAM pins, spare cells and revision field), equivalence of the
 placed netlist with the RTL, the early sign-off of the placed design in
 all three modes, and the testbench of revision 0x02 on the patched copy
-(`make eco-bench`). `.ci/run` passed in 10 min 7 s in a fresh clone of
-commit effe45e with an empty `HOME`, while the extra DRC rules ran beside
-it.
+(`make eco-bench`). `.ci/run` passed in 7 min 37 s in a fresh clone of
+commit a3e1339, run with an empty `HOME` and no other environment than
+`PATH`; later commits change documents only.
 
 `make signoff` rebuilds every stage of release 1.4 to GDS and the hand-off
 views, then revision 0x02 on it, runs the
@@ -246,14 +246,16 @@ shift, reset unknowns, fetch latency, the clock crossing, the self-test's
 fault bench, SRAM pins, the spare check and its bad copies, test power, the
 review runs S5 and S7, the dropped-writes case, the induction proofs of
 three mutants, clock skew, the hand-off SDC check, the worst-path report in
-every mode, the long run and the views comparison with release 1.0), the
+every mode, the bank_to_tap check and its bad copy, the long run and the
+views comparison with release 1.0), the
 own checks of revision 0x02 (`make eco-own-checks`: the base GDS checksum,
 the patched bench in the four-state simulator, equivalence, scan shift,
 reset unknowns, clock skew, the hand-off SDC check, worst paths with the
-used spare flops' scan paths, views against release 1.0, the long run, the
+used spare flops' scan paths, the bank_to_tap check, views against release
+1.0, the long run, the
 spare check with used spares and its bad copy, the mask comparison and its
-bad copy) and then both sign-off configurations; it took 118 minutes from an
-empty build folder for release 1.4.1. `make eco-layout` builds revision
+bad copy) and then both sign-off configurations; it took 2 h 40 min from an
+empty build folder of 1006403. `make eco-layout` builds revision
 0x02 alone on the routed base (`build/eco`), `make eco-handoff` its views,
 and `make eco-picture` draws its used spares and changed nets. `make handoff` builds the hand-off views alone: the GDS, routed DEF,
 netlists and SPEF of each corner in `build/final`, and in `build/views` the
