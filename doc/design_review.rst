@@ -54,8 +54,9 @@ specification.
      - serious
      - Request and acknowledge levels, a new request only after the
        acknowledge is seen low, holding registers without reset, an access
-       cut by ``rst_n`` executed once after the release, no acknowledge while
-       the core is in reset.
+       cut by ``rst_n`` executed exactly once, before the reset (its effect
+       cleared) or after the release, and no access executed while the core
+       is in reset (specification, section 10.3).
      - reset_core, reset_reg and reset_both (the reset in each of 48 core
        cycles after ``reg_req`` rises, and a read in the first cycle after a
        second reset)
@@ -423,8 +424,9 @@ no fix was made.
        of a segment a jump.
      - minor
      - A line completes within 2,500 cycles when adjacent rays' column
-       offsets differ by less than 64 pixels and it crosses fewer than 100
-       source rows (specification, section 8.3).
+       offsets differ by less than 64 pixels, the source row changes at fewer
+       than 100 pixels of the line, and the window advances by at most two
+       rows from the line before (specification, section 8.3).
      - workload (longest line 2,056 cycles), and the cycles of every line
        checked against the model in runs without output gaps
 
@@ -535,8 +537,10 @@ outcome where no fix was made.
        release. A start repeated after ``reg_rst_n`` may meet the running
        test of its first copy.
      - minor
-     - A start cut by ``rst_n`` is executed once after the release and
-       judged on the reset state. One cut by ``reg_rst_n`` may have run, so
+     - A start cut by ``rst_n`` is executed once, either before the reset,
+       which stops the test and clears MBIST_STATUS and MBIST_FAIL, or after
+       the release, where it is judged on the reset state (specification,
+       section 11.5). One cut by ``reg_rst_n`` may have run, so
        software reads MBIST_STATUS before it repeats it, and a repeat that
        meets the running test is refused and leaves it as it is
        (specification, section 11.5).

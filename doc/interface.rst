@@ -253,7 +253,9 @@ The block produces one pixel per clock, so ``pix_out_valid`` is high for about
 one cycle in four during a line. A line costs 2,048 issue cycles, one empty
 slot at its start, one for each other pixel for which a bank needs two reads
 (Monoceros-GC block specification, section 8.3), and 4 to 6 cycles between
-lines. An output line starts when its ray table is written and the top row of
+lines. The interval between two ``pix_out_sol`` words is the cost of the first
+line plus the empty slots ahead of pixels 1 to 3 of the second line, less those
+of the first. An output line starts when its ray table is written and the top row of
 its window has been received. When adjacent rays' column offsets differ by less
 than 64 pixels, the source row changes at fewer than 100 pixels of the line,
 and the window advances by at most two rows from the line before

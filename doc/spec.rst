@@ -630,9 +630,11 @@ F5    row rotation and column select into the 16 tap registers          tap core
 The output buffer holds every pixel in flight, and ``coord_interp`` issues a
 coordinate only against a free slot, with at least 24 credits. A line takes
 2,048 issue cycles, one empty slot at its start, one for each other pixel for
-which a bank needs two reads, and 4 to 6 cycles between lines. It therefore
-completes within 2,500 cycles when adjacent rays' column offsets differ by
-less than 64 pixels, the source row changes at fewer than 100 pixels of the
+which a bank needs two reads, and 4 to 6 cycles between lines. The interval
+between two ``pix_out_sol`` words is the cost of the first line plus the empty
+slots ahead of pixels 1 to 3 of the second line, less those of the first. A
+line therefore completes within 2,500 cycles when adjacent rays' column
+offsets differ by less than 64 pixels, the source row changes at fewer than 100 pixels of the
 line, and the window advances by at most two rows from the line before
 (section 8.2), which covers every geometry the instrument produces.
 

@@ -41,13 +41,13 @@ routed DEF. The kit's extra DRC rules, run on the revision 0x02 GDS (SHA-256
 unchanged; revision 0x02 runs them as patches in `eco/`, applied to a copy
 in the build folder, and `signoff lock` passes.
 
-The `bank_to_tap` path group also holds the read data that pass through the
-tap network's window registers since 67a3e51, and the hand-off SDC of both
-revisions were regenerated with it (1006403). The layouts and every other
-view are unchanged. `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder of a clean clone of 1006403 rebuilt both GDS with their release
-checksums, passed every own check, the new `make bank-to-tap-check` and
-`make eco-bank-to-tap-check` among them, and ended `SIGNOFF PASS` for both
+The `bank_to_tap` path group holds the line banks' read data from the
+capture registers to the tap registers, directly and through the window
+registers (integration notes, section 6.2). `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder of a clean clone of
+1006403 rebuilt both GDS with their release checksums, passed every own
+check, `make bank-to-tap-check` and `make eco-bank-to-tap-check` among
+them, and ended `SIGNOFF PASS` for both
 configurations (30 and 31 passed, `runs/25_bank_to_tap_group.rst`). The
 release runs from cbf8ba1 on that build ended `SIGNOFF PASS monoceros_gc:
 31 passed` and `SIGNOFF PASS monoceros_gc_eco: 32 passed`, with nothing
